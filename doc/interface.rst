@@ -15,8 +15,9 @@ Every bus is little-endian. Byte ``k`` of a data bus sits in bits
 ``8k+7:8k``, and word ``j`` (32 bits) in bits ``32j+31:32j``. A pulse is a
 signal that is high for exactly one cycle of its clock per event. All core
 ports are sampled and driven on the rising edge of ``clk``. Every input of
-the top except the clocks and the three resets is registered at the port,
-and every output comes straight from a flip-flop.
+the top except the clocks, the three resets, ``test_mode``, ``scan_en``
+and the TAP pins is registered at the port, and every output comes
+straight from a flip-flop.
 
 Addresses and data formats
 --------------------------
@@ -53,13 +54,13 @@ One 64-bit metadata word covers one region of 16 lines. It is stored at
 byte address ``META_BASE + A[47:11] * 8``, where ``META_BASE`` is a
 register (``META_BASE[2:0]`` reads as zero).
 
-=========  ===========================================================
-bits       meaning
-=========  ===========================================================
-``3i+2:3i``  compression code of line ``i`` of the region, ``i`` = 0 to 15
-``48``     residency of the 64 KB tile that contains the region (1 resident)
-``63:49``  reserved, ignored on read
-=========  ===========================================================
+=============  ===========================================================
+bits           meaning
+=============  ===========================================================
+``3i+2:3i``    compression code of line ``i`` of the region, ``i`` = 0 to 15
+``48``         residency of the 64 KB tile that contains the region (1 resident)
+``63:49``      reserved, ignored on read
+=============  ===========================================================
 
 Compression codes
 ~~~~~~~~~~~~~~~~~
@@ -101,9 +102,11 @@ name            default    meaning
 ``RING_NODE``   0          this unit's node number on the register ring
 ==============  =========  ===========================================
 
-``PENDING`` is set in the package ``lsu_pkg`` and read by both levels,
-because the partition is hardened once and instantiated without a
-parameter override.
+``PENDING`` and ``L1_CREDITS`` are constants of the package ``lsu_pkg``,
+read by both levels, because the partition is hardened once and
+instantiated without a parameter override. A build at another
+``PENDING`` defines ``LSU_PENDING``. ``RING_NODE`` is a parameter of
+``lsu_top``.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -268,15 +271,15 @@ has no boundary register, and EXTEST, SAMPLE and PRELOAD are not
 provided. Capture-IR loads ``0001``. Every code that is not listed selects
 BYPASS.
 
-==========  ======  ======================================================
-code        name    data register
-==========  ======  ======================================================
-``0001``    IDCODE  32 bits, ``0x1E1D0001``, selected by Test-Logic-Reset
-``0010``    BIST    67 bits, below
-``0011``    SCANCFG 8 bits, bit ``b`` set leaves partition ``b`` out of the
-                    top-level scan chains; cleared by a TAP reset
-``1111``    BYPASS  1 bit, captures 0
-==========  ======  ======================================================
+==========  =======  ======================================================
+code        name     data register
+==========  =======  ======================================================
+``0001``    IDCODE   32 bits, ``0x1E1D0001``, selected by Test-Logic-Reset
+``0010``    BIST     67 bits, below
+``0011``    SCANCFG  8 bits, bit ``b`` set leaves partition ``b`` out of the
+                     top-level scan chains, cleared by a TAP reset
+``1111``    BYPASS   1 bit, captures 0
+==========  =======  ======================================================
 
 The BIST register captures ``{fail[63:0], pass, done, busy}`` (bit 0 is
 ``busy``). On Update-DR, a 1 in bit 0 starts a run unless one is under way.
@@ -315,10 +318,12 @@ Core reset
   ready count, cache valid bit and out-buffer valid bit is cleared, and
   outstanding loads and L1 requests are dropped. ``req_ready`` stays low,
   and the arbiter issues nothing, until every partition reports that its
-  reset has ended. A response that arrives after the reset for a request
-  issued before it is ignored. Register values return to their reset
-  values. A ring access whose handshake was under way is carried out
-  once after the reset ends.
+  reset has ended. The L1 partner is reset by the same ``rst_n`` and
+  returns nothing for requests issued before the reset. Register values
+  return to their reset values, so ``META_BASE`` must be written again
+  before the first load. A ring access whose handshake was under way is
+  carried out once after the reset ends. A BIST run under way is
+  abandoned, and ``done`` stays clear.
 
 Ring reset
   The ring node and the ring side of the handshake return to idle. The
@@ -327,9 +332,10 @@ Ring reset
   Core traffic is not affected.
 
 TAP reset
-  The TAP goes to Test-Logic-Reset, selects IDCODE and clears SCANCFG. A
-  BIST run that is under way runs to its end, and its result is read
-  afterwards.
+  ``trst_n`` resets the TAP asynchronously, because the TAP is not on a
+  scan chain. The TAP goes to Test-Logic-Reset, selects IDCODE and clears
+  SCANCFG. A BIST run that is under way runs to its end, and its result is
+  read afterwards.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -359,8 +365,9 @@ Partition: ``lsu_bank``
 -----------------------
 
 The partition serves line requests for one bank. Its ports are sampled
-and driven on ``clk``, every input is registered at the port and every
-output comes straight from a flip-flop.
+and driven on ``clk``. Every input except ``clk``, ``test_mode``,
+``scan_en`` and ``scan_in`` is registered at the port, and every output
+comes straight from a flip-flop.
 
 ============================  =====  ======  ====================================================
 port                          dir    width   description
@@ -418,7 +425,9 @@ Line-beats
 ~~~~~~~~~~
 
 The bank turns every line request into one line-beat for each half with
-an active lane, half 0 first, in arrival order. It sends one
+an active lane, half 0 first, in arrival order. For a line request that
+hits the out-buffer in an idle bank, the first ``lbeat_ready`` pulse
+leaves at most 3 cycles after ``lreq_valid`` was at the port. It sends one
 ``lbeat_ready`` pulse for each line-beat as soon as it can guarantee to
 drive that line-beat when pulled. A ``lbeat_pull`` pulse at the port in
 cycle ``c`` makes the bank drive the oldest committed line-beat with

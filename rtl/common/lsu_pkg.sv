@@ -1,7 +1,11 @@
 package lsu_pkg;
 
   // sizing
+`ifdef LSU_PENDING
+  parameter int PENDING = `LSU_PENDING;
+`else
   parameter int PENDING = 16;
+`endif
   parameter int INTAKE = (16 - PENDING > 2) ? 16 - PENDING : 2;
   parameter int BANK_CREDITS = PENDING + INTAKE;
   parameter int L1_CREDITS = 64;

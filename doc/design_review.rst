@@ -1,0 +1,161 @@
+Design review
+=============
+
+Reviewers who saw only the requirements and the plan worked concrete cases
+through the design and reported the faults below, each with its failing case.
+Cases R1 to R11 come from the first review and S1 to S5 from a second review of
+the plan. Case C1 was found while the return crossbar was designed. Every fix
+is part of the `specification <plan.html>`__, and each case is covered by the
+testbench run or the check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The lanes of one beat lie in lines X and Y of one bank, and X also
+       serves the other beat. The bank sends both line-beats of X before Y,
+       and with a pull that names no half the second half of X fills the
+       first beat's slots, whose mask then never completes.
+     - serious
+     - Every line-beat carries its half bit, and each half of a load has its
+       own accumulator.
+     - ``+test=patterns``
+   * - R2
+     - A contiguous load starting 96 bytes into a line has two lines of its
+       first beat in one bank. The bank can announce only one line-beat at a
+       time, and a crossbar that waits for two ready pulses waits forever.
+     - serious
+     - Each line-beat is pulled as soon as its bank announces it, and a beat
+       is complete when its slot mask is.
+     - ``+test=patterns``, with its completion watchdog
+   * - R3
+     - An out-buffer hit served at lookup, ahead of older entries, meets the
+       decompressor's write on the single-port out-buffer, or announces a
+       line-beat before its metadata word has returned.
+     - serious
+     - Out-buffer hits are read when their entry reaches the head, and need
+       no metadata word.
+     - ``+test=random +seed=1``
+   * - R4
+     - A hit behind a miss, or one whose first beat spans 16 lines, takes far
+       more than 14 cycles, so a bound over every hit cannot be met.
+     - serious
+     - The 14-cycle figure covers loads accepted by an idle unit whose first
+       beat lies in one line. Other cases add a cycle per line or wait for
+       older loads.
+     - ``+test=latency``, which also prints the two-line and queued cases
+   * - R5
+     - Two loads in quick succession on one line both miss the out-buffer
+       while the first fetch is in flight, so the line is fetched twice and
+       stored twice.
+     - minor
+     - A line request on the line of an older entry waits for it and fetches
+       nothing. The out-buffer holds a line once.
+     - ``+test=random +seed=1``, with its duplicate assertion and L1 request
+       count
+   * - R6
+     - The pipelined core reset ends in the top and in the partitions on
+       different cycles. A load accepted in the first cycle after reset
+       reaches a bank still in reset, and a short reset in traffic leaves
+       credits and ready counts that disagree.
+     - serious
+     - The reset is stretched past the deepest pipeline and ends everywhere
+       on one edge. ``req_ready``, credits and ready counts stay at zero until
+       every partition reports its reset done.
+     - ``+test=core_reset``
+   * - R7
+     - A south-east bank has more wire registers than bank 0, so bank 0's
+       line-beat for one beat overtakes bank 7's for the beat before and is
+       returned in its place.
+     - serious
+     - Every bank has the same number of registers on its pull path and on
+       its line-beat path.
+     - ``+test=patterns``
+   * - R8
+     - With ``PENDING`` at 8 a bank holds half a region. The in-order request
+       stage blocks on it, and a contiguous stream runs at about 0.42 of the
+       peak.
+     - serious
+     - An intake queue of ``max(2, 16 - PENDING)`` line requests lets a bank
+       take a whole region at every legal ``PENDING``.
+     - ``+test=workload``, also in a build with ``PENDING`` at 8
+   * - R9
+     - A fresh stream at 2:1 needs one metadata response for every 32 data
+       responses on the single response port, and reaches only 970
+       half-lines per 1,000 cycles.
+     - serious
+     - The throughput figure is measured with the stream's metadata cached,
+       and the peak of 32/33 over uncached regions is stated.
+     - ``+test=workload``, and ``+test=cold`` for the uncached figure
+   * - R10
+     - When the in-buffer is both written and read at 2:1, one bank reaches
+       half the peak, and a return that overlaps its own production needs 48
+       out-buffer accesses in 32 cycles.
+     - serious
+     - Sectors that arrive in order for the head go straight to the
+       decompressor, and its output straight to the slot stage, so a
+       streaming bank only writes the out-buffer.
+     - ``+test=workload``, with the assertion of one access per cycle on
+       every SRAM
+   * - R11
+     - A notch border of 35 um carries about 1,350 wires but has about 1,276
+       tracks on M4 and M6, and as many on M5 and M7.
+     - minor
+     - The border is 45 um wide and about 80% full. The notch is then about
+       355 by 250 um.
+     - the top's global-route overflow report and the floorplan check
+   * - S1
+     - A load with more lines in one bank than the bank has credits deadlocks
+       when its schedule entry is pushed only after coalescing, because the
+       bank cannot retire entries whose line-beats cannot yet be pulled. A
+       long coalesce also delays the first beat past 14 cycles.
+     - serious
+     - The schedule entry is pushed when coalescing starts and grows with
+       each line request, and the crossbar may pull for an entry that is not
+       complete.
+     - ``+test=patterns`` and ``+test=latency``
+   * - S2
+     - With a ready pulse only for the head entry's line-beats, the loop from
+       ready to pull limits one bank to about half the peak.
+     - serious
+     - A line-beat queue of eight follows the slot stage, and every committed
+       line-beat is announced.
+     - ``+test=workload``
+   * - S3
+     - The north strip has too few east-west tracks for the line-beat buses of
+       six banks on their way to the crossbar.
+     - serious
+     - Line-beats are merged by OR, by column and then at the crossbar, so
+       the strip carries one bus per column.
+     - the top's global-route overflow report and the floorplan check
+   * - S4
+     - The exclusive-OR bank function puts two successive regions in one bank
+       at every 64 KB boundary, and that bank must hold 32 line requests of a
+       stream while the others wait.
+     - serious
+     - The bank is the sum of the two address fields modulo 8, which puts
+       successive regions in different banks.
+     - ``+test=workload``, whose stream crosses 64 KB boundaries
+   * - S5
+     - With a schedule queue of 32 loads and an L1 latency near the credit
+       limit, a region's sectors arrive during its bank's turn, and the
+       single-port in-buffer must take their writes while it is read.
+     - serious
+     - The schedule queue holds 64 loads, so below 64 cycles of L1 latency a
+       region's sectors have arrived before its turn.
+     - ``+test=workload``, with the assertion of one access per cycle on
+       every SRAM
+   * - C1
+     - Two accumulators cannot cover the five cycles from a pull to the
+       arrival of its line-beat, so pulls for the next load stall and the
+       crossbar cannot pull in every cycle.
+     - serious
+     - The crossbar has a ring of six load slots, each with an accumulator
+       for each half, and pulls for a load only when it holds a slot.
+     - ``+test=workload`` and ``+test=patterns``

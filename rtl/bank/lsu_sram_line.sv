@@ -1,0 +1,64 @@
+module lsu_sram_line (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0]  wdata,
+  output logic [255:0]  rdata,
+  input  logic         bist_en,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_pattern,
+  input  logic         bist_clear,
+  output logic         bist_fail
+);
+
+  logic         in_range;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0]  macro_wdata;
+  logic         check_q;
+  logic         expect_q;
+  logic         mismatch;
+
+  // test bus takes the port
+  assign in_range = (bist_addr[7:6] == 2'b00);
+  assign macro_ce = bist_en ? (bist_valid && in_range) : ce;
+  assign macro_we = bist_en ? bist_write : we;
+  assign macro_addr = bist_en ? bist_addr[5:0] : addr;
+  assign macro_wdata = bist_en ? {256{bist_pattern}} : wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk    (clk),
+    .ce_in  (macro_ce),
+    .we_in  (macro_we),
+    .addr_in(macro_addr),
+    .wd_in  (macro_wdata),
+    .rd_out (rdata)
+  );
+
+  // compare read data in the cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+      expect_q <= 1'b0;
+    end else begin
+      check_q <= bist_en && bist_valid && in_range && !bist_write;
+      expect_q <= bist_pattern;
+    end
+  end
+
+  assign mismatch = |(rdata ^ {256{expect_q}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (check_q && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+# pinned, so that runs repeat
+SYNTH_THREADS := 4
+PNR_THREADS := 4
+EQUIV_THREADS := 4
+
+# env DESIGN_TOP, DESIGN_FILES, DESIGN_SDC, SYNTH_OUT, SYNTH_THREADS, BLACKBOX_LIBS
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# $(PNR_RUN) flow/x.tcl; stops at the first Tcl error with exit status 1
+PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# $(EQUIV_RUN) TOP NETLIST WORKDIR RTL_FILES..; env EQUIV_HOLD (port=value ..), EQUIV_STAGES
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
+
+# $(call pnr_stage,SCRIPT,LOG): a layout step, its log kept, its tail shown when it fails.
+# laypnr only warns (STA-0366, STA-0473, STA-3486 and their kin) where a constraint matches nothing, so the log decides that.
+pnr_stage = $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|keeps nothing|names nothing)' $(2)
+
+# $(call synth_stage,LOG): a synthesis run, with the environment above
+synth_stage = $(SYNTH_RUN) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+TOOL_VERSIONS = $(shell gatesyn --version; laypnr -version; eqcheck --version)

@@ -1,0 +1,152 @@
+module lsu_arb #(
+  parameter int L1_CREDITS = 64,
+  parameter int QUEUE_DEPTH = lsu_pkg::FETCH_CREDITS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             quick_rst_n,
+  input  logic             test_mode,
+  input  logic             enable,
+  input  logic [47:3]      meta_base,
+
+  input  logic [7:0]       fetch_valid,
+  input  logic [7:0][42:0] fetch_addr,
+  input  logic [7:0][7:0]  fetch_id,
+  output logic [7:0]       fetch_credit,
+
+  output logic             l1_req_valid,
+  output logic [42:0]      l1_req_addr,
+  output logic [10:0]      l1_req_id,
+  input  logic             l1_req_credit,
+
+  input  logic             l1_rsp_valid,
+  input  logic [10:0]      l1_rsp_id,
+  input  logic [255:0]     l1_rsp_data,
+  output logic [7:0]       fill_valid,
+  output logic [7:0]       fill_id,
+  output logic [255:0]     fill_data,
+
+  output logic             idle
+);
+
+  localparam int CREDIT_W = $clog2(L1_CREDITS + 1);
+
+  logic [7:0]       queue_empty;
+  logic [7:0][50:0] queue_head;
+  logic [7:0]       queue_pop;
+  logic [2:0]       pointer;
+  logic [15:0]      rotated;
+  logic [2:0]       offset;
+  logic             offset_found;
+  logic [2:0]       winner;
+  logic             pick;
+
+  logic             pick_valid;
+  logic [2:0]       pick_bank;
+  logic [42:0]      pick_addr;
+  logic [7:0]       pick_id;
+  logic [47:3]      meta_word;
+
+  logic             credit_q;
+  logic [CREDIT_W-1:0] credits;
+
+  // one queue per bank, written straight from its fetch port
+  for (genvar b = 0; b < 8; b++) begin : g_queue
+    lsu_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(51)) u_queue (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .test_mode(test_mode),
+      .push     (fetch_valid[b]),
+      .push_data({fetch_addr[b], fetch_id[b]}),
+      .pop      (queue_pop[b]),
+      .head     (queue_head[b]),
+      .empty    (queue_empty[b])
+    );
+  end
+
+  // round robin from the bank after the last winner
+  assign rotated = {~queue_empty, ~queue_empty} >> pointer;
+
+  always_comb begin
+    offset = '0;
+    offset_found = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i]) begin
+        offset = i[2:0];
+        offset_found = 1'b1;
+      end
+    end
+  end
+
+  assign winner = pointer + offset;
+  assign pick = enable && quick_rst_n && offset_found && (credits != '0);
+  assign queue_pop = pick ? (8'b1 << winner) : 8'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      pick_valid <= 1'b0;
+      fetch_credit <= '0;
+      credit_q <= 1'b0;
+      credits <= L1_CREDITS[CREDIT_W-1:0];
+    end else begin
+      if (pick) begin
+        pointer <= winner + 1'b1;
+      end
+      pick_valid <= pick;
+      fetch_credit <= queue_pop;
+      credit_q <= l1_req_credit;
+      credits <= credits - CREDIT_W'(pick) + CREDIT_W'(credit_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_bank <= winner;
+    {pick_addr, pick_id} <= queue_head[winner];
+  end
+
+  // metadata reads get their address from META_BASE and the word index in the field
+  assign meta_word = meta_base[47:3] + {8'b0, pick_addr[36:0]};
+
+  // the request port falls quiet at the first edge of a core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !quick_rst_n) begin
+      l1_req_valid <= 1'b0;
+    end else begin
+      l1_req_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_id[0]) begin
+      l1_req_addr <= meta_word[47:5];
+      l1_req_id <= {pick_bank, pick_id[7:3], meta_word[4:3], 1'b1};
+    end else begin
+      l1_req_addr <= pick_addr;
+      l1_req_id <= {pick_bank, pick_id};
+    end
+  end
+
+  // responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        fill_valid[b] <= l1_rsp_valid && (l1_rsp_id[10:8] == 3'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_id <= l1_rsp_id[7:0];
+    fill_data <= l1_rsp_data;
+  end
+
+  assign idle = (&queue_empty) && !pick_valid && !l1_req_valid
+                && (credits == L1_CREDITS[CREDIT_W-1:0]) && !credit_q;
+
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credits <= L1_CREDITS[CREDIT_W-1:0]);
+
+endmodule

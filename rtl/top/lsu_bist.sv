@@ -1,0 +1,148 @@
+module lsu_bist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start_request,
+  input  logic        quiet,
+  input  logic        flush_busy,
+  input  logic [63:0] bank_fail,
+
+  output logic        bist_en,
+  output logic        bist_valid,
+  output logic        bist_write,
+  output logic [7:0]  bist_addr,
+  output logic        bist_pattern,
+  output logic        bist_clear,
+  output logic        flush_pulse,
+
+  output logic        busy,
+  output logic        running,
+  output logic        done,
+  output logic [63:0] fail
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,
+    RUN,
+    TAIL,
+    EXIT
+  } state_t;
+
+  state_t     state;
+  logic       start_sync;
+  logic       start_seen;
+  logic [2:0] element;
+  logic [7:0] step;
+  logic       second;
+  logic [4:0] wait_count;
+  logic       element_end;
+  logic       read_op;
+  logic       pattern;
+
+  lsu_sync u_start_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .async_in(start_request),
+    .sync_out(start_sync)
+  );
+
+  // March C-: w0, up r0w1, up r1w0, down r0w1, down r1w0, r0
+  assign read_op = (element == 3'd5) || ((element != 3'd0) && !second);
+  assign pattern = read_op ? (element == 3'd2 || element == 3'd4) : (element == 3'd1 || element == 3'd3);
+  assign element_end = (step == 8'd255) && (second || element == 3'd0 || element == 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      start_seen <= 1'b0;
+      element <= '0;
+      step <= '0;
+      second <= 1'b0;
+      wait_count <= '0;
+      done <= 1'b0;
+      bist_en <= 1'b0;
+      bist_valid <= 1'b0;
+      bist_write <= 1'b0;
+      bist_addr <= '0;
+      bist_pattern <= 1'b0;
+      bist_clear <= 1'b0;
+      flush_pulse <= 1'b0;
+    end else begin
+      start_seen <= start_sync;
+      bist_valid <= 1'b0;
+      bist_clear <= 1'b0;
+      flush_pulse <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start_sync && !start_seen) begin
+            state <= DRAIN;
+            done <= 1'b0;
+          end
+        end
+        DRAIN: begin
+          if (quiet && !flush_busy) begin
+            state <= RUN;
+            bist_en <= 1'b1;
+            bist_clear <= 1'b1;
+            element <= '0;
+            step <= '0;
+            second <= 1'b0;
+          end
+        end
+        RUN: begin
+          bist_valid <= 1'b1;
+          bist_write <= !read_op;
+          bist_addr <= (element == 3'd3 || element == 3'd4) ? ~step : step;
+          bist_pattern <= pattern;
+          if (element == 3'd0 || element == 3'd5) begin
+            step <= step + 1'b1;
+          end else begin
+            second <= !second;
+            if (second) begin
+              step <= step + 1'b1;
+            end
+          end
+          if (element_end) begin
+            element <= element + 1'b1;
+            second <= 1'b0;
+            if (element == 3'd5) begin
+              state <= TAIL;
+              wait_count <= '0;
+            end
+          end
+        end
+        TAIL: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 5'd15) begin
+            state <= EXIT;
+            bist_en <= 1'b0;
+            wait_count <= '0;
+          end
+        end
+        default: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 5'd7) begin
+            flush_pulse <= 1'b1;
+          end
+          if (wait_count == 5'd15) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy = (state != IDLE);
+  assign running = (state == RUN) || (state == TAIL) || (state == EXIT);
+
+  // fail bits are sticky in the banks, and still after the run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail <= '0;
+    end else begin
+      fail <= bank_fail;
+    end
+  end
+
+endmodule

@@ -1,0 +1,66 @@
+module lsu_queue #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
+  input  logic                     push,
+  input  logic [WIDTH-1:0]         push_data,
+  input  logic                     pop,
+  output logic [WIDTH-1:0]         head,
+  output logic                     empty
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = PTR_W + 1;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [COUNT_W-1:0] count;
+  logic             full;
+
+  // entries are clocked only when written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    lsu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (push && (write_ptr == PTR_W'(i))),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  assign head = entry[read_ptr];
+  assign empty = (count == 0);
+  assign full = (count == COUNT_W'(DEPTH));
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+
+endmodule

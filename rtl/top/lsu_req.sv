@@ -1,0 +1,275 @@
+module lsu_req #(
+  parameter int PENDING = lsu_pkg::PENDING,
+  parameter int LOAD_DEPTH = 64,
+  parameter int ENTRY_DEPTH = 64
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          quick_rst_n,
+  input  logic          test_mode,
+
+  input  logic          req_valid,
+  output logic          req_ready,
+  input  logic [47:0]   req_base,
+  input  logic [1023:0] req_offset,
+  input  logic [31:0]   req_mask,
+  input  logic [7:0]    req_tag,
+
+  input  logic          accept_enable,
+  output logic          accepted,
+  input  logic          flush_pulse,
+
+  input  logic [7:0]    bank_credit,
+  output logic          credits_full,
+
+  output logic [7:0]    line_valid,
+  output logic [40:0]   line_addr,
+  output logic [31:0]   line_mask,
+  output logic [159:0]  line_word,
+  output logic          line_flush,
+
+  output logic          load_push,
+  output logic [7:0]    load_tag,
+  output logic [1:0]    load_half,
+  input  logic          load_pop,
+
+  output logic          entry_push,
+  output logic [2:0]    entry_bank,
+  output logic [1:0]    entry_half,
+  output logic [1:0]    entry_last,
+  output logic          entry_end,
+  input  logic          entry_pop
+);
+
+  import lsu_pkg::LANES;
+  import lsu_pkg::bank_of;
+
+  localparam int INTAKE_ENTRIES = (16 - PENDING > 2) ? 16 - PENDING : 2;
+  localparam int BANK_CREDITS = PENDING + INTAKE_ENTRIES;
+  localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
+  localparam int LOADS_W = $clog2(LOAD_DEPTH) + 1;
+  localparam int ENTRIES_W = $clog2(ENTRY_DEPTH) + 1;
+
+  logic          s0_clk;
+  logic          s1_clk;
+  logic          s0_valid;
+  logic [47:0]   s0_base;
+  logic [1023:0] s0_offset;
+  logic [31:0]   s0_mask;
+  logic [7:0]    s0_tag;
+  logic          s0_move;
+  logic          s0_valid_next;
+
+  logic          s1_valid;
+  logic [40:0]   s1_base_line;
+  logic [25:0]   s1_rel [LANES];
+  logic [4:0]    s1_word [LANES];
+  logic [31:0]   s1_unserved;
+  logic [25:0]   s1_lead_rel;
+  logic [2:0]    s1_lead_bank;
+  logic          s1_finish;
+  logic          s1_valid_next;
+
+  logic [7:0]    low_sum [LANES];
+  logic [25:0]   lane_rel [LANES];
+  logic [4:0]    lane_word [LANES];
+  logic [31:0]   first;
+  logic [25:0]   first_rel;
+  logic [31:0]   match;
+  logic [31:0]   rest;
+  logic [31:0]   next;
+  logic [25:0]   next_rel;
+  logic          emit;
+
+  logic [7:0]    credit_q;
+  logic [CREDIT_W-1:0] credit_count [8];
+  logic [7:0]    credit_ok;
+  logic [ENTRIES_W-1:0] entries_free;
+  logic [LOADS_W-1:0]   loads_free;
+  logic [LOADS_W-1:0]   loads_free_next;
+
+  // input register, clocked whenever a load may be accepted
+  lsu_clock_gate u_s0_gate (
+    .clk      (clk),
+    .enable   (req_ready),
+    .test_mode(test_mode),
+    .gated_clk(s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    s0_base <= req_base;
+    s0_offset <= req_offset;
+    s0_mask <= req_mask;
+    s0_tag <= req_tag;
+  end
+
+  assign s0_move = s0_valid && (!s1_valid || s1_finish);
+  assign s0_valid_next = (req_valid && req_ready) || (s0_valid && !s0_move);
+  assign s1_valid_next = s0_move || (s1_valid && !s1_finish);
+  assign loads_free_next = loads_free - LOADS_W'(s0_move) + LOADS_W'(load_pop);
+
+  // req_ready is registered, so it only rises when the input register is sure to be
+  // free in the next cycle, either empty or moving into an empty lane stage
+  always_ff @(posedge clk) begin
+    if (!rst_n || !quick_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= accept_enable && (!s0_valid_next || !s1_valid_next)
+                   && (loads_free_next > LOADS_W'(s0_valid_next));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      accepted <= 1'b0;
+      loads_free <= LOADS_W'(LOAD_DEPTH);
+    end else begin
+      s0_valid <= s0_valid_next;
+      accepted <= req_valid && req_ready;
+      loads_free <= loads_free_next;
+    end
+  end
+
+  // lane lines are kept relative to the base line. Two lanes share a line exactly when
+  // their relative lines are equal, so the coalescer compares 26 bits instead of 41.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      low_sum[i] = {1'b0, s0_base[6:0]} + {1'b0, s0_offset[32*i +: 7]};
+      lane_rel[i] = {1'b0, s0_offset[32*i+7 +: 25]} + 26'(low_sum[i][7]);
+      lane_word[i] = low_sum[i][6:2];
+    end
+  end
+
+  assign first = s0_mask & (~s0_mask + 32'd1);
+
+  always_comb begin
+    first_rel = '0;
+    for (int i = 0; i < LANES; i++) begin
+      first_rel = first_rel | (first[i] ? lane_rel[i] : '0);
+    end
+  end
+
+  lsu_clock_gate u_s1_gate (
+    .clk      (clk),
+    .enable   (s0_move),
+    .test_mode(test_mode),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_base_line <= s0_base[47:7];
+    for (int i = 0; i < LANES; i++) begin
+      s1_rel[i] <= lane_rel[i];
+      s1_word[i] <= lane_word[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s1_valid_next;
+    end
+  end
+
+  // coalescer
+  // the line and bank of the lowest unserved lane are registered a cycle ahead, off the loop
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      match[i] = s1_unserved[i] && (s1_rel[i] == s1_lead_rel);
+    end
+  end
+
+  assign rest = s1_unserved & ~match;
+  assign emit = s1_valid && (s1_unserved != '0) && credit_ok[s1_lead_bank] && (entries_free != '0);
+  assign s1_finish = s1_valid && ((s1_unserved == '0) || (emit && (rest == '0)));
+  assign next = rest & (~rest + 32'd1);
+
+  always_comb begin
+    next_rel = '0;
+    for (int i = 0; i < LANES; i++) begin
+      next_rel = next_rel | (next[i] ? s1_rel[i] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_move) begin
+      s1_unserved <= s0_mask;
+      s1_lead_rel <= first_rel;
+      s1_lead_bank <= bank_of({31'b0, s0_base[16:7] + first_rel[9:0]});
+    end else if (emit) begin
+      s1_unserved <= rest;
+      s1_lead_rel <= next_rel;
+      s1_lead_bank <= bank_of({31'b0, s1_base_line[9:0] + next_rel[9:0]});
+    end
+  end
+
+  // line request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_flush <= 1'b0;
+      entry_push <= 1'b0;
+      load_push <= 1'b0;
+    end else begin
+      line_valid <= emit ? (8'b1 << s1_lead_bank) : 8'b0;
+      line_flush <= flush_pulse;
+      entry_push <= emit;
+      load_push <= s0_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_addr <= s1_base_line + {15'b0, s1_lead_rel};
+    line_mask <= match;
+    for (int i = 0; i < LANES; i++) begin
+      line_word[5*i +: 5] <= s1_word[i];
+    end
+    entry_bank <= s1_lead_bank;
+    entry_half <= {|match[31:16], |match[15:0]};
+    entry_last <= {|match[31:16] && !(|rest[31:16]), |match[15:0] && !(|rest[15:0])};
+    entry_end <= (rest == '0);
+    load_tag <= s0_tag;
+    load_half <= {|s0_mask[31:16], |s0_mask[15:0]};
+  end
+
+  // bank intake credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+      for (int b = 0; b < 8; b++) begin
+        credit_count[b] <= '0;
+      end
+    end else begin
+      credit_q <= bank_credit;
+      for (int b = 0; b < 8; b++) begin
+        credit_count[b] <= credit_count[b] + CREDIT_W'(credit_q[b])
+                           - CREDIT_W'(emit && (s1_lead_bank == 3'(b)));
+      end
+    end
+  end
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      credit_ok[b] = (credit_count[b] != '0);
+      credits_full = credits_full && (credit_count[b] == CREDIT_W'(BANK_CREDITS));
+    end
+  end
+
+  // schedule entries in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entries_free <= ENTRIES_W'(ENTRY_DEPTH);
+    end else begin
+      entries_free <= entries_free - ENTRIES_W'(emit) + ENTRIES_W'(entry_pop);
+    end
+  end
+
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_count[0] <= CREDIT_W'(BANK_CREDITS) && credit_count[7] <= CREDIT_W'(BANK_CREDITS));
+  credit_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    emit |-> credit_count[s1_lead_bank] != '0);
+
+endmodule

@@ -1,0 +1,73 @@
+module lsu_reset #(
+  parameter int UNITS = 5,
+  parameter int STRETCH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic [7:0]       bank_rst_done,
+  output logic [UNITS-1:0] unit_rst_n,
+  output logic [7:0]       bank_rst_n,
+  output logic             quick_rst_n,
+  output logic             all_done
+);
+
+  logic       sync_rst_n;
+  localparam int COUNT_W = $clog2(STRETCH);
+
+  logic [COUNT_W-1:0] stretch_count;
+  logic       stretched_n;
+  logic [UNITS-1:0] unit_rst_q;
+  logic [lsu_floorplan::GROUPS-1:0] group_rst_q;
+  logic [7:0] bank_rst_q;
+  logic [7:0] done_q;
+
+  lsu_reset_sync u_sync (
+    .clk      (clk),
+    .arst_n   (rst_n),
+    .test_mode(test_mode),
+    .rst_n    (sync_rst_n)
+  );
+
+  // stretch
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      stretch_count <= '0;
+      stretched_n <= 1'b0;
+    end else begin
+      if (stretch_count != COUNT_W'(STRETCH - 1)) begin
+        stretch_count <= stretch_count + 1'b1;
+      end
+      stretched_n <= (stretch_count == COUNT_W'(STRETCH - 1));
+    end
+  end
+
+  // distribution, one register to each top unit and two to each bank
+  always_ff @(posedge clk) begin
+    unit_rst_q <= {UNITS{stretched_n}};
+    group_rst_q <= {lsu_floorplan::GROUPS{stretched_n}};
+    for (int b = 0; b < 8; b++) begin
+      bank_rst_q[b] <= group_rst_q[lsu_floorplan::group_of(b)];
+    end
+  end
+
+  // req_ready, ret_valid and l1_req_valid fall at the first edge after the pin asserts,
+  // ahead of the stretch
+  assign quick_rst_n = sync_rst_n;
+
+  // scan modes take the reset from the pin
+  assign unit_rst_n = test_mode ? {UNITS{sync_rst_n}} : unit_rst_q;
+  assign bank_rst_n = test_mode ? {8{sync_rst_n}} : bank_rst_q;
+
+  // reset done from every bank
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n[0]) begin
+      done_q <= '0;
+      all_done <= 1'b0;
+    end else begin
+      done_q <= bank_rst_done;
+      all_done <= &done_q;
+    end
+  end
+
+endmodule

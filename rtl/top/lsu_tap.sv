@@ -1,0 +1,173 @@
+module lsu_tap (
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        test_mode,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+
+  output logic        bist_start,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [63:0] bist_fail,
+  output logic [7:0]  scancfg
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST = 4'b0010;
+  localparam logic [3:0] IR_SCANCFG = 4'b0011;
+  localparam logic [31:0] IDCODE = 32'h1E1D0001;
+
+  logic       rst_n;
+  tap_state_t state;
+  tap_state_t state_next;
+  logic [3:0] ir;
+  logic [3:0] ir_shift;
+  logic [66:0] dr_shift;
+  logic       busy_sync;
+  logic       done_sync;
+  logic       done_view;
+  logic       pass;
+
+  lsu_reset_sync u_reset (
+    .clk      (tck),
+    .arst_n   (trst_n),
+    .test_mode(test_mode),
+    .rst_n    (rst_n)
+  );
+
+  lsu_sync u_busy_sync (
+    .clk     (tck),
+    .rst_n   (rst_n),
+    .async_in(bist_busy),
+    .sync_out(busy_sync)
+  );
+
+  lsu_sync u_done_sync (
+    .clk     (tck),
+    .rst_n   (rst_n),
+    .async_in(bist_done),
+    .sync_out(done_sync)
+  );
+
+  // state machine
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      default:          state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tck) begin
+    if (!rst_n) begin
+      ir <= IR_IDCODE;
+      ir_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: ir <= IR_IDCODE;
+        CAPTURE_IR: ir_shift <= 4'b0001;
+        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR: ir <= ir_shift;
+        default: ;
+      endcase
+    end
+  end
+
+  // fail bits come from the core clock and are only read once a finished run is seen
+  assign done_view = done_sync && !busy_sync && !bist_start;
+  assign pass = done_view && (bist_fail == '0);
+
+  // data registers share one shift register, entered at the length of the selected one
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_DR) begin
+      case (ir)
+        IR_IDCODE: dr_shift <= {35'b0, IDCODE};
+        IR_BIST: dr_shift <= {done_view ? bist_fail : 64'b0, pass, done_view, busy_sync || bist_start};
+        IR_SCANCFG: dr_shift <= {59'b0, scancfg};
+        default: dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (ir)
+        IR_IDCODE: dr_shift <= {35'b0, tdi, dr_shift[31:1]};
+        IR_BIST: dr_shift <= {tdi, dr_shift[66:1]};
+        IR_SCANCFG: dr_shift <= {59'b0, tdi, dr_shift[7:1]};
+        default: dr_shift <= {66'b0, tdi};
+      endcase
+    end
+  end
+
+  // update
+  always_ff @(posedge tck) begin
+    if (!rst_n) begin
+      scancfg <= '0;
+      bist_start <= 1'b0;
+    end else begin
+      if (state == TEST_LOGIC_RESET) begin
+        scancfg <= '0;
+      end else if (state == UPDATE_DR && ir == IR_SCANCFG) begin
+        scancfg <= dr_shift[7:0];
+      end
+      if (state == UPDATE_DR && ir == IR_BIST && dr_shift[0] && !busy_sync && !bist_start) begin
+        bist_start <= 1'b1;
+      end else if (busy_sync) begin
+        bist_start <= 1'b0;
+      end
+    end
+  end
+
+  // tdo on the falling edge
+  always_ff @(negedge tck) begin
+    if (!rst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= ir_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= dr_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,5 +1,9 @@
 # simulator: Poppy, the same runs as the bench target
 
+ifndef BENCH_RUNS
+include tb/bench.mk
+endif
+
 BENCH_POPPY_DIR ?= build/bench-poppy
 
 .PHONY: bench-poppy

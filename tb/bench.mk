@@ -1,0 +1,52 @@
+# testbench of lsu_top in Verilator
+
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 0.909
+BENCH_RTL ?= rtl/common/lsu_pkg.sv \
+	$(filter-out rtl/common/lsu_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/bank/*.sv) \
+	$(wildcard rtl/top/*.sv) \
+	$(wildcard sim/*.v)
+BENCH_FILES = $(shell cat tb/files.f)
+BENCH_RUNS = \
+	+test=workload \
+	+test=latency \
+	+test=codes \
+	+test=patterns \
+	+test=core_reset \
+	+test=ring \
+	+test=tap \
+	+test=cold \
+	+test=random+seed=1 \
+	+test=random+seed=2
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module lsu_tb -j 2
+
+.PHONY: bench bench-pending8
+
+$(BENCH_DIR)/default/Vlsu_tb: $(BENCH_RTL) $(BENCH_FILES)
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/default $(BENCH_RTL) $(BENCH_FILES)
+
+$(BENCH_DIR)/pending8/Vlsu_tb: $(BENCH_RTL) $(BENCH_FILES)
+	$(BENCH_VERILATOR) +define+LSU_PENDING=8 --Mdir $(BENCH_DIR)/pending8 $(BENCH_RTL) $(BENCH_FILES)
+
+# a run passes on a last line of BENCH PASS, past the simulator's own summary
+bench: $(BENCH_DIR)/default/Vlsu_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
+	  args=$$(echo $$run | sed 's/+/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/default/Vlsu_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/$$name.log; then \
+	    result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %-4s %6.2f s  %s\n' $$name $$result $$(echo "$$end - $$start" | bc) \
+	    "$$(grep -h '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+bench-pending8: $(BENCH_DIR)/pending8/Vlsu_tb
+	$(BENCH_DIR)/pending8/Vlsu_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/pending8.log 2>&1; \
+	grep '^FIGURE halflines_per_kcycle\|BENCH' $(BENCH_DIR)/pending8.log

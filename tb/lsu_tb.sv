@@ -1,0 +1,1156 @@
+`timescale 1ns/1ps
+
+module lsu_tb;
+
+  import lsu_model_pkg::*;
+  import lsu_tb_pkg::*;
+
+  localparam addr_t META_BASE = 48'h0123_4560_0000;
+  localparam addr_t DATA_BASE = 48'h0000_4000_0000;
+
+  localparam bit [7:0] REG_META_BASE_LO = 8'h00;
+  localparam bit [7:0] REG_META_BASE_HI = 8'h01;
+  localparam bit [7:0] REG_CONTROL = 8'h02;
+  localparam bit [7:0] REG_STATUS = 8'h03;
+  localparam bit [7:0] REG_BEATS = 8'h04;
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_BIST = 4'b0010;
+  localparam bit [3:0] IR_SCANCFG = 4'b0011;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE = 32'h1E1D_0001;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic checks_on = 1'b0;
+  longint cycle;
+  real period_ns = 0.909;
+
+  // unit ports
+  logic          req_valid;
+  logic          req_ready;
+  logic [47:0]   req_base;
+  logic [1023:0] req_offset;
+  logic [31:0]   req_mask;
+  logic [7:0]    req_tag;
+  logic          ret_valid;
+  logic [7:0]    ret_tag;
+  logic          ret_half;
+  logic [511:0]  ret_data;
+  logic [15:0]   ret_mask;
+  logic [15:0]   ret_nonres;
+  logic          ret_last;
+  logic          l1_req_valid;
+  logic [42:0]   l1_req_addr;
+  logic [10:0]   l1_req_id;
+  logic          l1_req_credit;
+  logic          l1_rsp_valid;
+  logic [10:0]   l1_rsp_id;
+  logic [255:0]  l1_rsp_data;
+  logic          ring_in_valid;
+  logic [47:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [47:0]   ring_out_data;
+  logic          tms;
+  logic          tdi;
+  logic          tdo;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [7:0]    scan_in = '0;
+  logic [7:0]    scan_out;
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high) clk = 1'b1;
+      #(period_ns - high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #7.3;
+    forever #20 tck = ~tck;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  lsu_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_base      (req_base),
+    .req_offset    (req_offset),
+    .req_mask      (req_mask),
+    .req_tag       (req_tag),
+    .ret_valid     (ret_valid),
+    .ret_tag       (ret_tag),
+    .ret_half      (ret_half),
+    .ret_data      (ret_data),
+    .ret_mask      (ret_mask),
+    .ret_nonres    (ret_nonres),
+    .ret_last      (ret_last),
+    .l1_req_valid  (l1_req_valid),
+    .l1_req_addr   (l1_req_addr),
+    .l1_req_id     (l1_req_id),
+    .l1_req_credit (l1_req_credit),
+    .l1_rsp_valid  (l1_rsp_valid),
+    .l1_rsp_id     (l1_rsp_id),
+    .l1_rsp_data   (l1_rsp_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  lsu_req_driver u_driver (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_base  (req_base),
+    .req_offset(req_offset),
+    .req_mask  (req_mask),
+    .req_tag   (req_tag)
+  );
+
+  lsu_ret_monitor u_monitor (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .checks_on (checks_on),
+    .ret_valid (ret_valid),
+    .ret_tag   (ret_tag),
+    .ret_half  (ret_half),
+    .ret_data  (ret_data),
+    .ret_mask  (ret_mask),
+    .ret_nonres(ret_nonres),
+    .ret_last  (ret_last)
+  );
+
+  lsu_l1_responder u_l1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .checks_on    (checks_on),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_addr  (l1_req_addr),
+    .l1_req_id    (l1_req_id),
+    .l1_req_credit(l1_req_credit),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_id    (l1_rsp_id),
+    .l1_rsp_data  (l1_rsp_data)
+  );
+
+  lsu_ring_master u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .checks_on     (checks_on),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  lsu_jtag_driver u_jtag (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  lsu_port_checks u_checks (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .checks_on   (checks_on),
+    .req_ready   (req_ready),
+    .ret_valid   (ret_valid),
+    .ret_tag     (ret_tag),
+    .ret_half    (ret_half),
+    .ret_data    (ret_data),
+    .ret_mask    (ret_mask),
+    .ret_nonres  (ret_nonres),
+    .ret_last    (ret_last),
+    .l1_req_valid(l1_req_valid),
+    .l1_req_addr (l1_req_addr),
+    .l1_req_id   (l1_req_id)
+  );
+
+  // watchdog
+  longint cycle_limit = 60000;
+  int stall_limit = 6000;
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run did not finish within %0d cycles", cycle_limit));
+      $finish;
+    end
+    if (expected.size() == 0 && request_queue.size() == 0)
+      last_progress_cycle = cycle;
+    if (checks_on && (expected.size() > 0 || request_queue.size() > 0) &&
+        cycle - last_progress_cycle > stall_limit) begin
+      fail($sformatf("no load accepted or returned for %0d cycles, %0d beats expected, %0d loads waiting",
+                     stall_limit, expected.size(), request_queue.size()));
+      $finish;
+    end
+  end
+
+  // stimulus state
+  int unsigned random_state = 1;
+  bit [7:0] next_tag;
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state ^ (random_state >> 15);
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  // stimulus
+  task automatic push(addr_t base, bit [1023:0] offset, bit [31:0] mask);
+    request_queue.push_back('{base: base, offset: offset, mask: mask, tag: next_tag});
+    next_tag++;
+  endtask
+
+  task automatic push_line(line_t line, bit [31:0] mask = '1);
+    push({line, 7'd0}, contiguous_offsets(), mask);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_loads(int limit = 20000);
+    longint start;
+    start = cycle;
+    while ((request_queue.size() > 0 || expected.size() > 0) && cycle - start < limit)
+      @(posedge clk);
+    if (request_queue.size() > 0 || expected.size() > 0)
+      fail($sformatf("loads did not drain within %0d cycles", limit));
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start;
+    wait_loads(limit);
+    start = cycle;
+    while (l1_outstanding > 0 && cycle - start < limit)
+      @(posedge clk);
+    if (l1_outstanding > 0)
+      fail("l1 requests still outstanding with no load in the unit");
+    wait_cycles(20);
+  endtask
+
+  // memory image
+  function automatic region_t region_in_bank(region_t start, int bank);
+    region_t region;
+    region = start;
+    while (region_bank(region) != bank[2:0])
+      region++;
+    return region;
+  endfunction
+
+  function automatic bit [2:0] workload_code(int unsigned value);
+    case (value % 10)
+      0, 1: return 3'd0;
+      2, 3, 4: return 3'd1;
+      default: return 3'd2;
+    endcase
+  endfunction
+
+  function automatic void build_region(region_t region, bit resident, int mode);
+    bit [2:0] code;
+    memory.clear_region(region, resident, 15'(next_random()));
+    for (int i = 0; i < 16; i++) begin
+      case (mode)
+        0: code = workload_code(next_random());
+        1: code = 3'(random_below(5));
+        2: code = 3'(i % 8);
+        default: code = 3'(mode - 10);
+      endcase
+      memory.store_line({region, 4'(i)}, code, next_random());
+    end
+  endfunction
+
+  // registers
+  task automatic set_meta_base(addr_t base);
+    u_ring.write(REG_META_BASE_LO, base[31:0]);
+    u_ring.write(REG_META_BASE_HI, {16'd0, base[47:32]});
+    memory.meta_base = {base[47:3], 3'd0};
+  endtask
+
+  task automatic flush();
+    bit [31:0] value;
+    longint start;
+    u_ring.write(REG_CONTROL, 32'h3);
+    start = cycle;
+    do begin
+      u_ring.read(REG_CONTROL, value);
+    end while (value[1] && cycle - start < 20000);
+    if (value != 32'h1)
+      fail($sformatf("CONTROL reads %08h after a flush", value));
+  endtask
+
+  task automatic check_status_idle();
+    bit [31:0] value;
+    u_ring.read(REG_STATUS, value);
+    if (value != 32'h9)
+      fail($sformatf("STATUS reads %08h with the unit idle, expected 00000009", value));
+    u_ring.read(REG_BEATS, value);
+    if (value != 32'(beats_since_reset))
+      fail($sformatf("BEATS reads %0d, %0d beats returned since reset", value, beats_since_reset));
+  endtask
+
+  // bring-up
+  task automatic start_unit(addr_t meta_base = META_BASE, bit set_base = 1'b1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #50;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(posedge tck);
+    trst_n <= 1'b1;
+    checks_on = 1'b1;
+    while (req_ready !== 1'b1 && cycle < 1000)
+      @(posedge clk);
+    if (req_ready !== 1'b1)
+      fail("req_ready did not rise after the first reset");
+    if (set_base)
+      set_meta_base(meta_base);
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(length);
+
+    // fetches issued before the reset still carry the old base
+    memory.meta_base = '0;
+    rst_n <= 1'b1;
+  endtask
+
+  // resident-hit workload
+  task automatic test_workload();
+    region_t first;
+    int regions;
+    int start_beats;
+    int window_beats;
+    bit [1023:0] offset;
+
+    first = DATA_BASE[47:11];
+    regions = 160;
+    for (int r = 0; r < regions; r++)
+      build_region(first + region_t'(r), 1'b1, 0);
+    start_unit();
+
+    // warm the metadata
+    for (int k = 0; k < regions; k += 32) begin
+      for (int lane = 0; lane < 32; lane++)
+        offset[32*lane +: 32] = 32'((k + lane) % regions) << 11;
+      push(DATA_BASE, offset, '1);
+    end
+    wait_idle();
+
+    // stream of aligned lines
+    start_beats = beats_seen;
+    for (int i = 0; i < regions * 16; i++)
+      push_line({first, 4'd0} + line_t'(i));
+    while (beats_seen < start_beats + 512)
+      @(posedge clk);
+    start_beats = beats_seen;
+    wait_cycles(4096);
+    window_beats = beats_seen - start_beats;
+    if (request_queue.size() == 0)
+      fail("the stream ran dry inside the measuring window");
+    $display("FIGURE halflines_per_kcycle %0d", window_beats * 1000 / 4096);
+    $display("%0d beats in 4096 cycles ending at cycle %0d", window_beats, cycle);
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // first-beat latency of hits
+  task automatic test_latency();
+    region_t region;
+    line_t lines [8];
+    int load;
+    longint worst;
+    longint latency;
+    bit [1023:0] offset;
+
+    start_unit();
+    for (int b = 0; b < 8; b++) begin
+      region = region_in_bank(DATA_BASE[47:11] + region_t'(16 * b), b);
+      build_region(region, 1'b1, 1);
+      lines[b] = {region, 4'd6};
+    end
+
+    // warm lines and neighbours
+    for (int b = 0; b < 8; b++) begin
+      push_line(lines[b]);
+      push_line(lines[b] + 1);
+    end
+    wait_idle();
+
+    // one load on an idle unit
+    worst = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int b = 0; b < 8; b++) begin
+        load = loads_accepted;
+        push_line(lines[b], pass ? 32'h0000_ffff : 32'hffff_ffff);
+        wait_idle();
+        latency = first_beat_latency[load];
+        if (latency > worst)
+          worst = latency;
+      end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // first beat on two lines
+    load = loads_accepted;
+    push({lines[3], 7'd0} + 96, contiguous_offsets(), '1);
+    wait_idle();
+    $display("latency of a first beat that needs two lines: %0d cycles", first_beat_latency[load]);
+
+    // first beat on eight lines
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = 32'((lane % 8) * 32'h800 * 16) + 32'(4 * lane);
+    load = loads_accepted;
+    push({lines[0], 7'd0}, offset, '1);
+    wait_idle();
+    load = loads_accepted;
+    push({lines[0], 7'd0}, offset, '1);
+    wait_idle();
+    $display("latency of a first beat that needs eight hit lines: %0d cycles", first_beat_latency[load]);
+
+    // queued behind a busy unit
+    for (int b = 0; b < 4; b++)
+      push_line(lines[b]);
+    load = loads_accepted + 3;
+    wait_idle();
+    $display("latency of a hit queued behind three loads: %0d cycles", first_beat_latency[load]);
+    check_status_idle();
+  endtask
+
+  // codes, masks, misses and credits
+  task automatic test_codes();
+    region_t all_codes;
+    region_t absent;
+    region_t merged [2];
+    region_t spread;
+    bit [1023:0] offset;
+    int previous;
+
+    all_codes = DATA_BASE[47:11];
+    build_region(all_codes, 1'b1, 2);
+    absent = all_codes + 32;
+    for (int r = 0; r < 32; r++)
+      build_region(absent + region_t'(r), 1'b0, 1);
+    merged[0] = all_codes + 64;
+    merged[1] = all_codes + 65;
+    build_region(merged[0], 1'b1, 1);
+    build_region(merged[1], 1'b1, 14);
+    spread = all_codes + 128;
+    for (int r = 0; r < 16; r++)
+      build_region(spread + region_t'(r), 1'b1, 1);
+    start_unit();
+
+    // every code and residency
+    push(DATA_BASE, contiguous_offsets(), '0);
+    for (int i = 0; i < 16; i++)
+      push_line({all_codes, 4'(i)});
+    for (int i = 0; i < 16; i++)
+      push_line({absent, 4'(i)}, next_random());
+    push(DATA_BASE, contiguous_offsets(), '0);
+    push(DATA_BASE, contiguous_offsets(), '0);
+    for (int i = 0; i < 16; i++)
+      push_line({all_codes, 4'(i)}, next_random() & next_random());
+    push_line({all_codes, 4'd4}, 32'hffff_0000);
+    push_line({all_codes, 4'd3}, 32'h0000_ffff);
+    push_line({all_codes, 4'd2}, 32'h8000_0001);
+    wait_idle();
+
+    // merged metadata misses
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = 32'((lane / 8) * 5 * 128 + (lane % 8) * 12);
+    push({merged[0], 11'd0}, offset, '1);
+    for (int i = 0; i < 4; i++)
+      push_line({merged[1], 4'(3 * i + 1)});
+    wait_idle();
+    if (l1_meta_fetches[merged[0]] != 1 || l1_meta_fetches[merged[1]] != 1)
+      fail($sformatf("merged misses fetched metadata %0d and %0d times",
+                     l1_meta_fetches[merged[0]], l1_meta_fetches[merged[1]]));
+
+    // responses out of order
+    l1_in_order = 1'b0;
+    l1_latency_min = 4;
+    l1_latency_max = 90;
+    for (int i = 0; i < 48; i++)
+      push_line({spread + region_t'(i % 8), 4'(i / 8)}, (i % 5 == 0) ? next_random() : '1);
+    wait_idle();
+
+    // credits withheld
+    l1_hold_credits = 1'b1;
+    previous = l1_data_requests + l1_meta_requests;
+    for (int i = 0; i < 64; i++)
+      push_line({spread + region_t'(8 + i % 8), 4'(i / 8)});
+    wait_cycles(600);
+    $display("l1 requests issued with credits withheld: %0d", l1_data_requests + l1_meta_requests - previous);
+    if (l1_data_requests + l1_meta_requests - previous > 64)
+      fail("more than 64 l1 requests issued without a credit returned");
+    l1_hold_credits = 1'b0;
+    wait_idle();
+    l1_in_order = 1'b1;
+    l1_latency_min = 30;
+    l1_latency_max = 30;
+    check_status_idle();
+  endtask
+
+  // lane patterns
+  task automatic test_patterns();
+    region_t surface;
+    region_t evicted;
+    region_t flight;
+    region_t hits;
+    region_t neighbour;
+    region_t far_left;
+    region_t far_right;
+    region_t bank_zero;
+    bit [1023:0] offset;
+    int x;
+    int y;
+    int previous;
+
+    surface = DATA_BASE[47:11];
+    for (int r = 0; r < 40; r++)
+      build_region(surface + region_t'(r), 1'b1, 1);
+    evicted = region_in_bank(surface + 64, 5);
+    build_region(evicted, 1'b1, 13);
+    for (int k = 1; k <= 4; k++)
+      build_region(evicted + region_t'(512 * k), 1'b1, 12);
+    flight = surface + 100;
+    build_region(flight, 1'b1, 14);
+    hits = region_in_bank(surface + 120, 2);
+    build_region(hits, 1'b1, 1);
+    neighbour = region_in_bank(hits + 1, 2);
+    build_region(neighbour, 1'b1, 1);
+    far_left = region_in_bank(surface + 140, 0);
+    far_right = region_in_bank(far_left + 1, 7);
+    build_region(far_left, 1'b1, 1);
+    build_region(far_right, 1'b1, 1);
+    for (int lane = 0; lane < 32; lane++) begin
+      bank_zero = region_t'(lane * 64);
+      memory.clear_region(bank_zero, 1'b1);
+      memory.store_line({bank_zero, 4'd0}, 3'(1 + lane % 4), next_random());
+    end
+    start_unit();
+
+    // metadata evicted, line kept
+    push_line({evicted, 4'd4});
+    wait_idle();
+    for (int k = 1; k <= 4; k++) begin
+      push_line({evicted + region_t'(512 * k), 4'd4});
+      wait_idle();
+    end
+    previous = l1_data_requests + l1_meta_requests;
+    push_line({evicted, 4'd4});
+    wait_idle();
+    if (l1_data_requests + l1_meta_requests != previous)
+      fail("an out-buffer hit whose metadata was evicted fetched from l1");
+
+    // 2x2 quads
+    offset = '0;
+    for (int pitch = 64; pitch <= 2048; pitch *= 2) begin
+      if (pitch == 256 || pitch == 512 || pitch == 1024)
+        continue;
+      for (int lane = 0; lane < 32; lane++) begin
+        x = 2 * ((lane / 4) / 2) + lane % 2;
+        y = 2 * ((lane / 4) % 2) + (lane / 2) % 2;
+        offset[32*lane +: 32] = 32'(y * pitch + x * 4);
+      end
+      for (int i = 0; i < 4; i++)
+        push({surface, 11'd0} + addr_t'(i * 32), offset, '1);
+      push({surface, 11'd0} + 16, offset, next_random());
+    end
+
+    // loads 96 bytes into a line
+    push({surface + region_t'(2), 4'd6, 7'd96}, contiguous_offsets(), '1);
+    push({surface + region_t'(2), 4'd15, 7'd96}, contiguous_offsets(), '1);
+    push({surface + region_t'(3), 4'd15, 7'd96}, contiguous_offsets(), 32'hffff_00ff);
+
+    // sixteen lines in one beat
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = 32'((lane % 16) * 128 + lane * 4);
+    push({surface + region_t'(4), 11'd0}, offset, '1);
+    wait_idle();
+
+    // thirty-two lines in bank 0
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = 32'(lane * 32'h2_0000 + (lane % 32) * 4);
+    push('0, offset, '1);
+    push('0, offset, '1);
+    wait_idle();
+
+    // one line, then sixteen
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = (lane < 16) ? 32'(lane * 4) : 32'((lane - 15) * 32'h880 + lane * 4);
+    push({surface + region_t'(8), 11'd0}, offset, '1);
+    push({surface + region_t'(8), 11'd0}, offset, 32'h0001_fffe);
+    wait_idle();
+
+    // alternating banks 0 and 7
+    for (int i = 0; i < 24; i++) begin
+      for (int lane = 0; lane < 32; lane++)
+        offset[32*lane +: 32] = ((lane < 16) ^ i[0]) ? 32'(lane * 4)
+                                                     : 32'((far_right - far_left) * 2048 + lane * 4);
+      push({far_left, 4'(i % 16), 7'd0}, offset, '1);
+      push_line({(i % 2) ? far_left : far_right, 4'(i % 16)});
+    end
+    wait_idle();
+
+    // hits among misses
+    for (int i = 0; i < 8; i++)
+      push_line({hits, 4'(i)});
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      push_line({hits, 4'(i)});
+      push_line({hits, 4'(8 + i)});
+      push_line({neighbour, 4'(i)}, next_random());
+    end
+    wait_idle();
+
+    // lines in flight requested again
+    l1_latency_min = 100;
+    l1_latency_max = 100;
+    l1_data_fetches.delete();
+    push_line({flight, 4'd0});
+    push_line({flight, 4'd0});
+    push_line({flight, 4'd1}, 32'h0000_0f00);
+    push_line({flight, 4'd0}, 32'h00ff_0000);
+    push_line({flight, 4'd1});
+    push_line({flight, 4'd0});
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      sector_t sector;
+      sector = {flight, 4'(i / 4), 2'(i % 4)};
+      if (!l1_data_fetches.exists(sector) || l1_data_fetches[sector] != 1)
+        fail($sformatf("sector %011h of a line in flight was fetched %0d times", sector,
+                       l1_data_fetches.exists(sector) ? l1_data_fetches[sector] : 0));
+    end
+    if (l1_meta_fetches[flight] != 1)
+      fail($sformatf("metadata of a region in flight was fetched %0d times", l1_meta_fetches[flight]));
+    l1_latency_min = 30;
+    l1_latency_max = 30;
+    check_status_idle();
+  endtask
+
+  // mixed traffic
+  task automatic push_traffic(region_t first, int regions, int count);
+    bit [1023:0] offset;
+    region_t region;
+    for (int i = 0; i < count; i++) begin
+      region = first + region_t'(random_below(regions));
+      case (random_below(3))
+        0: push_line({region, 4'(random_below(16))});
+        1: push_line({region, 4'(random_below(16))}, next_random());
+        default: begin
+          for (int lane = 0; lane < 32; lane++)
+            offset[32*lane +: 32] = random_below(regions * 2048);
+          push({first, 11'd0}, offset, next_random());
+        end
+      endcase
+    end
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    region_t first;
+    int lengths [2];
+    int done;
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 16; r++)
+      build_region(first + region_t'(r), 1'b1, 1);
+    start_unit();
+    lengths[0] = 4;
+    lengths[1] = 300;
+    l1_stale_responses = 1'b1;
+
+    foreach (lengths[k]) begin
+      push_traffic(first, 16, 60);
+      done = loads_done;
+      while (loads_done < done + 15)
+        @(posedge clk);
+      wait_cycles(40 + random_below(20));
+      $display("core reset of %0d cycles with %0d beats expected and %0d l1 requests outstanding",
+               lengths[k], expected.size(), l1_outstanding);
+      core_reset(lengths[k]);
+
+      // first cycle of ready
+      while (req_ready !== 1'b1)
+        @(posedge clk);
+      $display("req_ready rose %0d cycles after the reset ended", u_checks.ready_delay);
+      wait_idle();
+      check_status_idle();
+
+      // back to the working base
+      set_meta_base(META_BASE);
+      flush();
+      push_traffic(first, 16, 40);
+      wait_idle();
+      check_status_idle();
+    end
+  endtask
+
+  // register ring
+  task automatic test_ring();
+    region_t first;
+    line_t reload;
+    bit [1023:0] offset;
+    bit [31:0] value;
+    bit [31:0] other;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit ok;
+    int previous;
+    int done;
+    bit busy_seen;
+    string seen;
+    string outcome;
+
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 16; r++)
+      build_region(first + region_t'(r), 1'b1, 1);
+    reload = {first + region_t'(5), 4'd3};
+    memory.store_line(reload, 3'd4, 1);
+    start_unit(META_BASE, 1'b0);
+
+    // reset values
+    u_ring.expect_read(REG_META_BASE_LO, 32'h0);
+    u_ring.expect_read(REG_META_BASE_HI, 32'h0);
+    u_ring.expect_read(REG_CONTROL, 32'h1);
+    u_ring.expect_read(REG_STATUS, 32'h9);
+    u_ring.expect_read(REG_BEATS, 32'h0);
+    u_ring.expect_read(8'h05, 32'h0);
+    u_ring.expect_read(8'hff, 32'h0);
+
+    // widths and unlisted addresses
+    u_ring.write(REG_META_BASE_LO, 32'hffff_ffff);
+    u_ring.write(REG_META_BASE_HI, 32'hffff_ffff);
+    u_ring.expect_read(REG_META_BASE_LO, 32'hffff_fff8);
+    u_ring.expect_read(REG_META_BASE_HI, 32'h0000_ffff);
+    u_ring.write(8'h07, 32'h1234_5678);
+    u_ring.expect_read(8'h07, 32'h0);
+    u_ring.write(REG_STATUS, 32'h0);
+    u_ring.write(REG_BEATS, 32'h77);
+    u_ring.expect_read(REG_STATUS, 32'h9);
+    u_ring.expect_read(REG_BEATS, 32'h0);
+    set_meta_base(META_BASE);
+    u_ring.expect_read(REG_META_BASE_LO, META_BASE[31:0]);
+    u_ring.expect_read(REG_META_BASE_HI, {16'd0, META_BASE[47:32]});
+
+    // forwarding around a request
+    for (int i = 0; i < 3; i++)
+      u_ring.send_foreign({2'd0, 6'(5 + i), 8'(i), 32'hf000_0000 | i});
+    u_ring.send_foreign({2'd2, 6'd0, 8'h02, 32'hf100_0002});
+    u_ring.send_foreign({2'd3, 6'd0, 8'h00, 32'hf200_0000});
+    u_ring.expect_read(REG_CONTROL, 32'h1);
+    u_ring.send_foreign({2'd1, 6'd63, 8'h00, 32'hf300_0000});
+    u_ring.send_foreign({2'd1, 6'd1, 8'h00, 32'hf400_0000});
+    repeat (8) @(posedge ring_clk);
+    $display("ring: %0d packets forwarded", u_ring.forwarded_count);
+    if (u_ring.forwarded_count != 7)
+      fail($sformatf("%0d of 7 packets for other nodes were forwarded", u_ring.forwarded_count));
+
+    // two requests back to back
+    previous = u_ring.bounced_count;
+    fork
+      u_ring.expect_read(REG_CONTROL, 32'h1);
+      u_ring.expect_read(REG_META_BASE_LO, META_BASE[31:0]);
+    join
+    $display("ring: %0d requests bounced while the node was busy", u_ring.bounced_count - previous);
+    if (u_ring.bounced_count == previous)
+      fail("a second request to the node was not forwarded while the first was served");
+
+    // enable cleared holds loads back
+    u_ring.write(REG_CONTROL, 32'h0);
+    wait_cycles(8);
+    previous = loads_accepted;
+    push_line({first, 4'd0});
+    wait_cycles(300);
+    if (loads_accepted != previous)
+      fail("a load was accepted with CONTROL.enable clear");
+    u_ring.write(REG_CONTROL, 32'h1);
+    wait_idle();
+
+    // ring reset during a write
+    for (int lane = 0; lane < 32; lane++)
+      offset[32*lane +: 32] = 32'((lane % 16) * 2048);
+    push({first, 11'd0}, offset, '1);
+    wait_idle();
+    push_traffic(first, 16, 150);
+    for (int delay = 0; delay < 8; delay++) begin
+      u_ring.read(REG_META_BASE_LO, old_value);
+      new_value = {16'h00ab, 8'(delay), 8'h00};
+      fork
+        u_ring.access(1'b1, REG_META_BASE_LO, new_value, value, ok, 40);
+        begin
+          repeat (delay + 1) @(posedge ring_clk);
+          ring_rst_n <= 1'b0;
+          repeat (3) @(posedge ring_clk);
+          ring_rst_n <= 1'b1;
+        end
+      join
+
+      // first cycle after the synchronizer
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      u_ring.read(REG_META_BASE_LO, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("META_BASE_LO reads %08h after a ring reset during its write, expected %08h or %08h",
+                       value, old_value, new_value));
+      outcome = (value == new_value) ? "took effect" : "was dropped";
+      $display("ring reset %0d cycles into a write: the write %s", delay, outcome);
+    end
+    wait_idle();
+    set_meta_base(META_BASE);
+    flush();
+
+    // flush during traffic
+    push_traffic(first, 16, 100);
+    done = loads_done;
+    while (loads_done < done + 20)
+      @(posedge clk);
+    u_ring.write(REG_CONTROL, 32'h3);
+    busy_seen = 1'b0;
+    do begin
+      u_ring.read(REG_STATUS, value);
+      u_ring.read(REG_CONTROL, other);
+      busy_seen |= value[1];
+    end while (other[1]);
+    if (other != 32'h1)
+      fail($sformatf("CONTROL reads %08h after a flush", other));
+    seen = busy_seen ? "seen" : "not seen";
+    $display("flush during traffic: STATUS.flush_busy %s", seen);
+    wait_idle();
+
+    // reload after a flush
+    push_line(reload);
+    wait_idle();
+    flush();
+    previous = l1_data_fetches[{reload, 2'd0}];
+    memory.store_line(reload, 3'd4, 2);
+    push_line(reload);
+    wait_idle();
+    if (l1_data_fetches[{reload, 2'd0}] != previous + 1)
+      fail("a line was not fetched again after a flush");
+    check_status_idle();
+  endtask
+
+  // BIST status poll
+  task automatic bist_poll(output bit [66:0] status, input int limit = 6);
+    bit [127:0] out;
+    int polls;
+    polls = 0;
+    do begin
+      u_jtag.shift_dr(67, '0, out);
+      status = out[66:0];
+      polls++;
+    end while (!status[1] && polls < limit);
+    if (!status[1])
+      fail("BIST run not done");
+  endtask
+
+  task automatic tap_reset_and_idcode();
+    bit [127:0] out;
+    @(posedge tck);
+    trst_n <= 1'b0;
+    repeat (3) @(posedge tck);
+    trst_n <= 1'b1;
+    repeat (2) @(posedge tck);
+    u_jtag.move(1'b0);
+    u_jtag.shift_dr(32, '0, out);
+    if (out[31:0] != IDCODE)
+      fail($sformatf("IDCODE reads %08h after a TAP reset", out[31:0]));
+  endtask
+
+  // TAP and BIST
+  task automatic test_tap();
+    region_t first;
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+    int previous;
+    int fetches;
+    longint drained;
+    longint started;
+
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 16; r++)
+      build_region(first + region_t'(r), 1'b1, 1);
+    start_unit();
+
+    // IDCODE after a TAP reset
+    tap_reset_and_idcode();
+
+    // BYPASS and unlisted codes
+    u_jtag.shift_ir(IR_BYPASS, captured);
+    u_jtag.shift_dr(9, 128'h0a5, out);
+    if (out[8:0] != 9'h14a)
+      fail($sformatf("BYPASS shifted out %03h, expected 14a", out[8:0]));
+    u_jtag.shift_ir(4'b0110, captured);
+    u_jtag.shift_dr(9, 128'h05a, out);
+    if (out[8:0] != 9'h0b4)
+      fail($sformatf("an unlisted instruction shifted out %03h, expected 0b4", out[8:0]));
+
+    // Test-Logic-Reset through TMS selects IDCODE
+    u_jtag.test_logic_reset();
+    u_jtag.shift_dr(32, '0, out);
+    if (out[31:0] != IDCODE)
+      fail($sformatf("IDCODE reads %08h after Test-Logic-Reset", out[31:0]));
+
+    // SCANCFG
+    u_jtag.shift_ir(IR_SCANCFG, captured);
+    u_jtag.shift_dr(8, 128'ha5, out);
+    if (out[7:0] != 8'h00)
+      fail($sformatf("SCANCFG reads %02h after reset", out[7:0]));
+    u_jtag.shift_dr(8, 128'h3c, out);
+    if (out[7:0] != 8'ha5)
+      fail($sformatf("SCANCFG reads %02h, expected a5", out[7:0]));
+    tap_reset_and_idcode();
+    u_jtag.shift_ir(IR_SCANCFG, captured);
+    u_jtag.shift_dr(8, '0, out);
+    if (out[7:0] != 8'h00)
+      fail($sformatf("SCANCFG reads %02h after a TAP reset", out[7:0]));
+
+    // BIST with loads pending
+    for (int i = 0; i < 8; i++)
+      push_line({first, 4'(i)});
+    wait_idle();
+    l1_latency_min = 300;
+    l1_latency_max = 300;
+    u_jtag.shift_ir(IR_BIST, captured);
+    started = cycle;
+    fork
+      u_jtag.shift_dr(67, 128'h1, out);
+      begin
+        repeat (62) @(posedge tck);
+        for (int i = 0; i < 12; i++)
+          push_line({first + region_t'(1 + i % 4), 4'(i)});
+      end
+    join
+    $display("BIST started with %0d beats outstanding", expected.size());
+    while (expected.size() > 0 || request_queue.size() > 0)
+      @(posedge clk);
+    if (loads_done == 0)
+      fail("no load returned");
+    drained = cycle;
+    l1_latency_min = 30;
+    l1_latency_max = 30;
+    fetches = l1_meta_fetches[first];
+    previous = loads_accepted;
+    push_line({first, 4'd0});
+    while (loads_accepted == previous && cycle - drained < 1500)
+      @(posedge clk);
+    if (loads_accepted != previous)
+      fail($sformatf("a load was accepted %0d cycles after the drain for BIST", cycle - drained));
+    while (cycle - drained < 2800)
+      @(posedge clk);
+    bist_poll(status);
+    if (status[2:0] != 3'b110 || status[66:3] != '0)
+      fail($sformatf("BIST status %017h, expected pass", status));
+    $display("BIST run through the TAP: %0d core cycles from the start of its scan to its result", cycle - started);
+    if (cycle - started > 40000)
+      fail("BIST run through the TAP took more than 40,000 core cycles");
+    wait_idle();
+
+    // metadata refetched after BIST
+    if (l1_meta_fetches[first] != fetches + 1)
+      fail("metadata was not fetched again after a BIST run");
+
+    // TAP reset during a run
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    u_jtag.idle(6);
+
+    // Shift three bits only, to see busy. The update then puts fail[0] into the start bit, which is clear during a run.
+    u_jtag.shift_dr(3, '0, out);
+    if (out[1:0] != 2'b01)
+      fail($sformatf("BIST status %017h shortly after a start, expected busy", out[66:0]));
+    tap_reset_and_idcode();
+    u_jtag.shift_ir(IR_BIST, captured);
+    bist_poll(status);
+    if (status[2:0] != 3'b110 || status[66:3] != '0)
+      fail($sformatf("BIST status %017h after a TAP reset during the run, expected pass", status));
+    push_line({first, 4'd2});
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // cold streams
+  task automatic test_cold();
+    region_t first;
+    region_t one_bank [$];
+    region_t region;
+    int start_beats;
+    longint start_cycle;
+    int beats;
+
+    first = DATA_BASE[47:11] + 24;
+    for (int r = 0; r < 48; r++) begin
+      build_region(first + region_t'(r), 1'b1, 12);
+      if (r > 0 && region_bank(first + region_t'(r)) == region_bank(first + region_t'(r - 1)))
+        fail("successive regions map to one bank");
+    end
+    region = DATA_BASE[47:11] + 256;
+    while (one_bank.size() < 6) begin
+      region = region_in_bank(region + 1, 3);
+      build_region(region, 1'b1, 0);
+      one_bank.push_back(region);
+    end
+    start_unit();
+
+    // stream across 64 KB
+    for (int i = 0; i < 48 * 16; i++)
+      push_line({first, 4'd0} + line_t'(i));
+    start_beats = beats_seen;
+    while (beats_seen < start_beats + 256)
+      @(posedge clk);
+    start_beats = beats_seen;
+    wait_cycles(1024);
+    beats = beats_seen - start_beats;
+    $display("cold stream: %0d half-lines per 1000 cycles (the port allows 32/33, 970)", beats * 1000 / 1024);
+    wait_idle();
+
+    // one-bank stream
+    l1_latency_min = 40;
+    l1_latency_max = 40;
+    start_beats = beats_seen;
+    start_cycle = cycle;
+    foreach (one_bank[k])
+      for (int i = 0; i < 16; i++)
+        push_line({one_bank[k], 4'(i)});
+    wait_loads();
+    beats = beats_seen - start_beats;
+    $display("one-bank stream: %0d beats in %0d cycles", beats, cycle - start_cycle);
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // random loads
+  task automatic test_random();
+    region_t first;
+    bit [1023:0] offset;
+    bit [31:0] mask;
+    addr_t base;
+    int kind;
+    bit [31:0] value;
+
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 64; r++)
+      build_region(first + region_t'(r), random_below(5) != 0, 1 + random_below(2));
+    start_unit();
+    l1_in_order = 1'b0;
+    l1_latency_min = 1;
+    l1_latency_max = 120;
+    l1_random_hold = 1'b1;
+    request_gap_max = 3;
+
+    for (int i = 0; i < 300; i++) begin
+      base = {first + region_t'(random_below(80)), 11'(random_below(2048))};
+      mask = next_random();
+      case (random_below(8))
+        0: mask = '1;
+        1: mask = mask & next_random() & next_random();
+        2: mask = (random_below(4) == 0) ? '0 : mask;
+        default: ;
+      endcase
+      kind = random_below(6);
+      for (int lane = 0; lane < 32; lane++)
+        case (kind)
+          0: offset[32*lane +: 32] = 32'(4 * lane);
+          1: offset[32*lane +: 32] = 32'(random_below(4096));
+          2: offset[32*lane +: 32] = next_random();
+          3: offset[32*lane +: 32] = 32'(4 * (lane / 2));
+          4: offset[32*lane +: 32] = 32'((lane / 4) * 128 * random_below(3) + (lane % 4) * 4);
+          default: offset[32*lane +: 32] = 32'(random_below(64) * 2048 + random_below(128));
+        endcase
+      push(base, offset, mask);
+      if (i == 150) begin
+        while (request_queue.size() > 40)
+          @(posedge clk);
+        u_ring.write(REG_CONTROL, 32'h3);
+        do
+          u_ring.read(REG_CONTROL, value);
+        while (value[1]);
+      end
+    end
+    wait_idle();
+    l1_random_hold = 1'b0;
+    request_gap_max = 0;
+    check_status_idle();
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    memory = new();
+    memory.meta_base = META_BASE;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = seed;
+    random_state = random_state ^ 32'h5bd1_e995;
+    $display("test %s, seed %0d, clock period %0.3f ns", test, random_state, period_ns);
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "codes": test_codes();
+      "patterns": test_patterns();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "tap": test_tap();
+      "cold": test_cold();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d loads, %0d beats checked in %0d cycles", loads_accepted, beats_seen, cycle);
+    if (errors == 0 && loads_done > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, %0d loads done", errors, loads_done);
+    $finish;
+  end
+
+endmodule

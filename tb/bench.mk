@@ -4,8 +4,9 @@ BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 0.909
 BENCH_RTL ?= rtl/common/lsu_pkg.sv \
 	$(filter-out rtl/common/lsu_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	rtl/top/lsu_floorplan.sv \
 	$(wildcard rtl/bank/*.sv) \
-	$(wildcard rtl/top/*.sv) \
+	$(filter-out rtl/top/lsu_floorplan.sv,$(wildcard rtl/top/*.sv)) \
 	$(wildcard sim/*.v)
 BENCH_FILES = $(shell cat tb/files.f)
 BENCH_RUNS = \

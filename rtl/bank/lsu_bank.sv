@@ -39,6 +39,10 @@ module lsu_bank #(
 
   localparam int EW = $clog2(PENDING);
 
+  // reset
+  logic rst_n_q;
+  logic reset_n;
+
   // port registers of the flush and the test bus
   logic       flush_q;
   logic       bist_en_q;
@@ -47,6 +51,11 @@ module lsu_bank #(
   logic [7:0] bist_addr_q;
   logic       bist_pattern_q;
   logic       bist_clear_q;
+
+  // lookup
+  logic                       look_take;
+  logic [lsu_pkg::LINE_W-1:0] look_line;
+  logic [33:0]                b_region;
 
   // intake
   logic                       head_valid;
@@ -63,8 +72,6 @@ module lsu_bank #(
   logic [31:0]  pinned;
   logic         ob_read;
   logic [5:0]   ob_read_addr;
-  logic         ob_ce;
-  logic [5:0]   ob_addr;
   logic [511:0] ob_rdata;
   logic [4:0]   nonres_slot;
   logic         nonres_value;
@@ -155,8 +162,16 @@ module lsu_bank #(
   logic [15:0]   beat_mask;
   logic [15:0]   beat_nonres;
 
+  // the reset is registered at the port like the other inputs, so its fan-out starts at a flop
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_n_q <= rst_n;
+  end
+
+  // scan modes take the reset from the pin
+  assign reset_n = test_mode ? rst_n : rst_n_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       flush_q <= 1'b0;
       bist_en_q <= 1'b0;
       bist_valid_q <= 1'b0;
@@ -182,7 +197,7 @@ module lsu_bank #(
     .PENDING(PENDING)
   ) u_intake (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .test_mode    (test_mode),
     .lreq_valid   (lreq_valid),
     .lreq_line    (lreq_line),
@@ -203,13 +218,15 @@ module lsu_bank #(
     .EW     (EW)
   ) u_miss_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_mode      (test_mode),
     .head_valid     (head_valid),
     .head_line      (head_line),
     .head_mask      (head_mask),
     .head_word      (head_word),
     .head_take      (head_take),
+    .look_take      (look_take),
+    .look_line      (look_line),
     .ob_hit         (ob_hit),
     .ob_slot        (ob_slot),
     .ob_victim_ok   (ob_victim_ok),
@@ -219,6 +236,7 @@ module lsu_bank #(
     .b_valid        (b_valid),
     .b_entry        (b_entry),
     .b_hit          (b_hit),
+    .b_region       (b_region),
     .c_valid        (c_valid),
     .c_entry        (c_entry),
     .c_code         (c_code),
@@ -284,14 +302,15 @@ module lsu_bank #(
     .EW(EW)
   ) u_meta_cache (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .flush       (flush_q),
     .look_valid  (look_valid),
-    .look_line   (head_line),
+    .look_line   (look_line),
     .look_entry  (look_entry),
     .b_valid     (b_valid),
     .b_entry     (b_entry),
     .b_hit       (b_hit),
+    .b_region    (b_region),
     .c_valid     (c_valid),
     .c_entry     (c_entry),
     .c_code      (c_code),
@@ -312,7 +331,7 @@ module lsu_bank #(
     .EW(EW)
   ) u_fetch (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .fetch_credit(fetch_credit),
     .meta_req    (meta_req),
     .meta_entry  (meta_entry),
@@ -332,7 +351,7 @@ module lsu_bank #(
     .EW(EW)
   ) u_fill (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .test_mode (test_mode),
     .fill_valid(fill_valid),
     .fill_id   (fill_id),
@@ -350,7 +369,7 @@ module lsu_bank #(
 
   lsu_bank_in_buffer u_in_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .write        (fill_write),
     .write_row    (fill_row),
     .wdata        (fill_sector_data),
@@ -376,7 +395,7 @@ module lsu_bank #(
     .EW(EW)
   ) u_decomp (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .test_mode  (test_mode),
     .load       (dec_load),
     .load_null  (dec_load_null),
@@ -396,30 +415,27 @@ module lsu_bank #(
     .out_data   (dec_out_data)
   );
 
-  // out-buffer port, decompressed half-lines written and hit half-lines read
-  assign ob_ce = dec_out_valid || ob_read;
-  assign ob_addr = dec_out_valid ? {dec_out_slot, dec_out_half} : ob_read_addr;
-
   lsu_bank_out_buffer u_out_buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .test_mode        (test_mode),
     .flush            (flush_q),
-    .look_line        (head_line),
+    .look_line        (look_line),
     .look_hit         (ob_hit),
     .look_slot        (ob_slot),
     .victim_ok        (ob_victim_ok),
-    .look_take        (head_take),
+    .look_take        (look_take),
     .pinned           (pinned),
     .nonres_write     (dec_out_valid),
     .nonres_write_slot(dec_out_slot),
     .nonres_value     (dec_out_nonres),
     .nonres_read_slot (nonres_slot),
     .nonres_read      (nonres_value),
-    .ce               (ob_ce),
-    .we               (dec_out_valid),
-    .addr             (ob_addr),
+    .write            (dec_out_valid),
+    .write_addr       ({dec_out_slot, dec_out_half}),
     .wdata            (dec_out_data),
+    .read             (ob_read),
+    .read_addr        (ob_read_addr),
     .rdata            (ob_rdata),
     .bist_en          (bist_en_q),
     .bist_valid       (bist_valid_q),
@@ -434,7 +450,7 @@ module lsu_bank #(
     .EW(EW)
   ) u_slot (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .dec_valid   (dec_out_valid),
     .dec_half    (dec_out_half),
@@ -460,7 +476,7 @@ module lsu_bank #(
 
   lsu_bank_beat_queue u_beat_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .test_mode    (test_mode),
     .beat_valid   (beat_valid),
     .beat_half    (beat_half),
@@ -483,9 +499,5 @@ module lsu_bank #(
     .lbeat_nonres (lbeat_nonres),
     .retire       (retire)
   );
-
-`ifndef SYNTHESIS
-  out_buffer_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(dec_out_valid && ob_read));
-`endif
 
 endmodule

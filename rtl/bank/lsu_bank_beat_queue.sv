@@ -33,6 +33,9 @@ module lsu_bank_beat_queue (
   logic [2:0]    read_ptr;
   logic [BW-1:0] head;
   logic [3:0]    reserved;
+  logic [3:0]    reserved_none;
+  logic [3:0]    reserved_one;
+  logic [3:0]    reserved_two;
   logic [3:0]    ready_owed;
   logic [3:0]    owed_after_commit;
   logic [3:0]    owed_without_commit;
@@ -94,14 +97,22 @@ module lsu_bank_beat_queue (
   end
 
   // places promised but not yet pulled
+  // the three sums are formed ahead of the late reserve from the miss queue, which only selects
   assign room_one = reserved <= 4'd7;
   assign room_two = reserved <= 4'd6;
+  assign reserved_none = reserved - {3'd0, pull_q};
+  assign reserved_one = reserved_none + 4'd1;
+  assign reserved_two = reserved_none + 4'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
+    end else if (!reserve) begin
+      reserved <= reserved_none;
+    end else if (reserve_beats == 2'd2) begin
+      reserved <= reserved_two;
     end else begin
-      reserved <= reserved + (reserve ? {2'd0, reserve_beats} : 4'd0) - {3'd0, pull_q};
+      reserved <= reserved_one;
     end
   end
 
@@ -124,7 +135,7 @@ module lsu_bank_beat_queue (
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) reserved <= 4'd8);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 4'd8);
 `endif
 
 endmodule

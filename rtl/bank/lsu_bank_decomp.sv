@@ -27,6 +27,9 @@ module lsu_bank_decomp #(
   logic [1:0]    token_sector;
   logic [2:0]    token_code;
   logic          token_phase;
+  logic          token_nonres;
+  logic [4:0]    token_slot;
+  logic [EW-1:0] token_entry;
   logic          form_const;
   logic          form_delta8;
   logic          form_delta16;
@@ -43,6 +46,10 @@ module lsu_bank_decomp #(
   logic          done;
   logic [511:0]  window;
   logic [31:0]   delta [16];
+  logic          half_valid;
+  logic          half_index;
+  logic [511:0]  half_data;
+  logic          out_clk;
 
   // sectors of one line pass a two-sector window
   lsu_clock_gate u_sector_gate (
@@ -93,9 +100,9 @@ module lsu_bank_decomp #(
       form_delta16 <= !load_null && (load_code == lsu_pkg::CODE_DELTA16);
       form_raw <= !load_null && (load_code == lsu_pkg::CODE_RAW);
       delta8_upper <= load_sector == 2'd1;
-      out_nonres <= load_nonres;
-      out_slot <= load_slot;
-      out_entry <= load_entry;
+      token_nonres <= load_nonres;
+      token_slot <= load_slot;
+      token_entry <= load_entry;
     end
   end
 
@@ -129,15 +136,14 @@ module lsu_bank_decomp #(
   assign two_halves = gives_half0 && gives_half1;
   assign done = token_valid && (!two_halves || token_phase);
   assign accept = !token_valid || done;
-  assign idle = !token_valid;
-  assign out_valid = token_valid && (gives_half0 || gives_half1);
-  assign out_half = two_halves ? token_phase : gives_half1;
+  assign half_valid = token_valid && (gives_half0 || gives_half1);
+  assign half_index = two_halves ? token_phase : gives_half1;
 
   // half-line
   // the window holds the previous sector in bytes 0-31 and the current one in bytes 32-63.
   // both delta forms then read fixed places: 16-bit deltas at halfwords 2 to 17, and 8-bit
   // deltas at bytes 36 to 51 for half 0 (sector 0 alone) and 20 to 35 for half 1. The form
-  // is decoded at load to keep the code off the path into the out-buffer's write data.
+  // is decoded at load to keep the code off the path into the output register.
   assign window = {current_q, previous_q};
 
   always_comb begin
@@ -154,15 +160,49 @@ module lsu_bank_decomp #(
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       if (form_raw) begin
-        out_data[32 * i +: 32] = window[32 * i +: 32];
+        half_data[32 * i +: 32] = window[32 * i +: 32];
       end else if (form_const) begin
-        out_data[32 * i +: 32] = base_q;
+        half_data[32 * i +: 32] = base_q;
       end else if (form_delta8 || form_delta16) begin
-        out_data[32 * i +: 32] = base_q + delta[i];
+        half_data[32 * i +: 32] = base_q + delta[i];
       end else begin
-        out_data[32 * i +: 32] = '0;
+        half_data[32 * i +: 32] = '0;
       end
     end
   end
+
+  // output register
+  // the half-line is registered before the out-buffer write and the slot stage, because the
+  // adders and the wire to the out-buffer pins do not fit one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= half_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      out_half <= half_index;
+      out_nonres <= token_nonres;
+      out_slot <= token_slot;
+      out_entry <= token_entry;
+    end
+  end
+
+  lsu_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (half_valid),
+    .test_mode(test_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= half_data;
+  end
+
+  // busy until the last half-line has left the output register
+  assign idle = !token_valid && !out_valid;
 
 endmodule

@@ -45,10 +45,11 @@ module lsu_bank_in_buffer (
   lsu_sram_line u_macro (
     .clk         (clk),
     .rst_n       (rst_n),
-    .ce          (write || read),
-    .we          (write),
-    .addr        (write ? write_row : read_row),
+    .write       (write),
+    .write_addr  (write_row),
     .wdata       (wdata),
+    .read        (read),
+    .read_addr   (read_row),
     .rdata       (rdata),
     .bist_en     (bist_en),
     .bist_valid  (bist_valid),
@@ -60,8 +61,7 @@ module lsu_bank_in_buffer (
   );
 
 `ifndef SYNTHESIS
-  single_access: assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
-  no_overdraw: assert property (@(posedge clk) disable iff (!rst_n) !(alloc && !alloc_ok));
+  no_overdraw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alloc && !alloc_ok));
 `endif
 
 endmodule

@@ -118,7 +118,7 @@ module lsu_bank_intake #(
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !pop && (count == (PW + 1)'(DEPTH))));
 `endif
 

@@ -10,6 +10,7 @@ module lsu_bank_meta_cache #(
   output logic                       b_valid,
   output logic [EW-1:0]              b_entry,
   output logic                       b_hit,
+  output logic [33:0]                b_region,
   output logic                       c_valid,
   output logic [EW-1:0]              c_entry,
   output logic [2:0]                 c_code,
@@ -44,8 +45,6 @@ module lsu_bank_meta_cache #(
   logic [63:0]   data_fill_word_q;
   logic [3:0]    c_index;
   logic [63:0]   data_rdata;
-  logic          data_ce;
-  logic [7:0]    data_addr;
 
   // tree bits: 0 picks the pair, 1 and 2 the way within ways 0-1 and 2-3
   function automatic logic [2:0] touch(input logic [2:0] bits, input logic [1:0] way);
@@ -92,10 +91,11 @@ module lsu_bank_meta_cache #(
     lsu_sram_tag u_tag (
       .clk         (clk),
       .rst_n       (rst_n),
-      .ce          (look_valid || write_way),
-      .we          (write_way),
-      .addr        (fill_valid ? fill_set : look_line[12:7]),
+      .write       (write_way),
+      .write_addr  (fill_set),
       .wdata       (fill_tag),
+      .read        (look_valid),
+      .read_addr   (look_line[12:7]),
       .rdata       (tag_rdata[w]),
       .bist_en     (bist_en),
       .bist_valid  (bist_valid),
@@ -133,6 +133,7 @@ module lsu_bank_meta_cache #(
 
   assign hit_index = {hit_way[3] || hit_way[2], hit_way[3] || hit_way[1]};
   assign b_hit = b_valid && (hit_way != 4'b0000);
+  assign b_region = {b_tag, b_set};
 
   // valid bits and tree LRU
   // a fill and a hit on one set in one cycle keep the fill's update only.
@@ -174,16 +175,14 @@ module lsu_bank_meta_cache #(
     end
   end
 
-  assign data_ce = b_hit || data_fill_q;
-  assign data_addr = data_fill_q ? data_fill_addr_q : {b_set, hit_index};
-
   lsu_sram_meta u_data (
     .clk         (clk),
     .rst_n       (rst_n),
-    .ce          (data_ce),
-    .we          (data_fill_q),
-    .addr        (data_addr),
+    .write       (data_fill_q),
+    .write_addr  (data_fill_addr_q),
     .wdata       (data_fill_word_q),
+    .read        (b_hit),
+    .read_addr   ({b_set, hit_index}),
     .rdata       (data_rdata),
     .bist_en     (bist_en),
     .bist_valid  (bist_valid),
@@ -212,10 +211,5 @@ module lsu_bank_meta_cache #(
 
   assign c_code = data_rdata[3 * c_index +: 3];
   assign c_resident = data_rdata[48];
-
-`ifndef SYNTHESIS
-  tag_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(look_valid && fill_valid));
-  data_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(b_hit && data_fill_q));
-`endif
 
 endmodule

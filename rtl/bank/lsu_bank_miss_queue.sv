@@ -10,6 +10,8 @@ module lsu_bank_miss_queue #(
   input  logic [31:0]                head_mask,
   input  logic [159:0]               head_word,
   output logic                       head_take,
+  output logic                       look_take,
+  output logic [lsu_pkg::LINE_W-1:0] look_line,
   input  logic                       ob_hit,
   input  logic [4:0]                 ob_slot,
   input  logic                       ob_victim_ok,
@@ -19,6 +21,7 @@ module lsu_bank_miss_queue #(
   input  logic                       b_valid,
   input  logic [EW-1:0]              b_entry,
   input  logic                       b_hit,
+  input  logic [33:0]                b_region,
   input  logic                       c_valid,
   input  logic [EW-1:0]              c_entry,
   input  logic [2:0]                 c_code,
@@ -82,6 +85,7 @@ module lsu_bank_miss_queue #(
 
   // entries
   logic [PENDING-1:0]         entry_valid;
+  logic [PENDING-1:0]         entry_looked;
   logic [PENDING-1:0]         entry_hit;
   logic [PENDING-1:0]         entry_wait;
   logic [PENDING-1:0]         entry_meta_req;
@@ -94,12 +98,20 @@ module lsu_bank_miss_queue #(
   logic [4:0]                 entry_slot [PENDING];
   logic [EW-1:0]              entry_owner [PENDING];
   logic [2:0]                 entry_code [PENDING];
+  logic [2:0]                 entry_rows [PENDING];
+  logic [1:0]                 entry_final [PENDING];
+  logic [1:0]                 entry_beats [PENDING];
   logic [5:0]                 entry_base [PENDING];
 
   // pointers
   logic [EW-1:0] tail;
   logic [EW-1:0] head;
   logic [EW:0]   count;
+  logic [EW-1:0] look_ptr;
+  logic [EW:0]   unlooked;
+  logic          look_backlog;
+  logic          look_have;
+  logic [31:0]   pinned_now;
   logic [EW-1:0] fetch_ptr;
   logic [EW:0]   fetch_count;
   logic [1:0]    fetch_sector;
@@ -111,7 +123,6 @@ module lsu_bank_miss_queue #(
 
   // stage b
   logic                b_miss;
-  logic [33:0]         b_region;
   logic                b_fill_match;
   logic [PENDING-1:0]  b_wait_match;
   logic                b_follow;
@@ -127,6 +138,7 @@ module lsu_bank_miss_queue #(
   logic                feed_room_ok;
   logic                feed_last;
   logic                feed_arrived;
+  logic                feed_pair;
   logic                dec_quiet;
   logic                hit_issue;
   logic                null_load;
@@ -137,12 +149,19 @@ module lsu_bank_miss_queue #(
   // buffered token on its way to the decompressor
   logic                token_q;
   logic                token_last;
+  logic                token_pair;
   logic [1:0]          token_beats;
   logic [1:0]          token_sector;
   logic [2:0]          token_code;
   logic                token_nonres;
   logic [4:0]          token_slot;
   logic [EW-1:0]       token_entry;
+
+  // line-beats announced a cycle after their last token
+  logic                commit_now;
+  logic                commit_late;
+  logic                commit_late_q;
+  logic [1:0]          commit_late_beats;
 
   // hit reads
   logic                second_q;
@@ -158,6 +177,11 @@ module lsu_bank_miss_queue #(
   logic [2:0]          fetch_rows;
   logic                fetch_last;
 
+  // sectors of a code, zero for a nonresident or reserved line
+  logic [2:0]          fill_rows [PENDING];
+  logic [2:0]          c_rows;
+  logic [2:0]          b_rows;
+
   function automatic logic [EW-1:0] step_index(input logic [EW-1:0] index);
     return (index == EW'(PENDING - 1)) ? '0 : index + 1'b1;
   endfunction
@@ -165,6 +189,11 @@ module lsu_bank_miss_queue #(
   // sectors a line costs; nonresident and reserved lines cost none
   function automatic logic [2:0] rows_of(input logic [2:0] code, input logic nonres);
     return nonres ? 3'd0 : code;
+  endfunction
+
+  // index of the last sector, zero when there is none
+  function automatic logic [1:0] final_of(input logic [2:0] rows);
+    return (rows == 3'd0) ? 2'd0 : 2'(rows - 3'd1);
   endfunction
 
   function automatic logic [2:0] code_of(input logic [63:0] word, input logic [3:0] index);
@@ -175,17 +204,26 @@ module lsu_bank_miss_queue #(
     return !word[48] || (word[3 * index +: 3] > lsu_pkg::CODE_RAW);
   endfunction
 
-  // stage a, allocation in arrival order
-  assign head_take = head_valid && (count != (EW + 1)'(PENDING)) && (ob_hit || (ob_victim_ok && !fill_meta));
-  assign look_valid = head_take && !ob_hit;
-  assign look_entry = tail;
+  // stage a, allocation on arrival
+  // a line request takes a free entry whether or not it can be looked up, because the top's
+  // credits count the entries and the intake queue holds only what the entries cannot.
+  assign head_take = head_valid && (count != (EW + 1)'(PENDING));
+
+  // lookup of the oldest entry not yet looked up, or else of the arriving request
+  // a metadata fill takes the lookup slot, but an out-buffer hit needs no metadata and goes on.
+  assign look_backlog = unlooked != '0;
+  assign look_line = look_backlog ? entry_line[look_ptr] : head_line;
+  assign look_have = look_backlog || head_take;
+  assign look_take = look_have && (ob_hit || (ob_victim_ok && !fill_meta));
+  assign look_valid = look_take && !ob_hit;
+  assign look_entry = look_ptr;
 
   for (genvar e = 0; e < PENDING; e++) begin : g_entry
     logic entry_clk;
 
     lsu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (head_valid && (count != (EW + 1)'(PENDING)) && (tail == EW'(e))),
+      .enable   (head_take && (tail == EW'(e))),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
     );
@@ -193,17 +231,18 @@ module lsu_bank_miss_queue #(
     logic [lsu_pkg::LINE_W-1:0] line;
     logic [31:0]                mask;
     logic [159:0]               word;
+    logic [1:0]                 beats;
     logic [4:0]                 slot;
 
-    // the free tail entry takes the intake head in every cycle, and the request is kept once taken
     always_ff @(posedge entry_clk) begin
       line <= head_line;
       mask <= head_mask;
       word <= head_word;
+      beats <= 2'(|head_mask[15:0]) + 2'(|head_mask[31:16]);
     end
 
     always_ff @(posedge clk) begin
-      if (head_take && (tail == EW'(e))) begin
+      if (look_take && (look_ptr == EW'(e))) begin
         slot <= ob_slot;
       end
     end
@@ -211,21 +250,32 @@ module lsu_bank_miss_queue #(
     assign entry_line[e] = line;
     assign entry_mask[e] = mask;
     assign entry_word[e] = word;
+    assign entry_beats[e] = beats;
     assign entry_slot[e] = slot;
   end
 
+  // out-buffer lines held by entries
+  // the set is registered to keep the entries off the victim search, and the out-buffer adds
+  // the slot of the last lookup, which the register does not hold yet.
   always_comb begin
-    pinned = '0;
+    pinned_now = '0;
     for (int e = 0; e < PENDING; e++) begin
-      if (entry_valid[e]) begin
-        pinned[entry_slot[e]] = 1'b1;
+      if (entry_valid[e] && entry_looked[e]) begin
+        pinned_now[entry_slot[e]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pinned <= '0;
+    end else begin
+      pinned <= pinned_now;
     end
   end
 
   // stage b, a metadata miss joins the fetch of its region or starts one
   assign b_miss = b_valid && !b_hit;
-  assign b_region = entry_line[b_entry][40:7];
   assign owner_line = entry_line[fill_entry];
   assign b_fill_match = fill_meta && (meta_fill_line[40:7] == b_region);
 
@@ -245,6 +295,7 @@ module lsu_bank_miss_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_looked <= '0;
       entry_hit <= '0;
       entry_wait <= '0;
       entry_meta_req <= '0;
@@ -276,11 +327,16 @@ module lsu_bank_miss_queue #(
       end
       if (head_take) begin
         entry_valid[tail] <= 1'b1;
-        entry_hit[tail] <= ob_hit;
+        entry_looked[tail] <= 1'b0;
+        entry_hit[tail] <= 1'b0;
         entry_wait[tail] <= 1'b0;
         entry_meta_req[tail] <= 1'b0;
         entry_meta_ok[tail] <= 1'b0;
         entry_arrived[tail] <= '0;
+      end
+      if (look_take) begin
+        entry_looked[look_ptr] <= 1'b1;
+        entry_hit[look_ptr] <= ob_hit;
       end
       if (line_done) begin
         entry_valid[info_entry] <= 1'b0;
@@ -288,21 +344,40 @@ module lsu_bank_miss_queue #(
     end
   end
 
+  // the sector count and last sector index are kept beside the code for the fetch and feed
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      fill_rows[e] = rows_of(code_of(fill_word, entry_line[e][3:0]), nonres_of(fill_word, entry_line[e][3:0]));
+    end
+  end
+
+  assign c_rows = rows_of(c_code, !c_resident || (c_code > lsu_pkg::CODE_RAW));
+  assign b_rows = rows_of(code_of(fill_word, entry_line[b_entry][3:0]), nonres_of(fill_word, entry_line[b_entry][3:0]));
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < PENDING; e++) begin
       if (fill_meta && entry_wait[e] && (entry_owner[e] == meta_fill_entry)) begin
         entry_code[e] <= code_of(fill_word, entry_line[e][3:0]);
         entry_nonres[e] <= nonres_of(fill_word, entry_line[e][3:0]);
+        entry_rows[e] <= fill_rows[e];
+        entry_final[e] <= final_of(fill_rows[e]);
       end
     end
     if (c_valid) begin
       entry_code[c_entry] <= c_code;
       entry_nonres[c_entry] <= !c_resident || (c_code > lsu_pkg::CODE_RAW);
+      entry_rows[c_entry] <= c_rows;
+      entry_final[c_entry] <= final_of(c_rows);
     end
     if (b_miss && b_fill_match) begin
       entry_code[b_entry] <= code_of(fill_word, entry_line[b_entry][3:0]);
       entry_nonres[b_entry] <= nonres_of(fill_word, entry_line[b_entry][3:0]);
-    end else if (b_miss) begin
+      entry_rows[b_entry] <= b_rows;
+      entry_final[b_entry] <= final_of(b_rows);
+    end
+    // the owner matters only once the entry waits, so it is written on every lookup to keep the
+    // tag compare off this path
+    if (b_valid) begin
       entry_owner[b_entry] <= b_follow ? b_owner : b_entry;
     end
     if (alloc) begin
@@ -316,6 +391,8 @@ module lsu_bank_miss_queue #(
       tail <= '0;
       head <= '0;
       count <= '0;
+      look_ptr <= '0;
+      unlooked <= '0;
     end else begin
       if (head_take) begin
         tail <= step_index(tail);
@@ -323,7 +400,11 @@ module lsu_bank_miss_queue #(
       if (line_done) begin
         head <= step_index(head);
       end
+      if (look_take) begin
+        look_ptr <= step_index(look_ptr);
+      end
       count <= count + (EW + 1)'(head_take) - (EW + 1)'(line_done);
+      unlooked <= unlooked + (EW + 1)'(head_take) - (EW + 1)'(look_take);
     end
   end
 
@@ -342,8 +423,8 @@ module lsu_bank_miss_queue #(
 
   // data fetch, in entry order; in-buffer rows are taken with sector 0
   assign fetch_has = fetch_count != '0;
-  assign fetch_rows = rows_of(entry_code[fetch_ptr], entry_nonres[fetch_ptr]);
-  assign fetch_last = fetch_sector == 2'(fetch_rows - 3'd1);
+  assign fetch_rows = entry_rows[fetch_ptr];
+  assign fetch_last = fetch_sector == entry_final[fetch_ptr];
   assign data_req = fetch_has && !entry_hit[fetch_ptr] && entry_meta_ok[fetch_ptr] && (fetch_rows != 3'd0)
                     && ((fetch_sector != 2'd0) || alloc_ok);
   assign data_entry = fetch_ptr;
@@ -367,7 +448,7 @@ module lsu_bank_miss_queue #(
       end else if (data_grant) begin
         fetch_sector <= fetch_sector + 2'd1;
       end
-      fetch_count <= fetch_count + (EW + 1)'(head_take) - (EW + 1)'(fetch_advance);
+      fetch_count <= fetch_count + (EW + 1)'(look_take) - (EW + 1)'(fetch_advance);
     end
   end
 
@@ -381,10 +462,11 @@ module lsu_bank_miss_queue #(
   assign feed_has = feed_count != '0;
   assign feed_hit = entry_hit[feed_ptr];
   assign feed_ready = feed_has && !feed_hit && entry_meta_ok[feed_ptr];
-  assign feed_rows = rows_of(entry_code[feed_ptr], entry_nonres[feed_ptr]);
-  assign feed_beats = 2'(|entry_mask[feed_ptr][15:0]) + 2'(|entry_mask[feed_ptr][31:16]);
+  assign feed_rows = entry_rows[feed_ptr];
+  assign feed_beats = entry_beats[feed_ptr];
   assign feed_room = (feed_beats == 2'd2) ? room_two : room_one;
-  assign feed_last = (feed_rows == 3'd0) || (feed_sector == 2'(feed_rows - 3'd1));
+  assign feed_last = feed_sector == entry_final[feed_ptr];
+  assign feed_pair = entry_code[feed_ptr] == lsu_pkg::CODE_CONST;
   assign feed_room_ok = !feed_last || feed_room;
   assign feed_arrived = entry_arrived[feed_ptr][feed_sector];
   assign dec_quiet = dec_idle && !token_q;
@@ -410,11 +492,16 @@ module lsu_bank_miss_queue #(
   assign feed_step = direct_load || buffer_issue;
   assign feed_advance = hit_issue || null_load || (feed_step && feed_last);
   // line-beat places are reserved when the last token of a line is taken, and the line-beats are
-  // announced when that token enters the decompressor
+  // announced when that token enters the decompressor. A token that gives both halves (a null
+  // line or a constant) reaches the line-beat queue a cycle later than one that gives half 1
+  // alone, behind the decompressor's output register, so its line-beats are announced a cycle
+  // later.
   assign reserve = hit_issue || null_load || (feed_step && feed_last);
   assign reserve_beats = feed_beats;
-  assign commit = hit_issue || null_load || (direct_load && feed_last) || (token_q && token_last);
-  assign commit_beats = token_q ? token_beats : feed_beats;
+  assign commit_now = (direct_load && feed_last && !feed_pair) || (token_q && token_last && !token_pair);
+  assign commit_late = null_load || (direct_load && feed_last && feed_pair) || (token_q && token_last && token_pair);
+  assign commit = hit_issue || commit_now || commit_late_q;
+  assign commit_beats = commit_late_q ? commit_late_beats : token_q ? token_beats : feed_beats;
   assign release_valid = feed_step && feed_last;
   assign release_rows = feed_rows;
 
@@ -430,7 +517,21 @@ module lsu_bank_miss_queue #(
       end else if (feed_step) begin
         feed_sector <= feed_sector + 2'd1;
       end
-      feed_count <= feed_count + (EW + 1)'(head_take) - (EW + 1)'(feed_advance);
+      feed_count <= feed_count + (EW + 1)'(look_take) - (EW + 1)'(feed_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_late_q <= 1'b0;
+    end else begin
+      commit_late_q <= commit_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_late) begin
+      commit_late_beats <= token_q ? token_beats : feed_beats;
     end
   end
 
@@ -450,6 +551,7 @@ module lsu_bank_miss_queue #(
       token_slot <= entry_slot[feed_ptr];
       token_entry <= feed_ptr;
       token_last <= feed_last;
+      token_pair <= feed_pair;
       token_beats <= feed_beats;
     end
   end
@@ -501,11 +603,46 @@ module lsu_bank_miss_queue #(
   assign info_word = entry_word[info_entry];
 
 `ifndef SYNTHESIS
-  free_in_order: assert property (@(posedge clk) disable iff (!rst_n) !(line_done && (info_entry != head)));
-  fetch_ahead: assert property (@(posedge clk) disable iff (!rst_n) fetch_count <= feed_count);
-  lanes_present: assert property (@(posedge clk) disable iff (!rst_n) !(head_take && (head_mask == '0)));
-  one_feed_action: assert property (@(posedge clk) disable iff (!rst_n)
+  free_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_done && (info_entry != head)));
+  fetch_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_count <= feed_count);
+  lanes_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_take && (head_mask == '0)));
+  one_feed_action: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({hit_issue, null_load, direct_load, buffer_issue}));
+  lookup_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) look_backlog || (look_ptr == tail));
+  one_commit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({hit_issue, commit_now, commit_late_q}));
+
+  // fetches in flight, so that every fill can be matched to the fetch it answers
+  logic [PENDING-1:0] meta_flight;
+  logic [3:0]         data_flight [PENDING];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_flight <= '0;
+      for (int e = 0; e < PENDING; e++) begin
+        data_flight[e] <= '0;
+      end
+    end else begin
+      if (meta_grant) begin
+        meta_flight[meta_entry] <= 1'b1;
+      end
+      if (fill_meta) begin
+        meta_flight[meta_fill_entry] <= 1'b0;
+      end
+      if (data_grant) begin
+        data_flight[data_entry][data_sector] <= 1'b1;
+      end
+      if (fill_data) begin
+        data_flight[fill_entry][fill_sector] <= 1'b0;
+      end
+    end
+  end
+
+  meta_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fill_meta |-> entry_valid[meta_fill_entry] && meta_flight[meta_fill_entry]);
+  data_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fill_data |-> entry_valid[fill_entry] && data_flight[fill_entry][fill_sector]);
+  data_fill_sector: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fill_data |-> !entry_hit[fill_entry] && ({1'b0, fill_sector} < entry_rows[fill_entry]));
 `endif
 
 endmodule

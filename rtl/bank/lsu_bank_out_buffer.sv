@@ -14,10 +14,11 @@ module lsu_bank_out_buffer (
   input  logic                       nonres_value,
   input  logic [4:0]                 nonres_read_slot,
   output logic                       nonres_read,
-  input  logic                       ce,
-  input  logic                       we,
-  input  logic [5:0]                 addr,
+  input  logic                       write,
+  input  logic [5:0]                 write_addr,
   input  logic [511:0]               wdata,
+  input  logic                       read,
+  input  logic [5:0]                 read_addr,
   output logic [511:0]               rdata,
   input  logic                       bist_en,
   input  logic                       bist_valid,
@@ -40,6 +41,9 @@ module lsu_bank_out_buffer (
   logic [4:0]                 victim_q;
   logic                       victim_ok_q;
   logic                       victim_used;
+  logic                       last_take_q;
+  logic [4:0]                 last_slot_q;
+  logic [31:0]                held;
   logic                       allocate;
   logic [5:0]                 search_incl;
   logic [5:0]                 search_excl;
@@ -92,18 +96,37 @@ module lsu_bank_out_buffer (
   // replacement pointer
   // the victim is kept one step ahead among unpinned slots. A request that takes the victim,
   // by a miss or by a hit on its old line, moves it to the next unpinned slot.
+  // pinned arrives a cycle late from the entries, so the slot taken by the last lookup is added
+  // here. A search without a victim waits for a cycle without a lookup, because a hit in that
+  // cycle pins a slot that neither term holds yet.
   assign victim_used = look_take && (!look_hit || (hit_slot == victim_q));
-  assign search_incl = first_from(~pinned, victim_q, 1'b0);
-  assign search_excl = first_from(~pinned, victim_q, 1'b1);
+  assign held = pinned | (last_take_q ? (32'd1 << last_slot_q) : 32'd0);
+  assign search_incl = first_from(~held, victim_q, 1'b0);
+  assign search_excl = first_from(~held, victim_q, 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_q <= '0;
       victim_ok_q <= 1'b0;
-    end else if (victim_used || !victim_ok_q) begin
-      victim_q <= victim_used ? search_excl[4:0] : search_incl[4:0];
-      victim_ok_q <= victim_used ? search_excl[5] : search_incl[5];
+    end else if (victim_used) begin
+      victim_q <= search_excl[4:0];
+      victim_ok_q <= search_excl[5];
+    end else if (!victim_ok_q && !look_take) begin
+      victim_q <= search_incl[4:0];
+      victim_ok_q <= search_incl[5];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_take_q <= 1'b0;
+    end else begin
+      last_take_q <= look_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_slot_q <= look_slot;
   end
 
   // tags, valid and nonresident bits
@@ -168,10 +191,11 @@ module lsu_bank_out_buffer (
   lsu_sram_line u_low (
     .clk         (clk),
     .rst_n       (rst_n),
-    .ce          (ce),
-    .we          (we),
-    .addr        (addr),
+    .write       (write),
+    .write_addr  (write_addr),
     .wdata       (wdata[255:0]),
+    .read        (read),
+    .read_addr   (read_addr),
     .rdata       (rdata[255:0]),
     .bist_en     (bist_en),
     .bist_valid  (bist_valid),
@@ -185,10 +209,11 @@ module lsu_bank_out_buffer (
   lsu_sram_line u_high (
     .clk         (clk),
     .rst_n       (rst_n),
-    .ce          (ce),
-    .we          (we),
-    .addr        (addr),
+    .write       (write),
+    .write_addr  (write_addr),
     .wdata       (wdata[511:256]),
+    .read        (read),
+    .read_addr   (read_addr),
     .rdata       (rdata[511:256]),
     .bist_en     (bist_en),
     .bist_valid  (bist_valid),
@@ -200,8 +225,27 @@ module lsu_bank_out_buffer (
   );
 
 `ifndef SYNTHESIS
-  single_copy: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({hit_vector, staged_hit}));
-  victim_free: assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !victim_ok_q));
+  // every valid line, and the one waiting in the staging register, differs from the others
+  logic repeated;
+
+  always_comb begin
+    repeated = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      for (int j = i + 1; j < 32; j++) begin
+        if (valid[i] && valid[j] && (tag[i] == tag[j])) begin
+          repeated = 1'b1;
+        end
+      end
+      if (staged_q && valid[i] && (5'(i) != staged_slot) && (tag[i] == staged_line)) begin
+        repeated = 1'b1;
+      end
+    end
+  end
+
+  line_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !repeated);
+  single_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({hit_vector, staged_hit}));
+  victim_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && !victim_ok_q));
+  victim_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && held[victim_q]));
 `endif
 
 endmodule

@@ -1,10 +1,11 @@
 module lsu_sram_line (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [5:0]   addr,
+  input  logic         write,
+  input  logic [5:0]   write_addr,
   input  logic [255:0]  wdata,
+  input  logic         read,
+  input  logic [5:0]   read_addr,
   output logic [255:0]  rdata,
   input  logic         bist_en,
   input  logic         bist_valid,
@@ -26,9 +27,9 @@ module lsu_sram_line (
 
   // test bus takes the port
   assign in_range = (bist_addr[7:6] == 2'b00);
-  assign macro_ce = bist_en ? (bist_valid && in_range) : ce;
-  assign macro_we = bist_en ? bist_write : we;
-  assign macro_addr = bist_en ? bist_addr[5:0] : addr;
+  assign macro_ce = bist_en ? (bist_valid && in_range) : (write || read);
+  assign macro_we = bist_en ? bist_write : write;
+  assign macro_addr = bist_en ? bist_addr[5:0] : (write ? write_addr : read_addr);
   assign macro_wdata = bist_en ? {256{bist_pattern}} : wdata;
 
   fakeram7_64x256 u_macro (
@@ -60,5 +61,10 @@ module lsu_sram_line (
       bist_fail <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && read));
+  idle_under_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_en && (write || read)));
+`endif
 
 endmodule

@@ -1,10 +1,11 @@
 module lsu_sram_meta (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
+  input  logic         write,
+  input  logic [7:0]   write_addr,
   input  logic [63:0]  wdata,
+  input  logic         read,
+  input  logic [7:0]   read_addr,
   output logic [63:0]  rdata,
   input  logic         bist_en,
   input  logic         bist_valid,
@@ -24,9 +25,9 @@ module lsu_sram_meta (
   logic         mismatch;
 
   // test bus takes the port
-  assign macro_ce = bist_en ? bist_valid : ce;
-  assign macro_we = bist_en ? bist_write : we;
-  assign macro_addr = bist_en ? bist_addr : addr;
+  assign macro_ce = bist_en ? bist_valid : (write || read);
+  assign macro_we = bist_en ? bist_write : write;
+  assign macro_addr = bist_en ? bist_addr : (write ? write_addr : read_addr);
   assign macro_wdata = bist_en ? {64{bist_pattern}} : wdata;
 
   fakeram_256x64 u_macro (
@@ -58,5 +59,10 @@ module lsu_sram_meta (
       bist_fail <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && read));
+  idle_under_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_en && (write || read)));
+`endif
 
 endmodule

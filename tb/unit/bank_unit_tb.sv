@@ -162,11 +162,14 @@ module bank_unit_tb;
   int     meta_fetches = 0;
   int     data_fetches = 0;
   bit     reverse_fills = 0;
+  bit     hold_meta = 0;
   int     l1_latency = LATENCY;
 
   always @(posedge clk) begin
     fetch_credit <= fetch_valid;
-    if (fetch_valid) begin
+    if (!rst_n) begin
+      pending.delete();
+    end else if (fetch_valid) begin
       pending.push_back('{due: cycle + l1_latency, address: fetch_addr, id: fetch_id});
       if (fetch_id[0]) begin
         meta_fetches <= meta_fetches + 1;
@@ -188,8 +191,17 @@ module bank_unit_tb;
       end else if (pending.size() != 0 && pending[0].due + 8 <= cycle) begin
         index = 0;
       end
-    end else if (pending.size() != 0 && pending[0].due <= cycle) begin
-      index = 0;
+    end else begin
+      // held metadata reads are passed by the data reads behind them
+      for (int k = 0; k < pending.size(); k++) begin
+        if ((pending[k].due <= cycle) && !(hold_meta && pending[k].id[0])) begin
+          index = k;
+          break;
+        end
+      end
+    end
+    if (!rst_n) begin
+      index = -1;
     end
     if (index >= 0) begin
       picked = pending[index];
@@ -220,24 +232,66 @@ module bank_unit_tb;
   logic pull_d2 = 1'b0;
   bit   pull_enable = 1;
 
+  int credit_pulses = 0;
+  int first_credit_cycle = -1;
+  int last_credit_cycle = -1;
+  int rst_done_cycle = -1;
+
   always @(posedge clk) begin
     ready_d1 <= lbeat_ready;
     ready_d2 <= ready_d1;
     pull_d1 <= lbeat_pull;
     pull_d2 <= pull_d1;
-    if (lreq_credit) begin
-      credits <= credits + 1 - int'(lreq_valid);
-    end else if (lreq_valid) begin
-      credits <= credits - 1;
+    if (!rst_n) begin
+      credits <= 0;
+      ready_count <= 0;
+      ready_d1 <= 1'b0;
+      ready_d2 <= 1'b0;
+    end else begin
+      if (lreq_credit) begin
+        credits <= credits + 1 - int'(lreq_valid);
+      end else if (lreq_valid) begin
+        credits <= credits - 1;
+      end
+      ready_count <= ready_count + int'(ready_d1) - int'(lbeat_pull);
     end
-    ready_count <= ready_count + int'(ready_d1) - int'(lbeat_pull);
+  end
+
+  // credit pulses and reset done, for the reset checks
+  always @(posedge clk) begin
+    if (lreq_credit) begin
+      credit_pulses <= credit_pulses + 1;
+      if (first_credit_cycle < 0) begin
+        first_credit_cycle <= cycle;
+      end
+      last_credit_cycle <= cycle;
+    end
+    if (lreq_rst_done && (rst_done_cycle < 0)) begin
+      rst_done_cycle <= cycle;
+    end
+  end
+
+  // the intake queue grows only while every entry is in use
+  int intake_before = 0;
+  bit entries_full_before = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && (int'(dut.u_intake.count) > intake_before) && !entries_full_before) begin
+      $display("ERROR cycle %0d: intake queue grew to %0d with an entry free", cycle, dut.u_intake.count);
+      errors++;
+    end
+    intake_before = int'(dut.u_intake.count);
+    entries_full_before = int'(dut.u_miss_queue.count) == lsu_pkg::PENDING;
   end
 
   assign lbeat_pull = pull_enable && (ready_count > 0) && rst_n;
 
+  // line-beats are not checked around a reset, which drops them
+  bit checking = 1;
+
   always @(posedge clk) begin
     beat_t front;
-    if (lbeat_valid !== pull_d2) begin
+    if (checking && (lbeat_valid !== pull_d2)) begin
       $display("ERROR cycle %0d: lbeat_valid %b, pull two cycles ago %b", cycle, lbeat_valid, pull_d2);
       errors++;
     end
@@ -245,7 +299,7 @@ module bank_unit_tb;
       $display("ERROR cycle %0d: line-beat outputs not zero while idle", cycle);
       errors++;
     end
-    if (lbeat_valid) begin
+    if (checking && lbeat_valid) begin
       beats_seen++;
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: unexpected line-beat", cycle);
@@ -280,7 +334,6 @@ module bank_unit_tb;
     end
   end
 
-  // stimulus helpers
   // stimulus helpers
   task automatic send(input logic [40:0] line, input logic [31:0] mask, input logic [159:0] word);
     beat_t beat;
@@ -358,6 +411,8 @@ module bank_unit_tb;
   // tests
   int errors_at_start;
   int fetches_before;
+  int data_before;
+  int release_cycle;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -512,6 +567,84 @@ module bank_unit_tb;
       report("out-buffer hit stream", errors_at_start);
     end
 
+    // metadata fills take the lookup slot while line requests arrive in every cycle
+    errors_at_start = errors;
+    for (int delay = 0; delay <= 10; delay++) begin
+      int region;
+      region = 8192 + 16 * delay;
+      fetches_before = meta_fetches;
+      hold_meta = 1;
+      send(line_at(region, 0), 32'h0000_0001, words_linear());
+      send(line_at(region + 512, 0), 32'h0000_0001, words_linear());
+      send(line_at(region + 1024, 0), 32'h0000_0001, words_linear());
+      while (meta_fetches != fetches_before + 3) begin
+        @(negedge clk);
+      end
+      fork
+        for (int i = 1; i <= lsu_pkg::BANK_CREDITS - 4; i++) begin
+          send(line_at(region, i % 16), 32'h0001_0001 << (i % 16), words_scrambled(i));
+        end
+        begin
+          repeat (delay) @(negedge clk);
+          hold_meta = 0;
+        end
+      join
+      drain(2000);
+    end
+    report("metadata fills beside arriving line requests", errors_at_start);
+
+    // a line request on the line of an entry that is leaving
+    errors_at_start = errors;
+    for (int delay = 0; delay <= 24; delay++) begin
+      int region;
+      logic [63:0] word;
+      region = 3072 + 8 * delay;
+      word = '0;
+      word[2:0] = 3'd1;
+      word[48] = 1'b1;
+      region_meta[37'(region)] = word;
+      fetches_before = meta_fetches;
+      data_before = data_fetches;
+      send(line_at(region, 1), 32'h0000_0001, words_linear());
+      repeat (delay) @(negedge clk);
+      send(line_at(region, 1), 32'h0000_0001, words_linear());
+      send(line_at(region, 1), 32'h0000_0001, words_linear());
+      drain(1000);
+      if (meta_fetches != fetches_before + 1 || data_fetches != data_before) begin
+        $display("ERROR: delay %0d made %0d metadata and %0d data fetches", delay,
+                 meta_fetches - fetches_before, data_fetches - data_before);
+        errors++;
+      end
+    end
+    report("line request behind a leaving entry", errors_at_start);
+
+    // a metadata fill in the set of a lookup that hits
+    errors_at_start = errors;
+    for (int delay = 0; delay <= 10; delay++) begin
+      int region;
+      logic [63:0] word;
+      region = 3584 + 8 * delay;
+      word = '0;
+      word[2:0] = 3'd2;
+      word[48] = 1'b1;
+      region_meta[37'(region)] = word;
+      word[2:0] = 3'd1;
+      region_meta[37'(region + 512)] = word;
+      send(line_at(region, 1), 32'h0000_0001, words_linear());
+      drain(1000);
+      fetches_before = meta_fetches;
+      hold_meta = 1;
+      send(line_at(region + 512, 0), 32'h0000_0001, words_linear());
+      while (meta_fetches != fetches_before + 1) begin
+        @(negedge clk);
+      end
+      send(line_at(region, 0), 32'h0000_0001, words_linear());
+      repeat (delay) @(negedge clk);
+      hold_meta = 0;
+      drain(1000);
+    end
+    report("metadata fill beside a hit in its set", errors_at_start);
+
     // memory test: clean pass, then one flipped bit in the in-buffer
     errors_at_start = errors;
     bist_en = 1'b1;
@@ -557,6 +690,48 @@ module bank_unit_tb;
     end
     bist_en = 1'b0;
     report("memory test with a forced fault", errors_at_start);
+
+    // the test overwrote every macro, so valid bits go as at the end of a run
+    lreq_flush = 1'b1;
+    @(negedge clk);
+    lreq_flush = 1'b0;
+    repeat (2) @(negedge clk);
+
+    // core reset in mid-traffic, then a line request with the first credit
+    errors_at_start = errors;
+    for (int i = 0; i < 6; i++) begin
+      send(line_at(4104, i), 32'hFFFF_FFFF, words_linear());
+    end
+    repeat (10) @(negedge clk);
+    checking = 0;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    if (lreq_rst_done || lreq_credit) begin
+      $display("ERROR: reset done or a credit while in reset");
+      errors++;
+    end
+    expected.delete();
+    credit_pulses = 0;
+    first_credit_cycle = -1;
+    last_credit_cycle = -1;
+    rst_done_cycle = -1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    repeat (3) @(negedge clk);
+    checking = 1;
+    wait (credits == lsu_pkg::BANK_CREDITS);
+    repeat (2) @(negedge clk);
+    $display("after reset: reset done in cycle %0d after the release, credits in cycles %0d to %0d",
+             rst_done_cycle - release_cycle, first_credit_cycle - release_cycle, last_credit_cycle - release_cycle);
+    if (credit_pulses != lsu_pkg::BANK_CREDITS || first_credit_cycle <= rst_done_cycle
+        || last_credit_cycle - first_credit_cycle != lsu_pkg::BANK_CREDITS - 1) begin
+      $display("ERROR: %0d credit pulses from cycle %0d to %0d, reset done in cycle %0d", credit_pulses,
+               first_credit_cycle, last_credit_cycle, rst_done_cycle);
+      errors++;
+    end
+    send(line_at(4112, 3), 32'hFFFF_FFFF, words_scrambled(2));
+    drain(400);
+    report("core reset in mid-traffic", errors_at_start);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

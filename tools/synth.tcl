@@ -22,7 +22,7 @@ if {[info exists env(BLACKBOX_LIBS)]} {
 }
 
 # cells with no scan twin, fractional sizes and scan cells themselves
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* SDF* ICGx*DC*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx* SDF* ICGx*DC*}
 
 set_thread_count $env(SYNTH_THREADS)
 set_register_policy keep

@@ -1,0 +1,32 @@
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name tck -period 40000 [get_ports tck]
+
+# scan logic held off in the functional modes
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/lsu_top/ports.sdc
+
+# Each reset is asynchronous here and reaches only its own two-stage synchronizer.
+# It is bounded to its clock's period, and its release is timed by the synchronizer alone, so hold is not checked.
+set_max_delay 909 -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -from [get_ports ring_rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports ring_rst_n]
+set_max_delay 40000 -from [get_ports trst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports trst_n]
+
+# Register accesses cross between ring_clk and clk by a request and acknowledge handshake through two-stage synchronizers.
+# The held address, data and read data are still for at least two core cycles before the synchronized side reads them,
+# so these paths are bounded to two core periods and hold is not checked.
+set_max_delay 1818 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1818 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# BIST start and status cross between tck and clk through synchronizers, bounded and without hold for the same reason
+set_max_delay 909 -from [get_clocks tck] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 909 -from [get_clocks clk] -to [get_clocks tck] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,121 @@
+{
+  "top": "lsu_top",
+  "files": [
+    "rtl/common/lsu_pkg.sv",
+    "rtl/common/lsu_clock_gate.sv",
+    "rtl/common/lsu_reset_sync.sv",
+    "rtl/common/lsu_sync.sv",
+    "rtl/top/lsu_floorplan.sv",
+    "rtl/top/lsu_arb.sv",
+    "rtl/top/lsu_bist.sv",
+    "rtl/top/lsu_queue.sv",
+    "rtl/top/lsu_regs.sv",
+    "rtl/top/lsu_req.sv",
+    "rtl/top/lsu_reset.sv",
+    "rtl/top/lsu_ring.sv",
+    "rtl/top/lsu_stage.sv",
+    "rtl/top/lsu_tap.sv",
+    "rtl/top/lsu_top.sv",
+    "rtl/top/lsu_xbar.sv",
+    "rtl/bank/lsu_bank.sv",
+    "rtl/bank/lsu_bank_beat_queue.sv",
+    "rtl/bank/lsu_bank_decomp.sv",
+    "rtl/bank/lsu_bank_fetch.sv",
+    "rtl/bank/lsu_bank_fill.sv",
+    "rtl/bank/lsu_bank_in_buffer.sv",
+    "rtl/bank/lsu_bank_intake.sv",
+    "rtl/bank/lsu_bank_meta_cache.sv",
+    "rtl/bank/lsu_bank_miss_queue.sv",
+    "rtl/bank/lsu_bank_out_buffer.sv",
+    "rtl/bank/lsu_bank_slot.sv",
+    "rtl/bank/lsu_sram_line.sv",
+    "rtl/bank/lsu_sram_meta.sv",
+    "rtl/bank/lsu_sram_tag.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lsu_tb",
+    "files": [
+      "model/lsu_model_pkg.sv",
+      "tb/lsu_tb_pkg.sv",
+      "tb/lsu_req_driver.sv",
+      "tb/lsu_ret_monitor.sv",
+      "tb/lsu_l1_responder.sv",
+      "tb/lsu_ring_master.sv",
+      "tb/lsu_jtag_driver.sv",
+      "tb/lsu_port_checks.sv",
+      "tb/lsu_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=codes",
+      "+test=patterns",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=tap",
+      "+test=cold",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lsu_model_pkg.sv",
+  "macros": [
+    "lsu_bank",
+    "fakeram7_64x28",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lsu_top.mk",
+    "sdc": [
+      "constraints/lsu_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

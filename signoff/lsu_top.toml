@@ -1,0 +1,195 @@
+include = "signoff/lsu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lsu_top/synth.v"
+def = "build/lsu_top/final.def"
+gds = "build/lsu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lsu_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lsu_top/capture.sdc"]
+
+# the placed bank, from its own run
+[[macro]]
+name = "lsu_bank"
+lef = "build/lsu_bank/lsu_bank.lef"
+gds = "build/lsu_bank/final.gds"
+lib = { slow = "build/lsu_bank/lsu_bank_slow.lib", typical = "build/lsu_bank/lsu_bank_typical.lib", fast = "build/lsu_bank/lsu_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["sim/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/fakeram7_64x256.v"]
+
+# the shader core's last repeater drives every input, clocks included, and each output sees about 20 um of wire and a flip-flop
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# budgets that the specification leaves open: req_ready as the return port, and in the scan modes every
+# core port keeps its functional share of the 10 ns tester period
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func", "bist", "shift", "capture"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["ret_*"]
+modes = ["shift", "capture"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["l1_*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist", "shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset asserts asynchronously and is released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset in step with its clock"
+
+# register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+to = ["u_ring.u_request_sync.*"]
+reason = "ring request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack"]
+to = ["u_ring.u_ack_sync.*"]
+reason = "core acknowledge back to the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_write", "u_ring.held_addr", "u_ring.held_data"]
+reason = "held while the ring request is high, and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_data"]
+reason = "held while the core acknowledge is high, and read by the ring node only after the synchronized acknowledge"
+
+# BIST start and status through the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+to = ["u_bist.u_start_sync.*"]
+reason = "BIST start from the TAP into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.state", "u_bist.done"]
+to = ["u_tap.u_busy_sync.*", "u_tap.u_done_sync.*"]
+reason = "BIST busy and done into the TAP domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+reason = "the fail bits are still after a run, and the TAP captures them only once done is synchronized"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# bump feed points, 50 um apart for each rail on the M9 straps, VSS offset by 25 um in both directions
+[power.sources]
+VDD = [
+    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0],
+    ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 75.0, 25.0], ["M9", 75.0, 75.0],
+    ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0],
+    ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0],
+    ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0],
+    ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0],
+    ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0],
+    ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0],
+    ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0],
+    ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0],
+    ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
+    ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0],
+    ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0], ["M9", 375.0, 375.0],
+    ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0],
+    ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0], ["M9", 425.0, 375.0], ["M9", 425.0, 425.0], ["M9", 425.0, 475.0],
+    ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0], ["M9", 475.0, 175.0], ["M9", 525.0, 25.0], ["M9", 525.0, 75.0],
+    ["M9", 525.0, 125.0], ["M9", 525.0, 175.0], ["M9", 575.0, 25.0], ["M9", 575.0, 75.0], ["M9", 575.0, 125.0], ["M9", 575.0, 175.0],
+    ["M9", 625.0, 25.0], ["M9", 625.0, 75.0], ["M9", 625.0, 125.0], ["M9", 625.0, 175.0], ["M9", 675.0, 25.0], ["M9", 675.0, 75.0],
+    ["M9", 675.0, 125.0], ["M9", 675.0, 175.0], ["M9", 725.0, 25.0], ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0],
+    ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0], ["M9", 775.0, 175.0],
+]
+VSS = [
+    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0],
+    ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 100.0, 50.0], ["M9", 100.0, 100.0],
+    ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0],
+    ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0],
+    ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0],
+    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0],
+    ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 250.0, 50.0], ["M9", 250.0, 100.0],
+    ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0], ["M9", 250.0, 350.0], ["M9", 250.0, 400.0],
+    ["M9", 250.0, 450.0], ["M9", 250.0, 500.0], ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0],
+    ["M9", 300.0, 250.0], ["M9", 300.0, 300.0], ["M9", 300.0, 350.0], ["M9", 300.0, 400.0], ["M9", 300.0, 450.0], ["M9", 300.0, 500.0],
+    ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
+    ["M9", 350.0, 350.0], ["M9", 350.0, 400.0], ["M9", 350.0, 450.0], ["M9", 350.0, 500.0], ["M9", 400.0, 50.0], ["M9", 400.0, 100.0],
+    ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0], ["M9", 400.0, 300.0], ["M9", 400.0, 350.0], ["M9", 400.0, 400.0],
+    ["M9", 400.0, 450.0], ["M9", 400.0, 500.0], ["M9", 450.0, 50.0], ["M9", 450.0, 100.0], ["M9", 450.0, 150.0], ["M9", 450.0, 200.0],
+    ["M9", 450.0, 250.0], ["M9", 450.0, 300.0], ["M9", 450.0, 350.0], ["M9", 450.0, 400.0], ["M9", 450.0, 450.0], ["M9", 450.0, 500.0],
+    ["M9", 500.0, 50.0], ["M9", 500.0, 100.0], ["M9", 500.0, 150.0], ["M9", 500.0, 200.0], ["M9", 550.0, 50.0], ["M9", 550.0, 100.0],
+    ["M9", 550.0, 150.0], ["M9", 550.0, 200.0], ["M9", 600.0, 50.0], ["M9", 600.0, 100.0], ["M9", 600.0, 150.0], ["M9", 600.0, 200.0],
+    ["M9", 650.0, 50.0], ["M9", 650.0, 100.0], ["M9", 650.0, 150.0], ["M9", 650.0, 200.0], ["M9", 700.0, 50.0], ["M9", 700.0, 100.0],
+    ["M9", 700.0, 150.0], ["M9", 700.0, 200.0], ["M9", 750.0, 50.0], ["M9", 750.0, 100.0], ["M9", 750.0, 150.0], ["M9", 750.0, 200.0],
+    ["M9", 800.0, 50.0], ["M9", 800.0, 100.0], ["M9", 800.0, 150.0], ["M9", 800.0, 200.0],
+]

@@ -13,8 +13,9 @@ Size
 
 The core is sized from the first synthesis of the bank RTL at 52%
 utilization, counting standard cells and macros over the core. The width
-of the plan is kept, because it sets the top's columns and the M7 tracks
-over each partition, and the height follows from the area.
+of 190 um from the early estimate is kept, because it sets the top's
+columns and the M7 tracks over each partition, and the height follows from
+the area.
 
 ====================================================  ==================
 quantity                                              value
@@ -30,13 +31,17 @@ margin between core and die, each side                1.08 um
 die                                                   190.08 x 143.10 um
 ====================================================  ==================
 
-The plan's estimate of 28,000 cells gave 190 by 110 um. The RTL as
-synthesized has about 48,000 cells and 14,600 flip-flops, of which about
-4,400 hold the line-beat queue, so the partition is 33 um taller than in
-the plan. Three rows of partitions with two 10 um channels then need
-449 um at the top in place of 350 um. Scan flip-flops, taps and port
-buffers raise the utilization to 57% after the floorplan and 59% after
-placement.
+An early estimate of 28,000 cells gave 190 by 110 um. The first synthesis
+of the RTL gave about 48,000 cells and 14,600 flip-flops, because the
+512-bit word select of the slot stage (about 14,000 cells) and the
+line-beat queue (about 4,400 flip-flops) need more than the estimate
+allowed. The partition is therefore 33 um taller, and three rows of
+partitions with two channels of 8.10 um take 445.5 um at the top in place
+of 350 um. The latest synthesis gives 50,797 cells and 15,362 registers,
+within the limit of 56,000 cells. The 52% above counts the synthesized
+cells and macros over the core, which the floorplan check holds. Scan
+flip-flops, taps and port buffers raise the placed utilization to about
+60%.
 
 Macros
 ------

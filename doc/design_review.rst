@@ -2,11 +2,13 @@ Design review
 =============
 
 Reviewers who saw only the requirements and the plan worked concrete cases
-through the design and reported the faults below, each with its failing case.
-Cases R1 to R11 come from the first review and S1 to S5 from a second review of
-the plan. Case C1 was found while the return crossbar was designed. Every fix
-is part of the `specification <plan.html>`__, and each case is covered by the
-testbench run or the check named.
+through the design and reported cases R1 to R11, and a second reading of the
+plan gave S1 to S5. Case C1 was found in the return crossbar and P1 in the
+throughput at the smallest ``PENDING``. Cases M1 to M3 were found by the
+lookup model of `Protocol models <models.html>`__ in the bank's rules. Every
+fix is part of the `specification <plan.html>`__, and each case is covered by
+the testbench run, the model or the check named. The directed cases of M1 to
+M3 are files in ``tests/cases`` and run in ``+test=codes``.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,8 @@ testbench run or the check named.
        first beat in one bank. The bank can announce only one line-beat at a
        time, and a crossbar that waits for two ready pulses waits forever.
      - serious
-     - Each line-beat is pulled as soon as its bank announces it, and a beat
-       is complete when its slot mask is.
+     - Each line-beat is pulled on its own once its bank has announced it,
+       and a beat is complete when the last line-beat of its half arrives.
      - ``+test=patterns``, with its completion watchdog
    * - R3
      - An out-buffer hit served at lookup, ahead of older entries, meets the
@@ -55,8 +57,9 @@ testbench run or the check named.
        while the first fetch is in flight, so the line is fetched twice and
        stored twice.
      - minor
-     - A line request on the line of an older entry waits for it and fetches
-       nothing. The out-buffer holds a line once.
+     - A line request on the line of an older entry hits the out-buffer line
+       that the older entry took, and fetches nothing. The out-buffer holds a
+       line once.
      - ``+test=random +seed=1``, with its duplicate assertion and L1 request
        count
    * - R6
@@ -65,9 +68,10 @@ testbench run or the check named.
        reaches a bank still in reset, and a short reset in traffic leaves
        credits and ready counts that disagree.
      - serious
-     - The reset is stretched past the deepest pipeline and ends everywhere
-       on one edge. ``req_ready``, credits and ready counts stay at zero until
-       every partition reports its reset done.
+     - The reset is stretched past the deepest pipeline. ``req_ready``,
+       credits and ready counts stay at zero until every partition reports
+       its reset done, and the banks' credits are counted from the top's
+       release.
      - ``+test=core_reset``
    * - R7
      - A south-east bank has more wire registers than bank 0, so bank 0's
@@ -84,7 +88,7 @@ testbench run or the check named.
      - serious
      - An intake queue of ``max(2, 16 - PENDING)`` line requests lets a bank
        take a whole region at every legal ``PENDING``.
-     - ``+test=workload``, also in a build with ``PENDING`` at 8
+     - ``+test=workload``, and ``make bench-pending8`` for P1
    * - R9
      - A fresh stream at 2:1 needs one metadata response for every 32 data
        responses on the single response port, and reaches only 970
@@ -124,15 +128,16 @@ testbench run or the check named.
      - With a ready pulse only for the head entry's line-beats, the loop from
        ready to pull limits one bank to about half the peak.
      - serious
-     - A line-beat queue of eight follows the slot stage, and every committed
-       line-beat is announced.
+     - A line-beat queue of eight follows the slot stage, and each line-beat
+       is announced as soon as its place in the queue is reserved.
      - ``+test=workload``
    * - S3
      - The north strip has too few east-west tracks for the line-beat buses of
        six banks on their way to the crossbar.
      - serious
-     - Line-beats are merged by OR, by column and then at the crossbar, so
-       the strip carries one bus per column.
+     - Line-beats are merged by OR, in groups (banks 0, 2 and 4, banks 1, 3
+       and 5, banks 6 and 7) and then at the crossbar, so the strip carries
+       one bus per group.
      - the top's global-route overflow report and the floorplan check
    * - S4
      - The exclusive-OR bank function puts two successive regions in one bank
@@ -152,10 +157,52 @@ testbench run or the check named.
      - ``+test=workload``, with the assertion of one access per cycle on
        every SRAM
    * - C1
-     - Two accumulators cannot cover the five cycles from a pull to the
-       arrival of its line-beat, so pulls for the next load stall and the
-       crossbar cannot pull in every cycle.
+     - With pulls allowed out of load order, two accumulators cannot cover
+       the cycles from a pull to the arrival of its line-beat, so pulls for
+       the next load stall and the crossbar cannot pull in every cycle.
      - serious
-     - The crossbar has a ring of six load slots, each with an accumulator
-       for each half, and pulls for a load only when it holds a slot.
+     - Pulls go strictly in line-request order, so line-beats arrive in load
+       order. Two accumulators and a draining state for one load then allow
+       a pull in every cycle.
      - ``+test=workload`` and ``+test=patterns``
+   * - P1
+     - The fix of R8 does not give the peak at ``PENDING`` of 8. An entry is
+       freed only when its line enters the slot stage, and eight entries
+       cannot cover the L1 latency of a region's lines. The intake queue
+       holds the rest of the region, but its requests cannot fetch, and the
+       workload reaches 507 half-lines per 1,000 cycles.
+     - serious
+     - ``PENDING`` is 16, at which the workload reaches 1,000.
+     - ``make bench-pending8``, and ``+test=workload``
+   * - M1
+     - A line request left the intake queue only through the lookup slot,
+       which metadata fills also take. At ``PENDING`` of 16, two fills in
+       consecutive cycles while line requests arrive in every cycle overflow
+       the two-place intake queue while entries are free, because the top's
+       credits count the entries.
+     - serious
+     - A line request takes a free entry in the cycle after it arrives,
+       whether or not the lookup slot is free. The intake queue holds
+       requests only while every entry is in use.
+     - the lookup model, and ``model_intake_overflow``
+   * - M2
+     - A metadata fill that writes its data word in its own lookup slot
+       meets the data read of a lookup that hit in the cycle before, which
+       makes two accesses to the single-port metadata data macro in one
+       cycle.
+     - serious
+     - A fill writes the tag, valid bit and LRU in its slot and the data
+       macro in the next cycle, the stage in which a lookup reads it.
+     - the lookup model, and ``model_meta_write``
+   * - M3
+     - A line request that matches an older entry in the cycle in which that
+       entry leaves the head waits on it, and the line is written to the
+       out-buffer only at the end of that cycle, so no write ever reaches
+       the waiting entry and the bank hangs.
+     - serious
+     - Every out-buffer miss takes an out-buffer line at its lookup, with its
+       valid bit clear until written, so a line in an older entry is a hit on
+       that line. Lines are produced in entry order, so the younger entry
+       reads after the older one has written. A line is replaced only when no
+       allocated entry holds it.
+     - the lookup model, and ``model_follow_race``

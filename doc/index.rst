@@ -5,6 +5,8 @@ Eyedropper load unit
   pipeline, throughput, clocks, resets, test and floorplan.
 - `Interface <interface.html>`__ gives every port and register of both
   levels and the transfers on them.
+- `Floorplan of the bank partition <bank_floorplan.html>`__ gives the
+  partition's size, macros, pins and power grid.
 - `Protocol models <models.html>`__ describes the models of the unit's
   protocols and what they leave out.
 - `Design review <design_review.html>`__ lists the failing cases found

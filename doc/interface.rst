@@ -221,7 +221,8 @@ A packet that is not a request addressed to ``RING_NODE`` leaves on
 ``ring_out`` one cycle after it arrived, unchanged. A request addressed to
 this node is taken off the ring, and its response (kind 2 with the read
 data, or kind 3 with the written data) leaves in the first cycle in which
-no packet is forwarded. While one request is being served, a second
+no packet is forwarded. The response carries ``RING_NODE`` in its node
+field. While one request is being served, a second
 request to this node is forwarded unchanged, so that it comes back to its
 sender, which sends it again. A register access crosses into the core
 domain by a request and acknowledge handshake with two-stage
@@ -253,7 +254,9 @@ way.
 
 A flush lowers ``req_ready``, waits until the unit is idle, clears the
 valid bits of every bank's metadata cache and out-buffer, and raises
-``req_ready`` again. Loads accepted before the flush return normally.
+``req_ready`` again. Loads accepted before the flush return normally. A
+flush waits while a BIST run is past its drain, and a BIST run does not
+start its drain until a flush has ended.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -263,12 +266,14 @@ port        dir    description
 ==========  =====  =====================================================
 ``tms``     in     test mode select, sampled on the rising edge of ``tck``
 ``tdi``     in     test data in, sampled on the rising edge of ``tck``
-``tdo``     out    test data out, changes on the falling edge of ``tck``
+``tdo``     out    test data out, changes on the falling edge of ``tck``,
+                   0 outside Shift-DR and Shift-IR
 ==========  =====  =====================================================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block
 has no boundary register, and EXTEST, SAMPLE and PRELOAD are not
-provided. Capture-IR loads ``0001``. Every code that is not listed selects
+provided. There is no output enable pin, so ``tdo`` is driven low outside
+the Shift states. Capture-IR loads ``0001``. Every code that is not listed selects
 BYPASS.
 
 ==========  =======  ======================================================
@@ -277,7 +282,7 @@ code        name     data register
 ``0001``    IDCODE   32 bits, ``0x1E1D0001``, selected by Test-Logic-Reset
 ``0010``    BIST     67 bits, below
 ``0011``    SCANCFG  8 bits, bit ``b`` set leaves partition ``b`` out of the
-                     top-level scan chains, cleared by a TAP reset
+                     top-level scan chains, cleared in Test-Logic-Reset
 ``1111``    BYPASS   1 bit, captures 0
 ==========  =======  ======================================================
 
@@ -288,13 +293,16 @@ ways 0 to 3, 4 the metadata data macro, 5 the in-buffer, 6 and 7 the two
 out-buffer macros. ``done`` and ``pass`` are cleared when a run starts.
 ``pass`` is 1 when ``done`` is 1 and no fail bit is set.
 
-A run lowers ``req_ready``, waits until the unit is idle, runs March C-
-(w0, up r0w1, up r1w0, down r0w1, down r1w0, r0) over addresses 0 to 255
-on all 64 macros at once, clears every valid bit and raises ``req_ready``.
-A macro of 64 words takes part only for addresses below 64. The
-background is all zeros or all ones. A run takes about 2,600 core cycles
-after the drain. The BIST controller runs on ``clk``, and its start and status
-cross to and from ``tck`` through synchronizers.
+A run lowers ``req_ready``, waits until the unit is idle, and runs March
+C- (w0, up r0w1, up r1w0, down r0w1, down r1w0, r0) over addresses 0 to
+255 on all 64 macros at once. A macro of 64 words takes part only for
+addresses below 64. The background is all zeros or all ones. The run
+takes 2,560 operations and a tail of 16 core cycles after the drain. It
+then lowers ``bist_en``, and a flush follows eight cycles later, which
+clears every valid bit and raises ``req_ready``. The BIST controller runs
+on ``clk``. The start crosses from ``tck`` as a level, ``busy`` and
+``done`` cross back through synchronizers, and the fail bits are captured
+once ``done`` is seen.
 
 Test ports
 ~~~~~~~~~~
@@ -312,9 +320,12 @@ Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core reset
-  The reset is stretched inside the unit to 32 cycles, longer than the
-  deepest pipeline, and reaches the top's registers and every partition
-  so that all of them are in reset together. Every queue, credit count,
+  ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the
+  first edge after ``rst_n`` asserts. A load offered in the cycle in which
+  ``rst_n`` falls is not accepted, whatever ``req_ready`` shows. The reset
+  is stretched inside the unit to 32 cycles, longer than the deepest
+  pipeline, and reaches the top's registers and every partition so that
+  all of them are in reset together. Every queue, credit count,
   ready count, cache valid bit and out-buffer valid bit is cleared, and
   outstanding loads and L1 requests are dropped. ``req_ready`` stays low,
   and the arbiter issues nothing, until every partition reports that its
@@ -329,12 +340,13 @@ Ring reset
   The ring node and the ring side of the handshake return to idle. The
   core side returns to idle when it sees the request fall, so a register
   write is carried out once or not at all, and its response may be lost.
-  Core traffic is not affected.
+  Packets that arrive while the ring reset is asserted are dropped, not
+  forwarded. Core traffic is not affected.
 
 TAP reset
   ``trst_n`` resets the TAP asynchronously, because the TAP is not on a
-  scan chain. The TAP goes to Test-Logic-Reset, selects IDCODE and clears
-  SCANCFG. A BIST run that is under way runs to its end, and its result is
+  scan chain. The TAP goes to Test-Logic-Reset, which selects IDCODE and
+  clears SCANCFG. A BIST run that is under way runs to its end, and its result is
   read afterwards.
 
 Where requests meet
@@ -345,13 +357,21 @@ case                                      outcome
 ========================================  ==================================================
 two lanes on one word                     both receive the word
 two lanes of one load on one line         one line request, one fetch at most
-two line requests on one line             the later one waits for the older entry and
-                                          fetches nothing; the out-buffer holds the line once
+two line requests on one line             the later one reads the out-buffer line that the
+                                          older entry took at its lookup, after the older
+                                          entry has written it, and fetches nothing
 a line request on a line in the           served from the out-buffer, no fetch
 out-buffer
 two misses in one region                  one metadata read; the later waits on it
-a metadata fill and a lookup on one set   the fill takes one lookup slot; the lookup
-                                          that follows sees the filled way
+a metadata fill and a lookup on one set   the fill takes one lookup slot and writes the tag,
+                                          valid bit and LRU there, and its data word lands
+                                          one cycle after that slot, so the lookup that
+                                          follows sees the filled way
+a metadata fill and a hit on one set in   only the fill's LRU update is kept, and the hit
+one cycle                                 reads its data word before the fill writes
+a metadata fill and arriving line         the line requests take free entries as they
+requests                                  arrive, and the intake queue is used only while
+                                          every entry is busy
 metadata evicted while entries wait       waiting entries keep the word they received
 a flush during traffic                    loads already accepted return normally; new
                                           loads wait until the flush ends
@@ -378,7 +398,8 @@ port                          dir    width   description
 ``lreq_line``                 in     41      line address ``A[47:7]``
 ``lreq_mask``                 in     32      lanes that load from this line
 ``lreq_word``                 in     160     5-bit word index of lane ``i`` at bits ``5i+4:5i``
-``lreq_flush``                in     1       pulse: clear every metadata and out-buffer valid bit
+``lreq_flush``                in     1       pulse: clear every metadata and out-buffer valid bit,
+                                             sent only while the bank is idle
 ``lreq_credit``               out    1       pulse: one intake credit returned
 ``lreq_rst_done``             out    1       high once the bank's reset has ended
 ``lbeat_ready``               out    1       pulse: one more line-beat can be pulled
@@ -412,11 +433,12 @@ port                          dir    width   description
 Line requests and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset the bank raises ``lreq_rst_done`` and then sends one
-``lreq_credit`` pulse for each place in its intake queue and pending
-entries, ``PENDING + max(2, 16 - PENDING)`` in all, one every cycle. It
-returns one credit each time an entry retires, after its last line-beat
-has been pulled. The top sends a line request only while it holds a
+The bank's ``rst_n`` is registered at the port. ``lreq_rst_done`` rises
+in the second cycle after the registered reset is released, and the bank
+then sends one ``lreq_credit`` pulse per cycle for each place in its
+intake queue and pending entries, ``PENDING + max(2, 16 - PENDING)`` in
+all (18 at ``PENDING`` of 16). It returns one credit when the last
+line-beat of a line request has been pulled. The top sends a line request only while it holds a
 credit for that bank, so the bank always accepts it. Line requests that a
 bank receives are served in arrival order. A line request with no active
 lane in a half produces no line-beat for that half.
@@ -441,8 +463,9 @@ Fetches and fills
 
 The bank holds 4 fetch credits after reset, spends one for every cycle
 with ``fetch_valid`` high, and gets one back with each ``fetch_credit``
-pulse. For a metadata fetch ``fetch_id`` carries ``kind`` 1 and its
-``field`` is 0; the arbiter forms the L1 address and replaces ``field``
+pulse. ``fetch_addr`` and ``fetch_id`` hold their last value while
+``fetch_valid`` is low. For a metadata fetch ``fetch_id`` carries
+``kind`` 1 and its ``field`` is 0; the arbiter forms the L1 address and replaces ``field``
 with the word index. A data fetch for a line is issued only after the
 entry holds the line's metadata word. ``fill_valid`` may be high in every
 cycle.
@@ -455,6 +478,7 @@ place of its functional port. An operation with ``bist_valid`` high
 reaches every macro whose depth is above ``bist_addr``. A write stores
 the background bit in every data bit. A read compares every data bit with
 the background and sets the macro's fail bit on any mismatch. Fail bits
-are cleared by ``bist_clear`` and by reset, and reach ``bist_fail`` two
-cycles after the read that set them. The bank is idle while ``bist_en``
+are cleared by ``bist_clear`` and by reset. A fail bit shows on
+``bist_fail`` three cycles after the read command that set it is at the
+port. The bank is idle while ``bist_en``
 is high.

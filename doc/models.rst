@@ -223,6 +223,29 @@ Protocol rules
 11. A fill that its entry does not expect, or a fill for a free entry, is
     a design error and is asserted against in the RTL.
 
+The bank RTL departs from rules 2, 4, 6, 8 and 10 in ways that keep their
+invariants, and the bank's own assertions hold them:
+
+========  ============================================================
+rule      as built
+========  ============================================================
+2         Replacement takes the next line in round-robin order that no
+          allocated entry holds. The set of held lines reaches the search
+          one cycle late, and the line taken by the last lookup is added
+          to it directly, so no held line is chosen.
+4         When a fill and a hit meet one set in one cycle, only the fill's
+          LRU update is kept. The hit still reads its data before the
+          fill writes.
+6         In-buffer space is taken when the data fetch of sector 0 is
+          granted, still in entry order, and released when the last
+          sector enters the decompressor.
+8         Metadata fetches go before data fetches, and the lowest-numbered
+          waiting entry fetches first.
+10        An entry leaves when the slot stage takes its whole line, one or
+          two cycles before its line-beats reach the queue. The slot stage
+          holds the lanes, so nothing is lost.
+========  ============================================================
+
 Test cases
 ----------
 

@@ -14,19 +14,23 @@ of a load that has an active lane.
 The unit is built in ASAP7 for a core clock of 1.1 GHz, in two levels. The top,
 ``lsu_top``, holds the request stage, the return crossbar, the memory arbiter,
 the ring node with the registers, the TAP and the BIST controller. The bank
-partition, ``lsu_bank``, is hardened once and placed eight times. The top is
-estimated at 17,000 cells of its own, and each partition at 28,000 cells and
-eight SRAM macros. Every port and register of both levels, and the outcome
-wherever two requests meet, is specified in `Interface of the Eyedropper load
-unit <interface.html>`__, called the interface below. The cases found in
-review, and the runs that cover them, are listed in `Design review
+partition, ``lsu_bank``, is hardened once and placed eight times. In the latest
+synthesis the top has about 26,000 cells of its own, against a limit of 34,000,
+and each partition about 50,800 cells and eight SRAM macros, against a limit of
+56,000. Every port and register of both levels, and the outcome wherever two
+requests meet, is specified in `Interface of the Eyedropper load unit
+<interface.html>`__, called the interface below. The bank's protocols are
+checked by the models of `Protocol models <models.html>`__, the partition's
+layout is given in `Floorplan of the bank partition <bank_floorplan.html>`__,
+and the cases found in review are listed in `Design review
 <design_review.html>`__.
 
 ================  ============  ============  ===============================================
 unit              module        clock         contents
 ================  ============  ============  ===============================================
-request stage     ``lsu_req``   ``clk``       port register, lane adders, coalescer, bank credits
-return crossbar   ``lsu_xbar``  ``clk``       schedule queue, ready counts, pulls, load slots
+request stage     ``lsu_req``   ``clk``       port register, lane lines, coalescer, bank credits
+return crossbar   ``lsu_xbar``  ``clk``       load and line queues, ready counts, pulls,
+                                              two accumulators
 memory arbiter    ``lsu_arb``   ``clk``       fetch queues, L1 credits, response routing
 ring node         ``lsu_ring``  ``ring_clk``  packet forwarding, handshake, registers on ``clk``
 TAP               ``lsu_tap``   ``tck``       IEEE 1149.1 controller and data registers
@@ -65,97 +69,112 @@ Top level
 Request stage
 ~~~~~~~~~~~~~
 
-The request port has a registered input. In the next cycle the stage adds the
-32 offsets to the base and registers the lane addresses. The coalescer then
-emits one line request per cycle. It takes the lowest active lane that is not
-yet served, compares its line address with those of all other unserved lanes,
-and clears the lanes that match. A line request carries the line address, the
-mask of its lanes and a word index for each lane.
+The request port has a registered input. In the next cycle the stage
+registers, for each lane, its word index and its line relative to the base
+line. The relative line is 26 bits wide, and equals bits 31:7 of the offset
+plus the carry out of the sum of bits 6:0 of the base and of the offset. Two
+lanes share a line exactly when their relative lines are equal, so the
+coalescer compares 26 bits rather than 41. The line address of a line request
+is the base line plus its relative line.
 
-Only one line request exists in any cycle. All banks take it from one broadcast
-bus with a valid bit for each bank, and each bank registers it at its port. The
-stage keeps an intake credit count for each bank, which grows by one with each
-credit pulse from that bank and shrinks by one with each line request sent to
-it. A line request whose bank has no credit waits, and the loads behind it wait
-too, because line requests leave in lane order.
+The coalescer then emits one line request per cycle. It takes the lowest active
+lane that is not yet served, compares its relative line with those of all other
+unserved lanes, and clears the lanes that match. The relative line and bank of
+the next lowest unserved lane are registered one cycle ahead, which keeps them
+off this loop. A line request carries the line address, the mask of its lanes and a word
+index for each lane.
 
-The stage pushes a load's schedule entry (its tag and lane mask) into the
-crossbar's schedule queue in the cycle in which coalescing of that load starts.
-Each line request adds its line-beats (the bank and the halves that it fills)
-to the entry as it is emitted, and the last one marks the entry complete. The
-crossbar can pull for an entry that is not yet complete. A long coalesce then
-does not delay the first beat. Pushing the entry early also avoids a deadlock
-in a load with more lines in one bank than that bank has credits, because the
-bank returns a credit only after a line-beat is pulled, and nothing could be
-pulled before the entry existed.
+Only one line request exists in any cycle. It is registered once in the stage
+and drives the ``lreq_*`` ports of all banks directly, with a valid bit for
+each bank. The stage keeps an intake credit count for each bank, which grows by
+one with each credit pulse from that bank and shrinks by one with each line
+request sent to it. A line request whose bank has no credit waits, and the
+loads behind it wait too, because line requests leave in lane order.
 
-A load with an empty lane mask emits no line request. Its entry is complete
-when it is pushed, and it returns one empty beat, because each load must end
-with a last beat that retires its tag in the core.
+``req_ready`` is registered. It rises only when the input register will be
+empty in the next cycle, or when its load moves into an empty lane stage.
+Loads of one line are therefore accepted at a rate of two in three cycles,
+which is enough for one beat per cycle when each load returns two beats. This
+is a limit of the design for loads that fill one half only. They return one
+beat each and reach about 667 beats per 1,000 cycles.
+
+The stage fills the two schedule queues of the crossbar. A load enters the load
+queue when it enters coalescing, with its tag and a flag for each half that has
+an active lane. Each line request enters the line queue as it is emitted, with
+its bank, the halves that it fills, a flag for each half that marks the last
+line-beat of that half, and a flag that marks the load's last line request. No
+count of line-beats is stored, because a half is complete when its last
+line-beat arrives. The crossbar can pull for a load whose coalescing has not
+ended, so a long coalesce does not delay the first beat. Pushing the load early
+also avoids a deadlock in a load with more lines in one bank than that bank has
+credits, because the bank returns a credit only after a line-beat is pulled.
+
+A load with an empty lane mask emits no line request and returns one empty
+beat, because each load must end with a last beat that retires its tag in the
+core.
 
 Return crossbar
 ~~~~~~~~~~~~~~~
 
-The schedule queue holds 64 loads in acceptance order (the depth is derived
-under `Throughput`_). Each entry keeps the tag, the lane mask, the number of
-line-beats that each bank owes the load, and whether coalescing has ended.
+The load queue and the line queue hold 64 entries each (the depth is derived
+under `Throughput`_). Each ``lbeat_ready`` pulse is registered at the crossbar
+and adds one to its bank's ready count. The crossbar pulls strictly in the
+order of the line queue, at most one line-beat per cycle. The line request at
+the head of the line queue is pulled once for each half that it fills, as soon
+as its bank's ready count is above zero, and the pull register drives that
+bank's ``lbeat_pull`` pin. Every bank has the same number of registers between
+pull and line-beat, so line-beats arrive in pull order and therefore in load
+order. A command for each pull, with its half and whether it completes a beat,
+passes through the same number of registers and meets its line-beat at the
+crossbar.
 
-Each ``lbeat_ready`` pulse adds one to its bank's ready count. A bank serves
-its line requests in arrival order, which is load order. Its next line-beat
-therefore belongs to the oldest load that it still owes one. The crossbar sends
-at most one pull per cycle in all. It considers the banks whose ready count is
-above zero and whose next line-beat belongs to a load that holds a load slot,
-and pulls the one with the oldest load. One bank can be pulled in consecutive
-cycles.
+The crossbar holds two accumulators, one for each half of the load being
+pulled, each with 512 data bits, 16 mask bits and 16 status bits. An arriving
+line-beat is ORed into the accumulator that its half bit names. When the last
+line-beat of a half arrives, the beat is registered at ``ret_*``, taken from
+the accumulator ORed with that line-beat. Once every line-beat of a load has
+been pulled, the load passes into a draining state for one load, and pulls for
+the next load go on while its beats are sent. A pull for half 1 of the next
+load waits while the draining load still has both of its beats to send.
+``ret_last`` marks the load's last beat, and the register ``BEATS`` counts the
+beats.
 
-A load slot has an accumulator for each half of a load, each with 512 data
-bits, 16 mask bits and 16 status bits. The crossbar has six slots in a ring.
-Loads take slots in acceptance order, each as soon as a slot is free, and a
-load frees its slot when its last beat is registered at ``ret_*``. A load can
-be pulled only while it holds a slot. A pull reaches the ``ret_*`` register as
-a line-beat five cycles after the pull is registered, so a load of one beat
-holds its slot for six cycles from the cycle in which it is chosen. Six slots
-therefore let the crossbar pull for a new load in each cycle. With a single
-pair of accumulators, each pull for the next load would wait until the current
-load's line-beats had arrived.
+Pulls in order let two accumulators and one draining load keep up with a pull
+in every cycle, and save the several thousand flip-flops that a set of
+accumulators for each load in flight would need. The cost is that a line
+request at the head of the order whose bank is not yet ready, a metadata miss
+for example, delays the line-beats of every other bank.
 
-The slot of each pull in flight is kept in a small queue in pull order. Because
-all banks see the same number of registers on their pull and line-beat paths,
-line-beats arrive in pull order, and each takes its slot from the head of that
-queue. The line-beat is ORed into the accumulator that its half bit names. The
-oldest load's next beat is registered at ``ret_*`` as soon as its mask equals
-that half of the lane mask, taken from the accumulator ORed with the arriving
-line-beat. ``ret_last`` marks the load's last beat, and the register ``BEATS``
-counts the beats.
-
-Line-beats are merged by OR. A bank drives zeros on ``lbeat_*`` in any cycle in
-which it drives no line-beat. The line-beats of the banks of each floorplan
-column are ORed and registered near that column, and the column buses are ORed
-into the ``ret_*`` register at the crossbar. The pull to each bank passes
-through a register at its column as well. The OR tree takes the place of an
-eight-way multiplexer of 546-bit buses, and the north strip carries one bus for
-each column instead of one for each bank.
+Line-beats are merged by OR. A bank drives zeros on ``lbeat_*`` in any cycle
+in which it drives no line-beat. Banks 0, 2 and 4 (column 0 of the north leg),
+banks 1, 3 and 5 (column 1) and banks 6 and 7 (the south-east leg) form three
+groups (``lsu_floorplan::group_of``). Banks 6 and 7 form one group because they
+share the route along the notch border. The line-beats of each group are ORed
+and registered in one group register, and the three group buses are ORed into
+the ``ret_*`` register at the crossbar. Every bank sees the same register count,
+one on its line-beat path and none on its pull path. The OR tree takes the
+place of an eight-way multiplexer of 546-bit buses, and the north strip carries
+one bus for each group instead of one for each bank.
 
 Memory arbiter
 ~~~~~~~~~~~~~~
 
 The fetches of each bank enter their own queue in the arbiter, as deep as the
-bank's fetch credits. The arbiter takes one fetch per cycle from these queues
-in round-robin order and sends it on ``l1_req_*`` while it holds an L1 credit.
-For a metadata fetch it forms the L1 address from ``META_BASE`` and the region,
-and puts the index of the word within the sector into the identifier. A fetch
-credit goes back to its bank when the fetch leaves the queue.
+bank's four fetch credits. The arbiter picks one fetch per cycle from these
+queues in round-robin order, starting after the last winner, while it holds an
+L1 credit. The L1 credit is spent at the pick, one cycle before
+``l1_req_valid``, and the fetch credit returns to its bank at the pick. In the
+stage that drives ``l1_req_*`` the arbiter forms the L1 address of a metadata fetch from
+``META_BASE`` and the region, and puts the index of the word within the sector
+into the identifier. Nothing is issued before every bank reports that its reset
+has ended. A wire register added on the fetch or credit path must come with
+one more fetch credit.
 
-The fetch credit loop takes four cycles, made of the bank's output register,
-the arbiter's input register, the credit register and the bank's input
-register. The four fetch credits of a bank cover it, and one bank can fetch in
-each cycle, as a bank streaming at the peak must. A wire register added on the
-fetch or credit path must come with one more credit.
-
-Responses are routed by the bank field of ``l1_rsp_id``. The data and the rest
-of the identifier are registered once and broadcast to all banks, and
-``fill_valid`` is raised for the named bank only. Because a bank accepts a
-response in each cycle, the arbiter holds no response buffer.
+Responses are routed by the bank field of ``l1_rsp_id``. A response is
+registered once at the port, where ``fill_valid`` is decoded for the named
+bank, and the data and the rest of the identifier are broadcast to all banks.
+Because a bank accepts a response in each cycle, the arbiter holds no response
+buffer.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,23 +202,56 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE, BYPASS, BIST and SCANCFG, whose codes and data registers
 are given in `Test access port <interface.html#test-access-port>`__. It has no
 boundary register, because the unit's ports connect to other blocks on the die
-and reach no package pin. The BIST start bit crosses to ``clk`` through a
-synchronizer, and ``busy``, ``done`` and ``pass`` cross back the same way. The
-fail bits are stable while ``done`` is set and are captured without a
-synchronizer. SCANCFG drives the partition bypass multiplexers of the scan
-chains and is written only while the chains are not shifting. The TAP is on no
-scan chain.
+and reach no package pin. It has no output enable pin either, and ``tdo`` is 0
+outside the Shift states. The BIST start is a level request held on ``tck``
+that crosses to ``clk`` through a synchronizer, and ``busy`` and ``done``
+cross back through synchronizers. The fail bits are stable once ``done`` is
+set, and are captured without a synchronizer when ``done`` is seen. SCANCFG
+drives the partition bypass multiplexers of the scan chains and is written
+only while the chains are not shifting. The TAP is on no scan chain.
 
 BIST controller
 ~~~~~~~~~~~~~~~
 
 The BIST controller runs on ``clk`` in the west strip. It drains the unit,
 drives the BIST command bus to the partitions, collects the 64 fail bits and
-clears the cache valid bits at the end of a run. The run is described under
-`Memory BIST`_.
+has the cache valid bits cleared at the end of a run. The run is described
+under `Memory BIST`_.
 
 Bank partition
 --------------
+
+Miss queue
+~~~~~~~~~~
+
+The miss queue holds ``PENDING`` entries, 16 in this design, in arrival order,
+and each line request takes one, hit or miss. A line request takes a free entry
+in the cycle after it arrives at the port, whether or not the lookup slot is
+free. An intake queue of ``max(2, 16 - PENDING)`` line requests sits in front
+of the entries and holds requests only while every entry is in use. The intake
+credits of a bank count both, so a bank can always accept a whole region. An
+entry is freed in order when its line enters the slot stage. Its intake credit
+returns later, when its last line-beat has been pulled, which the line-beat's
+last flag marks.
+
+Lookups take the oldest entry that has not been looked up. The line is first
+compared with every out-buffer line. Out-buffer hits skip the metadata lookup,
+need no metadata word and fetch nothing. Every out-buffer miss takes an
+out-buffer line at its lookup. The line's address is written then and its valid
+bit stays clear until the line is written, so a request for a line that an
+older entry will produce is a hit on that line. Lines are produced in entry
+order, and the younger entry therefore reads the line after the older one has
+written it. The line taken is the next one in round-robin order that no
+allocated entry holds. The replacement search runs in a cycle without a lookup,
+and a lookup that misses waits while no line is ready for it.
+
+An out-buffer miss then looks up the metadata cache. A metadata miss compares
+its region with every waiting entry. It joins the entry that owns a fetch for
+that region, or otherwise becomes the owner and needs a metadata fetch. The
+bank sends at most one fetch per cycle. Metadata fetches go before data
+fetches, and among them the lowest-numbered entry that waits to fetch goes
+first. Data fetches go in entry order, and only for an entry that holds its
+metadata word. Nonresident lines, zero lines and reserved codes fetch no data.
 
 Metadata cache
 ~~~~~~~~~~~~~~
@@ -207,92 +259,84 @@ Metadata cache
 The metadata cache has four ways of 64 sets. The tags of each way are in one
 64x28 macro, and the data words of all ways are in one 256x64 macro addressed
 by way and set. Valid bits and a 3-bit tree LRU for each set are kept in
-flip-flops. A lookup reads the four tag macros, compares them and writes the
-set's LRU in one cycle, so that a lookup to the same set in the next cycle sees
-the update. The hit way addresses the data macro, which is read in the next
-cycle. This is the one path from a macro's output to another macro's input, and
-its budget is derived under `Sizes and margins`_.
+flip-flops. A lookup has three stages. Stage A reads the four tag macros. Stage
+B compares the tags, writes the set's LRU and addresses the data macro with the
+hit way, so a lookup to the same set in the next cycle sees the update. Stage
+C extracts the line's code from the data word. The path from the tag macros to
+the data macro's address is the one path from a macro's output to another
+macro's input, and its budget is derived under `Sizes and margins`_.
 
-A returning metadata word takes one lookup slot. It writes the tag of the set's
-LRU way in that cycle and the data word in the next, following the lookup's
-pipeline, and the data macro sees at most one access per cycle. The word is
-also passed straight to each entry that waits for it, and a later eviction
-cannot affect those entries.
-
-Miss queue
-~~~~~~~~~~
-
-The miss queue holds ``PENDING`` entries in arrival order, and each line
-request takes one, hit or miss. An intake queue of ``max(2, 16 - PENDING)``
-line requests sits in front of the entries, so a bank can always accept a whole
-region. An empty intake queue is bypassed. The intake credits of a bank count
-both queues, and one credit returns when an entry retires after its last
-line-beat has been pulled.
-
-When a line request takes an entry, its line address is compared with the lines
-in the out-buffer and with the lines of older entries, and its region is looked
-up in the metadata cache. An entry whose line is in the out-buffer, or in an
-older entry, reads the line from the out-buffer when it reaches the head. It
-needs no metadata word and fetches nothing. Any other entry waits for its
-metadata word, then for the sectors that its code needs, then for the
-decompressor. A metadata miss sends one fetch for its region, and later misses
-to the same region wait on that fetch. A data fetch is sent only after the
-entry holds its metadata word and has in-buffer space for the sector.
-Nonresident lines, zero lines and reserved codes fetch no data.
-
-Entries reach the slot stage from the head only, one line at a time. The head
-is the oldest entry that has not yet passed the slot stage, and an entry that
-has passed it keeps its place until its line-beats are pulled.
+A metadata fill takes the lookup slot two cycles after it is at the port. In
+that slot it writes the tag, the valid bit and the LRU, and it writes the data
+macro in the next cycle, the stage in which a lookup reads it, so the data
+macro sees at most one access per cycle. The fill way is the lowest invalid
+way, or else the way that the tree LRU names. When a fill and a hit meet one
+set in one cycle, only the fill's LRU update is kept, and the hit still reads
+its data word before the fill writes. The word is also passed to its owner and
+to every entry that waits on the region, so a later eviction cannot affect
+them.
 
 Line buffers
 ~~~~~~~~~~~~
 
-The in-buffer is one 64x256 macro and holds one compressed sector per word. Its
-space is allocated in entry order, and the head cannot wait for space held by a
-younger entry. A sector is written there when it cannot go straight to the
-decompressor. Because fills cannot be refused, a fill write takes the macro and
-a decompressor read waits for the next cycle.
+The in-buffer is one 64x256 macro used as a ring of 64 rows, one compressed
+sector per row. Rows are taken in entry order when the data fetch for sector 0
+of an entry is granted, one to four by code, and are released when the entry's
+last sector enters the decompressor. A data fill for the next sector of the
+entry being fed goes straight to the decompressor when the decompressor can
+take it. Every other data fill is written to the entry's rows. Because fills
+cannot be refused, a fill write always takes the port, and an in-buffer read is
+never issued in a cycle with a data fill.
 
 The out-buffer is two 64x256 macros side by side, one half-line per word, and
-holds 32 decompressed lines. Their line addresses, valid bits, nonresident bits
-and replacement pointer are kept in flip-flops. It holds a line at most once. A
-line that a waiting entry will read is not replaced until that entry has read
-it. Entries younger than the head can hold back at most 31 lines at the largest
-``PENDING``. The head therefore always finds a line to replace.
+holds 32 lines. Their line addresses, valid bits, nonresident bits and
+replacement pointer are kept in flip-flops. It holds a line at most once, and a
+line that an allocated entry holds is not replaced. When an entry is looked
+up, at most ``PENDING - 1`` other entries hold a line, 31 at the largest
+``PENDING``, so a line to replace always exists.
 
 Decompressor
 ~~~~~~~~~~~~
 
-The decompressor expands one half-line per cycle, with 16 adders for the delta
-codes. A line takes two cycles, or one cycle per sector when it has more than
-two. It takes the head entry's sectors straight from the fill path when they
-arrive in order, and from the in-buffer otherwise, and registers each sector it
-takes. Its output is written into the out-buffer and passes to the slot stage
-in the same cycle. Nonresident lines and reserved codes produce zero words with
-the nonresident bit set.
+The decompressor holds a window of two sectors and forms one half-line per
+cycle, with 16 adders for the delta codes. For code 2 it forms half 0 after
+sector 0 and half 1 after sector 1, for code 3 after sectors 1 and 2, and for
+code 4 after sectors 1 and 3. A zero, constant, nonresident or reserved line
+takes two cycles from a single load. The decompressor takes the sectors of the
+entry being fed straight from the fill path when they arrive in order, and from
+the in-buffer otherwise. Its half-line output is registered before the
+out-buffer write and the slot stage, because the adders and the wire to the
+out-buffer pins do not fit in one cycle. Nonresident and reserved lines pass
+through as zero words with their status bits set. They take an out-buffer line
+with its nonresident bit set, so later requests for them hit.
 
 Slot stage
 ~~~~~~~~~~
 
-The slot stage holds both halves of the head entry's line. For each half of the
-load that the line request serves, it selects the word of each lane with a
-32-to-1 word select per slot, clears the slots of lanes that are not in the
-line request, and copies the status bit. The result is one line-beat per cycle.
-An out-buffer read fetches only the halves of the line that the lanes' word
-indexes select. A line of contiguous lanes then costs one read per line-beat.
+The slot stage holds both halves of a line with the lanes of its entry. For
+each half of the load that the line request serves, it selects the word of
+each lane with a 32-to-1 word select per slot, clears the slots of lanes that
+are not in the line request, and copies the status bit. The result is one
+line-beat per cycle. The word select is 512 bits wide and takes about 14,000
+cells.
+
+An out-buffer hit reads both halves of its line, half 0 first. Both the hit
+and the decompressor use the out-buffer's single port, and the slot stage takes
+lines in entry order. A hit therefore waits until the decompressor is empty,
+and a decompressor load waits until a hit has made its second read.
 
 Line-beat queue
 ~~~~~~~~~~~~~~~
 
-A queue of eight line-beats in flip-flops follows the slot stage. Each
-``lbeat_pull`` sends the oldest line-beat to the output register. A ready pulse
-is sent when a line-beat is committed to the queue, or earlier when the bank
-can guarantee that it will be committed before a pull can reach it. An
-out-buffer hit at the head of an idle bank is announced when the hit is known,
-three cycles before it is committed, which is the earliest that the port timing
-of `Line-beats <interface.html#line-beats>`__ allows. The bank counts announced
-line-beats against the free entries of the queue, so an announced line-beat
-always finds room. The depth is derived under `Throughput`_.
+A queue of eight line-beats in flip-flops, about 4,400 of them, follows the
+slot stage. Each ``lbeat_pull`` sends the oldest line-beat to the output
+register. Line-beats are announced before they are stored, and a place in the
+queue is reserved with each ready pulse. An out-buffer hit sends its pulses at
+its first out-buffer read. A decompressed line sends them when its last sector
+enters the decompressor, one cycle later when that sector was read from the
+in-buffer, and one cycle later when its last step gives both halves. Each of
+these points stores the line-beat before the earliest pull that its pulse
+allows reaches the queue. The depth is derived under `Throughput`_.
 
 SRAM wrappers
 ~~~~~~~~~~~~~
@@ -309,51 +353,46 @@ Pipeline and hit latency
 ------------------------
 
 The table follows a load through an idle unit when its first beat's lanes lie
-in one line that hits the metadata cache and the out-buffer, and both halves of
-the line must be read. Edge 0 is the acceptance edge. A column register is a
-wire register at the top of a column of the north leg, or in the notch border
-for the two south-east banks.
+in one line that hits the out-buffer. Edge 0 is the acceptance edge.
 
 =====  ==============================================  ===============================================
 edge   top                                             bank
 =====  ==============================================  ===============================================
-0      load registered at the request port
-1      lane addresses registered
-2      first line request registered, schedule entry
-       pushed
+0      load registered in the input register
+1      lane lines and word indices registered, with
+       the line and bank of the first line request
+2      line request registered, driving ``lreq_*``
 3                                                      line request registered at the port
-4                                                      tag macros sample the set, out-buffer hit
+4                                                      entry taken, out-buffer hit known
+5                                                      out-buffer samples half 0, ready pulse
                                                        registered
-5                                                      tags compared and LRU written, out-buffer
-                                                       samples half 0, ready pulse registered
-6      ready registered at the column register         out-buffer samples half 1, half 0 registered
-7      pull registered at the crossbar                 half 1 registered
-8      pull registered at the column register          slots placed, line-beat committed to the queue
-9                                                      pull registered at the port
-10                                                     line-beat registered at the output
-11     line-beat registered at the column register,
-       ORed over the column
-12     beat registered at ``ret_*``, ORed over the
-       columns
+6      ready registered at the crossbar
+7      pull registered, driving ``lbeat_pull``
+8                                                      pull registered inside the bank
+9                                                      line-beat registered at the output
+10     line-beat ORed into its group register
+11     beat registered at ``ret_*``, ORed over the
+       groups
 =====  ==============================================  ===============================================
 
-The path takes 12 cycles against the limit of 14. The line request broadcast
-has no wire register and must reach the farthest bank in one cycle, with
-repeaters in the channels and the notch border. The two spare cycles are kept
-for registers that the routed timing may still need, one on the broadcast or
-one more on all pull and line-beat paths, which costs two. All banks must keep
-the same count on their pull and line-beat paths whatever is added.
+The path takes 11 cycles against the limit of 14. The line request broadcast
+and the pull have no wire register and must reach the farthest bank in one
+cycle, with repeaters in the channels and the notch border. Wire registers may
+still be added on the broadcast and line-beat paths if the routed timing needs
+them. Each costs one cycle, and three can be added before the path reaches 14.
+Every bank must keep the same count on its pull and line-beat paths whatever is
+added.
 
 Within this budget the bank takes at most three cycles from a line request at
 its port to the ready pulse leaving it, for an out-buffer hit in an idle bank.
 The top then pulls no earlier than the interface allows, and the line-beat
 follows the pull at the interface's fixed distance.
 
-A first beat whose lanes lie in ``n`` lines takes ``n - 1`` cycles more,
-because line requests leave one per cycle. A load accepted behind others waits
-for their beats, because loads return in order. The latency run prints both
-cases, and the limit does not apply to them. The measured figure is defined
-under `Measured figures`_.
+A first beat whose lanes lie in more than one line takes longer, because line
+requests leave one per cycle and are pulled in order. A load accepted behind
+others waits for their beats, because loads return in order. The limit does
+not apply to these cases, and the latency run prints them. The figures are
+listed under `Measured figures`_.
 
 Throughput
 ----------
@@ -361,14 +400,15 @@ Throughput
 The unit returns one beat, a half-line, per cycle when data compresses 2:1 or
 better and the stream's metadata is cached. At 2:1 a line costs two sectors and
 returns two beats, and the L1 port delivers one response per cycle. A bank
-accepts a response in each cycle. When L1 returns a bank's sectors in request
-order for its head entry, they go straight into the decompressor, and its
-output goes straight to the slot stage. The in-buffer is then idle and the
-out-buffer is only written. A single bank then streams at the peak. Out-buffer
-hits of contiguous lanes need one read per line-beat, and also run at the peak
-from one bank. The peak needs an L1 latency below ``L1_CREDITS`` cycles, to
-keep the arbiter from running out of credits, and within the coverage of the
-schedule queue below.
+accepts a response in each cycle. When L1 returns sectors in request order for
+the entry being fed, they go straight into the decompressor, and the in-buffer
+is not used. The peak needs an L1 latency below ``L1_CREDITS`` cycles, to keep
+the arbiter from running out of credits, and within the coverage of the
+schedule queues below. It also needs enough pending entries in each bank to
+cover the L1 latency of a region's lines, which sets ``PENDING`` under `Sizes
+and margins`_. A contiguous stream moves to another bank after each region, so
+the banks overlap their fetches. A stream held in one bank stays well below the
+peak.
 
 A region's metadata word costs one more response on the single L1 port. A
 stream at 2:1 over regions whose metadata is not cached therefore peaks at 32
@@ -379,19 +419,19 @@ the other case without a bound.
 Line-beat queue depth
 ~~~~~~~~~~~~~~~~~~~~~
 
-A line-beat committed at edge ``c`` and announced with it is registered at its
-column at ``c + 1``, pulled at the crossbar at ``c + 2``, registered at its
-column at ``c + 3`` and at the bank port at ``c + 4``, and leaves the queue at
-``c + 5``. A bank that commits a line-beat in each cycle therefore holds five
-in its queue. The queue holds eight, which leaves three for cycles in which the
-crossbar pulls another bank or waits for a free load slot, or for a wire
-register added on the ready or pull path.
+A queue place reserved with a ready pulse registered at edge ``e`` is freed at
+edge ``e + 4`` at the earliest. The ready is registered at the crossbar at
+``e + 1``, the pull at ``e + 2`` and inside the bank at ``e + 3``, and the
+line-beat leaves the queue for the output register at ``e + 4``. A bank that
+announces a line-beat in each cycle therefore holds four places. The queue
+holds eight, which leaves four for cycles in which the crossbar pulls another
+bank and for wire registers added on the ready or pull path.
 
 Schedule queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
-At the peak a load of two beats leaves the schedule queue every two cycles. A
-full queue of 64 loads therefore places a load's line requests about 128 cycles
+At the peak a load of two beats leaves the load queue every two cycles. A full
+queue of 64 loads therefore places a load's line requests about 128 cycles
 ahead of its turn. Its fetches go out in load order at the rate of the return
 and keep that distance. The last load of a region follows its first by about 30
 cycles, so with an L1 latency below 64 cycles all sectors of a region have
@@ -401,7 +441,7 @@ the fill path, and does not need a read and a write of the in-buffer in one
 cycle. With 32 loads the distance is about 64 cycles, and at L1 latencies above
 about 34 cycles a region's last sectors arrive during its turn, when the
 in-buffer must take writes and reads together and the bank falls below the
-peak.
+peak. The line queue holds 64 line requests, one for each load of one line.
 
 SRAM access budget
 ~~~~~~~~~~~~~~~~~~
@@ -423,19 +463,20 @@ cycle, because only one exists in the unit, and at most one fill.
      - a metadata fill takes a lookup slot
    * - metadata data, 256x64
      - 1
-     - read in the cycle after a lookup, written in the cycle after a fill's
-       tag write
-     - follows the tag macros one cycle later
+     - read in the cycle after a lookup's compare, written in the cycle after
+       a fill's tag write
+     - a fill writes it in the stage in which a lookup reads it
    * - in-buffer, 64x256
      - 1
-     - written by fills that cannot go straight to the decompressor, read by
-       the decompressor
-     - the fill wins and the decompressor waits, and in a stream the schedule
-       queue keeps the two apart
+     - written by data fills that do not go straight to the decompressor,
+       read for the decompressor
+     - a fill write always takes the port, and no read is issued in a cycle
+       with a data fill
    * - out-buffer, 64x256
      - 2
-     - written by the decompressor, read by out-buffer hits
-     - only the head entry uses it, and a head entry either writes or reads
+     - written from the decompressor's output register, read twice by each hit
+     - a hit waits until the decompressor is empty, and a decompressor load
+       waits for a hit's second read
 
 Measured figures
 ----------------
@@ -456,28 +497,52 @@ figure                      definition                                          
 ==========================  ======================================================  ============  ===================
 
 The workload run is the full-rate resident-hit workload, and its activity is
-used for power.
+used for power. The runs gave the following results at ``PENDING`` of 16
+unless stated.
+
+======================================================  =====================  ======================
+case                                                    run                    result
+======================================================  =====================  ======================
+``halflines_per_kcycle``                                ``+test=workload``     1,000
+``hit_latency_cycles``                                  ``+test=latency``      11
+first beat on two lines                                 ``+test=latency``      13 cycles
+first beat on eight lines                               ``+test=latency``      25 cycles
+hit queued behind three loads                           ``+test=latency``      13 cycles
+stream over uncached regions (the port allows 970)      ``+test=cold``         944 half-lines per
+                                                                               1,000 cycles
+six regions in one bank, uncached, L1 latency of 40     ``+test=cold``         192 beats in 564
+                                                                               cycles
+``halflines_per_kcycle`` at ``PENDING`` of 8            ``make                 507
+                                                        bench-pending8``
+BIST run started and read through the TAP               ``+test=tap``          8,088 to 9,373 core
+                                                                               cycles
+======================================================  =====================  ======================
 
 Sizes and margins
 -----------------
 
 ``PENDING`` sets the number of entries in each bank's miss queue. It may be 8
-to 32 and defaults to 16. It is a constant of ``lsu_pkg`` rather than a module
-parameter, because the partition is hardened once and instantiated with no
-parameter override. A build at another value sets the define ``LSU_PENDING``,
-outside the sign-off runs. While the head waits for a metadata word, the bank
-goes on accepting line requests up to its capacity and starts the metadata
-fetches of their regions. A larger ``PENDING`` hides more of a metadata miss at
-the cost of area. The value used for sign-off is set in the run record of the
-first synthesis.
+to 32 and is 16 in this design. It is a constant of ``lsu_pkg`` rather than a
+module parameter, because the partition is hardened once and instantiated with
+no parameter override. A build at another value sets the define
+``LSU_PENDING``, outside the sign-off runs. While the head waits for a metadata
+word, the bank goes on accepting line requests up to its capacity and starts
+the metadata fetches of their regions.
 
-=================  ============  ==============
-``PENDING``        intake queue  intake credits
-=================  ============  ==============
-8                  8             16
-16 (default)       2             18
-32                 2             34
-=================  ============  ==============
+An entry is freed only when its line enters the slot stage, so the entries of a
+bank must cover the L1 latency of the lines of a region. At ``PENDING`` of 8
+they cannot, and the workload reaches 507 half-lines per 1,000 cycles, about
+half the peak. The intake queue then lets the bank accept a whole region, but
+the requests in it cannot fetch. At 16 the workload reaches 1,000. The cells
+below are from one synthesis script with the hierarchy kept.
+
+=================  ============  ==============  ==================  ========================
+``PENDING``        intake queue  intake credits  partition cells     ``halflines_per_kcycle``
+=================  ============  ==============  ==================  ========================
+8                  8             16              49,396              507
+16 (used)          2             18              53,160              1,000
+32                 2             34              66,348              not run
+=================  ============  ==============  ==================  ========================
 
 The SRAM read path sets the tightest budget in a bank. The cycle of 0.909 ns
 less 27 ps of setup uncertainty leaves 882 ps at the slow corner. A macro read
@@ -539,21 +604,25 @@ Resets, flush and BIST runs
 Each reset is synchronized into its own domain by ``lsu_reset_sync``, which
 asserts at once and releases on the clock. The flip-flops behind it have a
 synchronous reset, because the scan flip-flops of ASAP7 have no asynchronous
-one. In ``shift`` and ``capture``, ``test_mode`` bypasses the synchronizers.
-What each reset alone does at the ports is given in `Resets of one domain alone
-<interface.html#resets-of-one-domain-alone>`__.
+one. In ``shift`` and ``capture``, ``test_mode`` passes the pin reset straight
+through. What each reset alone does at the ports is given in `Resets of one
+domain alone <interface.html#resets-of-one-domain-alone>`__.
 
 Core reset
-  The synchronized reset is stretched by a counter in the west strip and
-  reaches the top's registers, the wire registers and all partitions through
-  equal numbers of registers, and all of them leave reset on one edge. Each
-  bank raises ``lreq_rst_done`` and then sends its intake credits. The request
-  stage keeps ``req_ready`` low, and the arbiter sends nothing, until all eight
-  ``lreq_rst_done`` are high. The L1 partner is reset by the same ``rst_n`` and
-  drops its outstanding requests. The registers return to their reset values,
-  and ``META_BASE`` must be written again before loads are sent. The core side
-  of the ring handshake is reset, sees the ring side's request again afterwards
-  and carries it out. A BIST run in progress ends without setting ``done``.
+  The synchronized reset is stretched to 32 cycles by a counter in the west
+  strip. After the stretch it reaches each top unit through one register and
+  each bank through two, and each bank registers it once more at its port.
+  ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the first
+  edge after ``rst_n`` asserts, taken from the synchronizer's output ahead of
+  the stretch. Each bank raises ``lreq_rst_done`` and then sends its intake
+  credits. The top counts these credits from its own release, so none is lost.
+  The request stage keeps ``req_ready`` low, and the arbiter sends nothing,
+  until all eight ``lreq_rst_done`` are high. The L1 partner is reset by the
+  same ``rst_n`` and drops its outstanding requests. The registers return to
+  their reset values, and ``META_BASE`` must be written again before loads are
+  sent. The core side of the ring handshake is reset, sees the ring side's
+  request again afterwards and carries it out. A BIST run in progress ends
+  without setting ``done``.
 
 Ring reset
   The ring node and the ring side of the handshake return to idle. The core
@@ -566,15 +635,20 @@ TAP reset
   and its result can be read afterwards.
 
 Flush
-  A write of ``CONTROL.flush`` lowers ``req_ready``. When the unit is idle, the
-  request stage sends ``lreq_flush`` to all banks. Each bank clears its
-  metadata and out-buffer valid bits in one cycle, and ``req_ready`` rises again.
+  A write of ``CONTROL.flush`` lowers ``req_ready``. The flush waits until the
+  unit is quiet, which means ``req_ready`` is low, no load is in the unit, the
+  arbiter is idle and every bank credit is back. The request stage then sends
+  one ``lreq_flush`` pulse to all banks, and the flush reads busy for four more
+  cycles. Each bank clears its metadata and out-buffer valid bits, and relies
+  on being idle when the pulse arrives. A flush waits while a BIST run is past
+  its drain.
 
 BIST entry and exit
   A start through the TAP lowers ``req_ready`` and waits until the unit is
-  idle, as a flush does. The controller then raises ``bist_en``, clears the
-  fail bits and runs. At the end it sends ``lreq_flush``, because the run has
-  overwritten all macros, lowers ``bist_en`` and lets ``req_ready`` rise.
+  quiet, as a flush does, and a drain waits for a flush to end. The controller
+  then raises ``bist_en``, clears the fail bits and runs. At the end it lowers
+  ``bist_en``, and a flush follows eight cycles later, because the run has
+  overwritten all macros.
 
 Test
 ----
@@ -585,7 +659,7 @@ Scan
 The unit has eight top-level chains, from ``scan_in[k]`` to ``scan_out[k]``,
 with their pins on the west edge. Chain ``k`` passes through segment ``k`` of
 the top's own flip-flops and then through chain ``k`` of each partition, in the
-order of banks 0, 1, 2, 5, 4, 3, 6 and 7, which follows the L around the notch.
+order of banks 0, 2, 4, 5, 3, 1, 6 and 7, which follows the L around the notch.
 It returns to the west edge along the south strip. Each partition has eight
 chains of equal length, ordered by placement. The TAP is on no chain.
 
@@ -607,15 +681,14 @@ macros at once at the core clock. It drives the BIST command bus to all
 partitions through the same number of registers. Each wrapper compares its read
 data and keeps a sticky fail bit, and each partition returns its eight fail
 bits to the controller. The sequence has ten operations for each of 256
-addresses, about 2,600 cycles with the pipeline.
+addresses, 2,560 in all, followed by a tail of 16 cycles.
 
 A run through the TAP loads the BIST instruction, shifts a 1 into bit 0 of the
 BIST register to start, and shifts the register again until ``done`` is set.
 ``pass`` is then 1 when all macros passed, and the fail bits name any macro
-that failed. One ``tck`` cycle lasts 44 core cycles, and starting and reading a
-run take about 200 ``tck`` cycles, or about 9,000 core cycles. A run started
-and read through the TAP is estimated at about 12,000 core cycles after the
-drain, against the 40,000 that the specification allows.
+that failed. One ``tck`` cycle lasts 44 core cycles. In the TAP run of the testbench, a
+BIST run took 8,088 to 9,373 core cycles from its start to the read of its
+result, against the 40,000 that the specification allows.
 
 Floorplan
 ---------
@@ -623,11 +696,12 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle of about 190 by 110 um (20,900 um²). Its eight
-macros cover 5,721 um² (three 64x256 macros of 33.25 by 46.8 um, one 256x64 of
-16.72 by 42 um and four 64x28 of 14.63 by 6 um). At 52% utilization, counting
-cells and macros, about 5,150 um² remain for the standard cells, 0.18 um² for
-each of the estimated 28,000 cells. The first synthesis sets the final size.
+The partition is a rectangle of 190.08 by 143.10 um, sized from the first
+synthesis at 52% utilization, counting synthesized cells and macros over the
+core. Its width of 190 um sets the top's columns and the M7 tracks over each
+partition, and its height follows from the area. The derivation, the macro
+placement, the pins and the partition's power grid are given in `Floorplan of
+the bank partition <bank_floorplan.html>`__.
 
 Line requests enter and line-beats leave on the north edge. Fetches and fills
 use the south edge. The clock, reset, BIST and scan pins are on the west edge.
@@ -642,31 +716,48 @@ facing the same way.
 Top
 ~~~
 
-The bounding box is about 810 by 430 um. Across, it holds the 20 um west strip,
-four columns of 190 um and three channels of 10 um. Up, it holds the 25 um
-south strip, three rows of 110 um, two channels of 10 um and the 55 um north
-strip. In columns 0 and 1, bank ``2c + r`` sits in column ``c`` and row ``r``,
-with row 0 at the bottom, and these six banks form the north leg. Banks 6 and 7
-sit in columns 2 and 3 of the bottom row and form the south-east leg. The notch
-lies north of the south-east leg and is left to the texture filter. It spans x
-from 455 to 810 um and y from 180 to 430 um, about 355 by 250 um or 25% of the
-box.
+Partitions stand on the grid of the top's M4 and M5 tracks (0.432 um in x and
+2.16 um in y), so that their edge pins meet the top's tracks. The step between
+columns and between rows is the largest on that grid that keeps the channels
+within 10 um.
 
-=======================  ============  ============  ===================================================
-region                   x (um)        y (um)        contents
-=======================  ============  ============  ===================================================
-south strip              0 to 810      0 to 25       memory arbiter, ``l1_*`` pins
-west strip               0 to 20       25 to 430     ring node, TAP, BIST controller, reset stretch,
-                                                     clock entry, pins of the clocks, resets, ring,
-                                                     TAP, scan and test
-north strip              20 to 410     375 to 430    request stage, crossbar to the east,
-                                                     column registers, ``req_*`` and ``ret_*`` pins
-notch border, south      410 to 810    135 to 180    line-beats, line requests, ready and pull of
-                                                     banks 6 and 7, their column registers
-notch border, west       410 to 455    135 to 430    the same buses on their way to the crossbar
-channels                 10 wide                     core clock trunk, repeaters for wires over
-                                                     partitions
-=======================  ============  ============  ===================================================
+=================================  =============  ===========================================
+quantity                           value (um)     derivation
+=================================  =============  ===========================================
+column step                        200.016        190.08 plus a channel of 9.936
+row step                           151.20         143.10 plus a channel of 8.10
+west strip                         20.304         20 rounded up to the x grid
+south strip                        25.92          25 rounded up to the y grid
+bounding box width                 810.43         20.304 + 3 x 200.016 + 190.08
+bounding box height                526.50         25.92 + 2 x 151.20 + 143.10 + 55.08
+north strip                        55.08          55 rounded up to the row height
+notch border                       45.04 x 45.09  45 rounded up to the site and the row
+notch                              355.0 x 312.4  26.0% of the bounding box
+=================================  =============  ===========================================
+
+Partition columns start at x = 20.304, 220.320, 420.336 and 620.352, and rows
+at y = 25.92, 177.12 and 328.32. In columns 0 and 1, bank ``2r + c`` sits in
+column ``c`` and row ``r``, with row 0 at the bottom, and these six banks form
+the north leg. Banks 6 and 7 sit in columns 2 and 3 of the bottom row and form
+the south-east leg. The notch lies north of the south-east leg and is left to
+the texture filter.
+
+=======================  ================  ================  ===================================================
+region                   x (um)            y (um)            contents
+=======================  ================  ================  ===================================================
+south strip              0 to 810.43       0 to 25.92        memory arbiter, ``l1_*`` pins
+west strip               0 to 20.30        25.92 to 526.50   ring node, TAP, BIST controller, reset stretch,
+                                                             clock entry, pins of the clocks, resets, ring,
+                                                             TAP, scan and test
+north strip              20.30 to 410.40   471.42 to 526.50  request stage, crossbar to the east,
+                                                             group registers, ``req_*`` and ``ret_*`` pins
+notch border, south      410.40 to 810.43  169.02 to 214.11  line-beats, line requests, ready and pull of
+                                                             banks 6 and 7, their group register
+notch border, west       410.40 to 455.44  169.02 to 526.50  the same buses on their way to the crossbar
+notch                    455.44 to 810.43  214.11 to 526.50  texture filter, outside the unit
+channels                 9.936 wide        8.10 high         core clock trunk, repeaters for wires over
+                                                             partitions
+=======================  ================  ================  ===================================================
 
 The crossbar lies at the east end of the north strip, next to the notch border,
 so that the path from the south-east banks stays near 1,000 um or less. The
@@ -681,10 +772,10 @@ Bus routing
 The top routes signals over the partitions on M7 alone, north and south, and
 routes east and west only in the strips, the channels and the notch border. A
 line-beat bus is 546 wires (valid, half, 512 data, 16 mask and 16 status bits).
-The line request broadcast is 233 wires, with a valid for each bank and the
-flush pulse. Each bank adds four single wires for credit, reset done, ready and
-pull. The track counts use the pitches of the ASAP7 technology (48 nm on M4 and
-M5, 64 nm on M6 and M7).
+The line request broadcast is 233 wires of line address, mask and word
+indexes, with a valid for each bank and the flush pulse. Each bank adds four
+single wires for credit, reset done, ready and pull. The track counts use the
+pitches of the ASAP7 technology (48 nm on M4 and M5, 64 nm on M6 and M7).
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +811,16 @@ M5, 64 nm on M6 and M7).
      - 65%
 
 Over a top-row partition, M7 carries the line-beat buses of the two banks below
-it, their line requests and their single wires. The OR of each column sits in
-its column register in the north strip. It does not reduce this figure, but it
-lets the north strip carry one line-beat bus per column eastward instead of
-three. The column registers of banks 6 and 7 sit in the south border above
-their banks. Their outputs are ORed where the bus of bank 7 meets that of bank
-6, and the rest of the border carries one merged bus. The crossbar then ORs
-this bus with the two column buses of the north leg, and the register count of
-each bank is unchanged. A border of 45 um still carries both south-east buses
-apart at 81%, and the merge is margin rather than a condition of routing. The
-south strip carries the fill broadcast and the fetch buses of up to six banks
-beside the arbiter.
+it, their line requests and their single wires. The OR of each column of the
+north leg sits in its group register in the north strip. It does not reduce
+this figure, but it lets the north strip carry one line-beat bus per column
+eastward instead of three. Banks 6 and 7 are ORed where the bus of bank 7 meets
+that of bank 6 and registered in one group register, and the rest of the border
+carries one merged bus. The crossbar then ORs this bus with the two column
+buses of the north leg. A border of 45 um would still carry both south-east
+buses apart at 81%, so the merge is margin rather than a condition of routing.
+The south strip carries the fill broadcast and the fetch buses of up to six
+banks beside the arbiter.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -772,7 +862,7 @@ Implementation targets
 ======================  ====================================================================
 target                  value
 ======================  ====================================================================
-utilization             52% in the partition, counting cells and macros
+utilization             52% in the partition, synthesized cells and macros over the core
 channels                10 um at most between partitions
 SLVT cells              at most 28% of the cells at each level
 routing layers          M1 to M6 in the partition, up to M7 at the top, M8 and M9 for power
@@ -788,9 +878,3 @@ south           ``l1_*``                                   ``fetch_*``, ``fill_*
 west            clocks, resets, ``ring_*``, TAP pins,      ``clk``, ``rst_n``, ``bist_*``, ``scan_*``,
                 ``scan_*``, ``test_mode``                  ``test_mode``
 ==============  =========================================  =============================================
-
-Protocol models
----------------
-
-The protocol models, what they check and what they leave out, are described in
-`Protocol models <models.html>`__.

@@ -8,4 +8,47 @@ include tb/bench.mk
 include tools/sim.mk
 include model/murphi/model.mk
 include flow/lsu_bank.mk
--include flow/lsu_top.mk
+include flow/lsu_top.mk
+
+# continuous integration: the function checks and the layout checks run side by side
+.PHONY: ci ci-function ci-layout ci-bank-layout ci-top-layout check-floorplan
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/lsu_top.toml --only lock,design,bench,mutants
+	signoff run signoff/lsu_bank.toml --only lock,design,bench,mutants
+
+ci-layout: ci-bank-layout ci-top-layout
+
+# the bank through global placement, its equivalence with the RTL and its constraints
+ci-bank-layout: $(BANK_BUILD)/gplace.def bank-equiv
+	signoff run signoff/lsu_bank.toml --early $(BANK_BUILD)/gplace.def
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
+		--def $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v
+	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def $(BANK_BUILD)/synth.v
+
+# the top's synthesized netlist and floorplan on the placed bank's views
+ci-top-layout: $(TOP_BUILD)/floorplan.odb
+	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
+		--def $(TOP_BUILD)/floorplan.def --floorplan-only
+	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def
+
+# the placed layouts against the floorplan and scan targets
+check-floorplan: $(BANK_BUILD)/place.def $(TOP_BUILD)/place.odb
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
+		--def $(BANK_BUILD)/place.def --netlist $(BANK_BUILD)/synth.v
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
+		--def $(TOP_BUILD)/place.def
+
+# small layout pictures for the run records, from the layouts as they stand
+.PHONY: pictures
+pictures:
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS= PICTURE_DEF=$(BANK_BUILD)/place.def PICTURE_WIDTH=600 \
+		PICTURE_PNG=runs/lsu_bank_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init flow/picture.tcl > $(BANK_BUILD)/picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_WIDTH=600 \
+		PICTURE_PNG=runs/lsu_top_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1

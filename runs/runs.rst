@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Times are slow-corner slacks
+(SS, 0.63 V, 100 C, 5% OCV and 27 ps uncertainty) at the stage reached, with
+an ideal clock before the clock tree. Overflow is the global router's
+estimate at placement. Area is the outline. Each run has its record beside
+this table.
+
+============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================
+run           commit      stage      WNS (ps)  TNS (ns)  hold (ps)    overflow   DRC    area (um2)      record
+============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================
+bank-1        fc4e4c6     placement  +6.6      0         +19 (ideal)  not run    \-     27,201          `bank-1 <bank-1.rst>`__
+bank-2        c056413     placement  +55.7     0         not run      not run    \-     27,201          `bank-2 <bank-2.rst>`__
+top-1A        475033d     placement  -1,273    -1,270    not run      1,326,500  \-     315,790         `top-1 <top-1.rst>`__
+top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589  \-     315,790         `top-1 <top-1.rst>`__
+top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__
+top-1D        475033d     placement  -260      -21.6     -19.5        202,677    \-     315,790         `top-1 <top-1.rst>`__
+top-1E        475033d     placement  -1,765    -1,088    not run      not run    \-     315,790         `top-1 <top-1.rst>`__
+============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -10,6 +10,10 @@ include model/murphi/model.mk
 include flow/lsu_bank.mk
 include flow/lsu_top.mk
 
+# the top's stages hash the bank's views, which must be built first
+$(TOP_BUILD)/synth.sum: $(TOP_BANK_LIB)
+$(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/pdn.sum $(TOP_BUILD)/place.sum: $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+
 # continuous integration: the function checks and the layout checks run side by side
 .PHONY: ci ci-function ci-layout ci-bank-layout ci-top-layout check-floorplan
 

@@ -36,8 +36,8 @@ levels; clock trees, routing, GDS and the whole sign-off run are still open.
 | hold, IR drop, DRC, LVS, scan balance, lockup latches | as specified | not run | |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
-Every miss stands in [signoff/pending](signoff/pending) or
-[tb/pending](tb/pending) with its figure.
+Every miss stands in [signoff/pending](signoff/pending) with its figure,
+the project's own checks under keys without a colon.
 
 ## What is closed and what is open
 

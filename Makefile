@@ -34,7 +34,7 @@ ci-bank-layout: $(BANK_BUILD)/gplace.def bank-equiv
 	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def $(BANK_BUILD)/synth.v
 
 # the top's synthesized netlist and floorplan on the placed bank's views
-ci-top-layout: $(TOP_BUILD)/floorplan.odb
+ci-top-layout: $(TOP_BUILD)/floorplan.odb bank-abstract
 	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
 		--def $(TOP_BUILD)/floorplan.def --floorplan-only

@@ -31,14 +31,14 @@ ci-bank-layout: $(BANK_BUILD)/gplace.def bank-equiv
 	signoff run signoff/lsu_bank.toml --early $(BANK_BUILD)/gplace.def
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
 		--def $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v
-	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def $(BANK_BUILD)/synth.v
+	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v --pending signoff/pending
 
 # the top's synthesized netlist and floorplan on the placed bank's views
 ci-top-layout: $(TOP_BUILD)/floorplan.odb bank-abstract
 	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
 		--def $(TOP_BUILD)/floorplan.def --floorplan-only
-	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def
+	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def --floorplan-only --pending signoff/pending
 
 # the placed layouts against the floorplan and scan targets
 check-floorplan: $(BANK_BUILD)/place.def $(TOP_BUILD)/place.odb

@@ -268,19 +268,22 @@ def main():
         boxes = [(c[0], box_of(c, sizes)) for c in macros]
         widest = 0.0
         for name, (x0, y0, x1, y1) in boxes:
-            gaps = []
+            east = []
+            north = []
             for other, (u0, v0, u1, v1) in boxes:
                 if other == name:
                     continue
                 if v1 > y0 and v0 < y1 and u0 >= x1:
-                    gaps.append(u0 - x1)
+                    east.append(u0 - x1)
                 if u1 > x0 and u0 < x1 and v0 >= y1:
-                    gaps.append(v0 - y1)
-            if gaps:
+                    north.append(v0 - y1)
+            for side, gaps in (("east", east), ("north", north)):
+                if not gaps:
+                    continue
                 gap = min(gaps)
                 widest = max(widest, gap)
                 if gap > limit + 1e-6:
-                    failures.append("channels: channel of %.2f um east or north of %s is over %.1f um" % (gap, name, limit))
+                    failures.append("channels: channel of %.2f um %s of %s is over %.1f um" % (gap, side, name, limit))
         for name, box in boxes:
             for other, other_box in boxes:
                 if name < other and box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:

@@ -5,14 +5,10 @@ set -u
 
 level=$1
 def=$2
-netlist=${3:-}
+shift 2
+extra=("$@")
 work=build/check_faults/$level
 mkdir -p "$work"
-
-extra=()
-if [ -n "$netlist" ]; then
-  extra=(--netlist "$netlist")
-fi
 
 run_check() {
   python3 checks/floorplan.py --targets checks/floorplan.toml --level "$level" --def "$1" "${extra[@]}"

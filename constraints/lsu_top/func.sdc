@@ -8,8 +8,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/lsu_top/ports.sdc
 
-# Each reset is asynchronous here and reaches only its own two-stage synchronizer.
-# It is bounded to its clock's period, and its release is timed by the synchronizer alone, so hold is not checked.
+# Each reset is asynchronous here and bounded to its clock's period. rst_n and ring_rst_n reach only their
+# two-stage synchronizers, which time their release, so hold is not checked. trst_n also clears the TAP's own
+# flops, which are on no scan chain, and its release is not timed either.
 set_max_delay 909 -from [get_ports rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -from [get_ports ring_rst_n] -ignore_clock_latency

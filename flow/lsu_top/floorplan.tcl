@@ -3,6 +3,10 @@ source flow/lsu_top/setup.tcl
 read_verilog $::env(NETLIST)
 link_design lsu_top
 read_sdc $::env(SDC_FILE)
+
+# Timing is updated once ahead of the constraint check, whose captured output would otherwise
+# also hold the warnings of the first update.
+report_worst_slack -max
 check_constraints
 
 # partition grid
@@ -66,10 +70,49 @@ set north_end [expr {$notch_x - 5.0}]
 set return_start [expr {$north_end - 120.0}]
 set_io_pin_constraint -pin_names [get_ports req_*] -region [format "top:5-%.3f" [expr {$return_start - 5.0}]]
 set_io_pin_constraint -pin_names [get_ports ret_*] -region [format "top:%.3f-%.3f" $return_start $north_end]
-set_io_pin_constraint -pin_names [get_ports l1_*] -region [format "bottom:%.3f-%.3f" 100.0 [expr {$die_width - 100.0}]]
-set west_pins [get_ports {clk rst_n ring_clk ring_rst_n tck trst_n ring_in_* ring_out_* tms tdi tdo test_mode scan_*}]
+set_io_pin_constraint -pin_names [get_ports l1_*] -region [format "bottom:%.3f-%.3f" \
+    [expr {$die_width / 2 - 150.0}] [expr {$die_width / 2 + 150.0}]]
+set west_pins [get_ports {clk ring_clk ring_rst_n tck trst_n ring_in_* ring_out_* tms tdi tdo test_mode scan_*}]
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $south_strip [expr {$die_height - $north_strip}]]
+
+# The core reset enters at the north end of the west edge, next to the request stage and the crossbar,
+# whose ports its synchronized value quiets in the first cycle.
+set_io_pin_constraint -pin_names [get_ports rst_n] -region [format "left:%.3f-%.3f" \
+    [expr {$die_height - $north_strip - 100.0}] [expr {$die_height - $north_strip}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Scan flops as in the partition, but the TAP stays on plain flops because it is on no chain.
+# The reset synchronizers keep their asynchronous flops, which have no scan twin.
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match u_tap.* [$inst getName]]} continue
+    if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> edge size flavour]} continue
+    set name [$inst getName]
+    set nets [dict create]
+    foreach term [$inst getITerms] {
+        dict set nets [[$term getMTerm] getName] [$term getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour] $name]
+    foreach pin {CLK D QN} {
+        if {[dict get $nets $pin] ne "NULL"} {
+            [$scan_flop findITerm $pin] connect [dict get $nets $pin]
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+
+    # each flop shifts its own output back in until the chains are stitched
+    set loop [dict get $nets QN]
+    if {$loop eq "NULL"} {
+        set loop [odb::dbNet_create $block ${name}_scan_loop]
+        [$scan_flop findITerm QN] connect $loop
+    }
+    [$scan_flop findITerm SI] connect $loop
+    incr swapped
+}
+puts "scan: $swapped flops swapped to their scan twins"
 
 # outline figures for the later stages
 set figures [open $results/outline.tcl w]

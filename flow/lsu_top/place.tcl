@@ -6,7 +6,7 @@ source $results/outline.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Unit fences. A fence closes its rows to every other cell, so each strip keeps a band open along
 # the partitions for the line-beat merges, the reset and register glue and the repeaters.
@@ -18,10 +18,37 @@ set border_x [expr {$notch_x - $notch_border}]
 set border_y [expr {$notch_y - $notch_border}]
 set fences [list \
     request [list [list 0 $fence_y $crossbar_x $die_height]] {^u_req\.} \
-    crossbar [list [list $crossbar_x $fence_y $notch_x $die_height]] {^u_xbar\.} \
-    arbiter [list [list 0 0 $die_width [expr {$south_strip - $band}]]] {^u_arb\.} \
-    test [list [list 0 $south_strip [expr {$west_strip - 8.0}] $north_y]] {^u_(ring|tap|bist)\.} \
-    border [list [list $border_x $border_y $die_width [expr {$notch_y - $band}]]] {^g_(group|merge)\W+2\W}]
+    crossbar [list [list $crossbar_x $fence_y $notch_x $die_height]] {^(u_xbar\.|g_merge\W+\d\W+u_lbeat_stage\W+stage\W+2\W)} \
+    arbiter [list [list [expr {$die_width / 2 - 150.0}] 0 [expr {$die_width / 2 + 150.0}] [expr {$south_strip - $band}]]] {^u_arb\.} \
+    test [list [list 0 $south_strip [expr {$west_strip - 8.0}] $north_y]] {^u_(ring|tap|bist|reset\.(u_reset_sync|stretch\w*))\W}]
+
+# Column registers. The first line-beat register and the line request register of each column of
+# the north leg sit right above the bank pins that they serve (line-beats at 20 to 126 um of the bank's
+# width, line requests at 126 to 188 um), so both buses run straight up the column on M7. Those of
+# banks 6 and 7 sit at the corner of the notch border, where the buses turn north.
+set column_height 6.48
+for {set column 0} {$column < 2} {incr column} {
+    set x0 [expr {$west_strip + $column * $column_step}]
+    set y1 [expr {$north_y + $column_height}]
+    lappend fences beats$column [list [list [expr {$x0 + 15.0}] $north_y [expr {$x0 + 126.0}] $y1]] \
+        "^g_merge\\W+$column\\W+u_lbeat_stage\\W+stage\\W+1\\W"
+    lappend fences requests$column [list [list [expr {$x0 + 126.0}] $north_y [expr {$x0 + $bank_width}] $y1]] \
+        "^g_group\\W+$column\\W+u_lreq_stage\\W"
+}
+lappend fences corner [list [list $border_x $border_y $notch_x [expr {$notch_y - $band}]]] \
+    {^g_(merge\W+2\W+u_lbeat_stage\W+stage\W+1|group\W+2\W+u_lreq_stage)\W}
+
+# The first fill register of a column sits in the south band under its fill pins (55 to 188 um of the
+# bank's width), so the fills of the upper banks run straight up the column to their own registers.
+# The arbiter keeps its round-robin loop short in the middle of the south strip.
+set fill_y0 [expr {$south_strip - $band}]
+foreach {group banks x0 x1} [list \
+        0 {0 2 4} [expr {$west_strip + 55.0}] [expr {$west_strip + 188.0}] \
+        1 {1 3 5} [expr {$west_strip + $column_step + 55.0}] [expr {$west_strip + $column_step + 188.0}] \
+        2 {6 7} [expr {$west_strip + 2 * $column_step + 55.0}] [expr {$die_width - 2.0}]] {
+    lappend fences fills$group [list [list $x0 $fill_y0 $x1 $south_strip]] \
+        "^g_(group\\W+$group\\W+u_fill_stage|bank_port\\W+([join $banks |])\\W+u_fill_valid_stage\\W+stage\\W+1)\\W"
+}
 
 # Synthesis keeps the unit's name on registers alone. The logic in front of a unit's registers
 # joins that unit, unless it also feeds another unit.
@@ -51,6 +78,22 @@ foreach {name boxes pattern} $fences {
                 } elseif {[dict get $owner $source] ne $name} {
                     dict set owner $source several
                 }
+            }
+        }
+    }
+}
+
+# The inverter or buffer right behind a fenced register stays with it, so that a column's line
+# requests leave from above the column.
+dict for {inst name} $owner {
+    if {$name eq "several" || ![[$inst getMaster] isSequential]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            set follower [$load getInst]
+            if {![$load isInputSignal] || [dict exists $owner $follower]} continue
+            if {[regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+                dict set owner $follower $name
             }
         }
     }
@@ -94,6 +137,31 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Repairs put a new buffer into the group of its driver, and legalization would then pull a repeater
+# of a long wire back into that fence, hundreds of microns off its wire. A new cell joins the fence
+# that it stands in instead, or none.
+foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set home ""
+    foreach {name boxes pattern} $fences {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 * $dbu && $x < $x1 * $dbu && $y >= $y0 * $dbu && $y < $y1 * $dbu} {
+                set home $name
+            }
+        }
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] ne $home} {
+        $group removeInst $inst
+        set group NULL
+    }
+    if {$home ne "" && $group eq "NULL"} {
+        [dict get $groups $home] addInst $inst
+    }
+}
 detailed_placement
 check_placement
 report_utilization

@@ -10,3 +10,7 @@ read_physical_libraries
 read_lef $::env(BANK_LEF)
 read_timing_libraries slow
 read_liberty $::env(BANK_LIB)
+
+# routing: partitions own M1 to M6, the top crosses them on M7
+set signal_layers M2-M7
+set clock_layers M4-M7

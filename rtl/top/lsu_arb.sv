@@ -34,11 +34,12 @@ module lsu_arb #(
   logic [7:0]       queue_empty;
   logic [7:0][50:0] queue_head;
   logic [7:0]       queue_pop;
-  logic [2:0]       pointer;
-  logic [15:0]      rotated;
-  logic [2:0]       offset;
-  logic             offset_found;
-  logic [2:0]       winner;
+  logic [7:0]       request;
+  logic [7:0]       after_last;
+  logic [7:0]       upper;
+  logic [7:0]       grant;
+  logic [2:0]       grant_bank;
+  logic [50:0]      grant_head;
   logic             pick;
 
   logic             pick_valid;
@@ -64,45 +65,47 @@ module lsu_arb #(
     );
   end
 
-  // round robin from the bank after the last winner
-  assign rotated = {~queue_empty, ~queue_empty} >> pointer;
+  // round robin from the bank after the last winner, as a one-hot grant
+  assign request = ~queue_empty;
+  assign upper = request & after_last;
+  assign grant = (upper != '0) ? (upper & (~upper + 8'd1)) : (request & (~request + 8'd1));
+  assign pick = enable && quick_rst_n && (request != '0) && (credits != '0);
+  assign queue_pop = pick ? grant : 8'b0;
 
   always_comb begin
-    offset = '0;
-    offset_found = 1'b0;
-    for (int i = 7; i >= 0; i--) begin
-      if (rotated[i]) begin
-        offset = i[2:0];
-        offset_found = 1'b1;
-      end
+    grant_bank = '0;
+    grant_head = '0;
+    for (int b = 0; b < 8; b++) begin
+      grant_bank = grant_bank | (grant[b] ? 3'(b) : 3'b0);
+      grant_head = grant_head | (grant[b] ? queue_head[b] : '0);
     end
   end
 
-  assign winner = pointer + offset;
-  assign pick = enable && quick_rst_n && offset_found && (credits != '0);
-  assign queue_pop = pick ? (8'b1 << winner) : 8'b0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      after_last <= '1;
       pick_valid <= 1'b0;
       fetch_credit <= '0;
       credit_q <= 1'b0;
       credits <= L1_CREDITS[CREDIT_W-1:0];
     end else begin
       if (pick) begin
-        pointer <= winner + 1'b1;
+        after_last <= ~(grant | (grant - 8'd1));
       end
       pick_valid <= pick;
       fetch_credit <= queue_pop;
       credit_q <= l1_req_credit;
-      credits <= credits - CREDIT_W'(pick) + CREDIT_W'(credit_q);
+      if (pick && !credit_q) begin
+        credits <= credits - 1'b1;
+      end else if (!pick && credit_q) begin
+        credits <= credits + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_bank <= winner;
-    {pick_addr, pick_id} <= queue_head[winner];
+    pick_bank <= grant_bank;
+    {pick_addr, pick_id} <= grant_head;
   end
 
   // metadata reads get their address from META_BASE and the word index in the field

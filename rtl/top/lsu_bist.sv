@@ -59,6 +59,7 @@ module lsu_bist (
       step <= '0;
       second <= 1'b0;
       wait_count <= '0;
+      busy <= 1'b0;
       done <= 1'b0;
       bist_en <= 1'b0;
       bist_valid <= 1'b0;
@@ -76,6 +77,7 @@ module lsu_bist (
         IDLE: begin
           if (start_sync && !start_seen) begin
             state <= DRAIN;
+            busy <= 1'b1;
             done <= 1'b0;
           end
         end
@@ -126,6 +128,7 @@ module lsu_bist (
           end
           if (wait_count == 5'd15) begin
             state <= IDLE;
+            busy <= 1'b0;
             done <= 1'b1;
           end
         end
@@ -133,7 +136,9 @@ module lsu_bist (
     end
   end
 
-  assign busy = (state != IDLE);
+  // busy is a register of its own, since the TAP synchronizes it
+  busy_follows_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy == (state != IDLE));
+
   assign running = (state == RUN) || (state == TAIL) || (state == EXIT);
 
   // fail bits are sticky in the banks, and still after the run

@@ -52,7 +52,11 @@ module lsu_queue #(
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (!push && pop) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

@@ -49,6 +49,8 @@ module lsu_req #(
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
   localparam int LOADS_W = $clog2(LOAD_DEPTH) + 1;
   localparam int ENTRIES_W = $clog2(ENTRY_DEPTH) + 1;
+  localparam int LEAD_COPIES = 4;
+  localparam int LANES_PER_COPY = LANES / LEAD_COPIES;
 
   logic          s0_clk;
   logic          s1_clk;
@@ -64,21 +66,30 @@ module lsu_req #(
   logic [40:0]   s1_base_line;
   logic [25:0]   s1_rel [LANES];
   logic [4:0]    s1_word [LANES];
+  logic [2:0]    s1_bank [LANES];
   logic [31:0]   s1_unserved;
-  logic [25:0]   s1_lead_rel;
+  logic [25:0]   s1_lead_rel [LEAD_COPIES];
   logic [2:0]    s1_lead_bank;
   logic          s1_finish;
   logic          s1_valid_next;
 
-  logic [7:0]    low_sum [LANES];
   logic [25:0]   lane_rel [LANES];
   logic [4:0]    lane_word [LANES];
+  logic [14:0]   lane_sum [LANES];
+  logic [LANES-1:0] carry7;
+  logic [LANES-1:0] carry11;
+  logic [2:0]    lane_bank [LANES];
+  logic [2:0]    base_bank;
   logic [31:0]   first;
   logic [25:0]   first_rel;
+  logic [24:0]   first_line;
+  logic          first_carry;
+  logic [2:0]    first_bank;
   logic [31:0]   match;
   logic [31:0]   rest;
   logic [31:0]   next;
   logic [25:0]   next_rel;
+  logic [2:0]    next_bank;
   logic          emit;
 
   logic [7:0]    credit_q;
@@ -133,21 +144,41 @@ module lsu_req #(
 
   // lane lines are kept relative to the base line. Two lanes share a line exactly when
   // their relative lines are equal, so the coalescer compares 26 bits instead of 41.
+  // The bank of every lane is found here, off the coalescer loop, which then only selects it.
+  // The bank sum A[13:11] + A[16:14] is taken as the base's and the offset's fields plus the
+  // carries into bits 11 and 14, and the relative line as the offset's line or its successor,
+  // chosen by the carry into bit 7. Both are shorter than adding the address first.
+  assign base_bank = s0_base[13:11] + s0_base[16:14];
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      low_sum[i] = {1'b0, s0_base[6:0]} + {1'b0, s0_offset[32*i +: 7]};
-      lane_rel[i] = {1'b0, s0_offset[32*i+7 +: 25]} + 26'(low_sum[i][7]);
-      lane_word[i] = low_sum[i][6:2];
+      lane_sum[i] = {1'b0, s0_base[13:0]} + {1'b0, s0_offset[32*i +: 14]};
+      carry7[i] = lane_sum[i][7] ^ s0_base[7] ^ s0_offset[32*i+7];
+      carry11[i] = lane_sum[i][11] ^ s0_base[11] ^ s0_offset[32*i+11];
+      lane_word[i] = lane_sum[i][6:2];
+      lane_rel[i] = carry7[i] ? {1'b0, s0_offset[32*i+7 +: 25]} + 26'd1 : {1'b0, s0_offset[32*i+7 +: 25]};
+      lane_bank[i] = base_bank + s0_offset[32*i+11 +: 3] + s0_offset[32*i+14 +: 3]
+                     + 3'(carry11[i]) + 3'(lane_sum[i][14]);
     end
   end
+
+  bank_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s0_move && (s0_mask != '0) |-> first_bank == bank_of(s0_base[47:7] + 41'(first_rel)));
 
   assign first = s0_mask & (~s0_mask + 32'd1);
 
   always_comb begin
-    first_rel = '0;
+    first_line = '0;
+    first_carry = 1'b0;
+    first_bank = '0;
     for (int i = 0; i < LANES; i++) begin
-      first_rel = first_rel | (first[i] ? lane_rel[i] : '0);
+      first_line = first_line | (first[i] ? s0_offset[32*i+7 +: 25] : '0);
+      first_carry = first_carry | (first[i] && carry7[i]);
+      first_bank = first_bank | (first[i] ? lane_bank[i] : '0);
     end
+
+    // the offset's line is selected while the carries settle, and incremented once
+    first_rel = {1'b0, first_line} + 26'(first_carry);
   end
 
   lsu_clock_gate u_s1_gate (
@@ -162,6 +193,7 @@ module lsu_req #(
     for (int i = 0; i < LANES; i++) begin
       s1_rel[i] <= lane_rel[i];
       s1_word[i] <= lane_word[i];
+      s1_bank[i] <= lane_bank[i];
     end
   end
 
@@ -174,10 +206,11 @@ module lsu_req #(
   end
 
   // coalescer
-  // the line and bank of the lowest unserved lane are registered a cycle ahead, off the loop
+  // The line and bank of the lowest unserved lane are registered a cycle ahead. The line is held
+  // in several copies, each compared with a quarter of the lanes, to keep its load light.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      match[i] = s1_unserved[i] && (s1_rel[i] == s1_lead_rel);
+      match[i] = s1_unserved[i] && (s1_rel[i] == s1_lead_rel[i / LANES_PER_COPY]);
     end
   end
 
@@ -188,20 +221,26 @@ module lsu_req #(
 
   always_comb begin
     next_rel = '0;
+    next_bank = '0;
     for (int i = 0; i < LANES; i++) begin
       next_rel = next_rel | (next[i] ? s1_rel[i] : '0);
+      next_bank = next_bank | (next[i] ? s1_bank[i] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (s0_move) begin
       s1_unserved <= s0_mask;
-      s1_lead_rel <= first_rel;
-      s1_lead_bank <= bank_of({31'b0, s0_base[16:7] + first_rel[9:0]});
+      s1_lead_bank <= first_bank;
+      for (int c = 0; c < LEAD_COPIES; c++) begin
+        s1_lead_rel[c] <= first_rel;
+      end
     end else if (emit) begin
       s1_unserved <= rest;
-      s1_lead_rel <= next_rel;
-      s1_lead_bank <= bank_of({31'b0, s1_base_line[9:0] + next_rel[9:0]});
+      s1_lead_bank <= next_bank;
+      for (int c = 0; c < LEAD_COPIES; c++) begin
+        s1_lead_rel[c] <= next_rel;
+      end
     end
   end
 
@@ -221,7 +260,7 @@ module lsu_req #(
   end
 
   always_ff @(posedge clk) begin
-    line_addr <= s1_base_line + {15'b0, s1_lead_rel};
+    line_addr <= s1_base_line + {15'b0, s1_lead_rel[0]};
     line_mask <= match;
     for (int i = 0; i < LANES; i++) begin
       line_word[5*i +: 5] <= s1_word[i];
@@ -244,8 +283,11 @@ module lsu_req #(
     end else begin
       credit_q <= bank_credit;
       for (int b = 0; b < 8; b++) begin
-        credit_count[b] <= credit_count[b] + CREDIT_W'(credit_q[b])
-                           - CREDIT_W'(emit && (s1_lead_bank == 3'(b)));
+        if (credit_q[b] && !(emit && (s1_lead_bank == 3'(b)))) begin
+          credit_count[b] <= credit_count[b] + 1'b1;
+        end else if (!credit_q[b] && emit && (s1_lead_bank == 3'(b))) begin
+          credit_count[b] <= credit_count[b] - 1'b1;
+        end
       end
     end
   end
@@ -263,7 +305,11 @@ module lsu_req #(
     if (!rst_n) begin
       entries_free <= ENTRIES_W'(ENTRY_DEPTH);
     end else begin
-      entries_free <= entries_free - ENTRIES_W'(emit) + ENTRIES_W'(entry_pop);
+      if (entry_pop && !emit) begin
+        entries_free <= entries_free + 1'b1;
+      end else if (!entry_pop && emit) begin
+        entries_free <= entries_free - 1'b1;
+      end
     end
   end
 

@@ -12,24 +12,24 @@ module lsu_reset #(
   output logic             all_done
 );
 
-  logic       sync_rst_n;
   localparam int COUNT_W = $clog2(STRETCH);
 
+  logic       sync_rst_n;
   logic [COUNT_W-1:0] stretch_count;
   logic       stretched_n;
-  logic [UNITS-1:0] unit_rst_q;
   logic [lsu_floorplan::GROUPS-1:0] group_rst_q;
-  logic [7:0] bank_rst_q;
+  logic       done_rst_q;
   logic [7:0] done_q;
 
-  lsu_reset_sync u_sync (
+  lsu_reset_sync u_reset_sync (
     .clk      (clk),
     .arst_n   (rst_n),
     .test_mode(test_mode),
     .rst_n    (sync_rst_n)
   );
 
-  // stretch
+  // The scan modes skip the stretch, but the pin reset still passes the registers below, so that
+  // it reaches no unit or bank through logic that case analysis cannot cut.
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       stretch_count <= '0;
@@ -38,16 +38,17 @@ module lsu_reset #(
       if (stretch_count != COUNT_W'(STRETCH - 1)) begin
         stretch_count <= stretch_count + 1'b1;
       end
-      stretched_n <= (stretch_count == COUNT_W'(STRETCH - 1));
+      stretched_n <= test_mode || (stretch_count == COUNT_W'(STRETCH - 1));
     end
   end
 
-  // distribution, one register to each top unit and two to each bank
+  // distribution, one register for each top unit and two for each bank
   always_ff @(posedge clk) begin
-    unit_rst_q <= {UNITS{stretched_n}};
+    unit_rst_n <= {UNITS{stretched_n}};
+    done_rst_q <= stretched_n;
     group_rst_q <= {lsu_floorplan::GROUPS{stretched_n}};
     for (int b = 0; b < 8; b++) begin
-      bank_rst_q[b] <= group_rst_q[lsu_floorplan::group_of(b)];
+      bank_rst_n[b] <= group_rst_q[lsu_floorplan::group_of(b)];
     end
   end
 
@@ -55,13 +56,9 @@ module lsu_reset #(
   // ahead of the stretch
   assign quick_rst_n = sync_rst_n;
 
-  // scan modes take the reset from the pin
-  assign unit_rst_n = test_mode ? {UNITS{sync_rst_n}} : unit_rst_q;
-  assign bank_rst_n = test_mode ? {8{sync_rst_n}} : bank_rst_q;
-
   // reset done from every bank
   always_ff @(posedge clk) begin
-    if (!unit_rst_n[0]) begin
+    if (!done_rst_q) begin
       done_q <= '0;
       all_done <= 1'b0;
     end else begin

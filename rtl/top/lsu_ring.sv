@@ -40,7 +40,7 @@ module lsu_ring #(
   logic        ack;
   logic [31:0] read_data;
 
-  lsu_reset_sync u_ring_reset (
+  lsu_reset_sync u_reset_sync (
     .clk      (ring_clk),
     .arst_n   (ring_rst_n),
     .test_mode(test_mode),

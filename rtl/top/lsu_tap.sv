@@ -1,7 +1,6 @@
 module lsu_tap (
   input  logic        tck,
   input  logic        trst_n,
-  input  logic        test_mode,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -37,7 +36,7 @@ module lsu_tap (
   localparam logic [3:0] IR_SCANCFG = 4'b0011;
   localparam logic [31:0] IDCODE = 32'h1E1D0001;
 
-  logic       rst_n;
+  logic       sync_rst_n;
   tap_state_t state;
   tap_state_t state_next;
   logic [3:0] ir;
@@ -48,23 +47,25 @@ module lsu_tap (
   logic       done_view;
   logic       pass;
 
-  lsu_reset_sync u_reset (
+  // The TAP is on no scan chain, so its own flops reset asynchronously on trst_n.
+  // Only the status synchronizers take a released reset.
+  lsu_reset_sync u_reset_sync (
     .clk      (tck),
     .arst_n   (trst_n),
-    .test_mode(test_mode),
-    .rst_n    (rst_n)
+    .test_mode(1'b0),
+    .rst_n    (sync_rst_n)
   );
 
   lsu_sync u_busy_sync (
     .clk     (tck),
-    .rst_n   (rst_n),
+    .rst_n   (sync_rst_n),
     .async_in(bist_busy),
     .sync_out(busy_sync)
   );
 
   lsu_sync u_done_sync (
     .clk     (tck),
-    .rst_n   (rst_n),
+    .rst_n   (sync_rst_n),
     .async_in(bist_done),
     .sync_out(done_sync)
   );
@@ -91,8 +92,8 @@ module lsu_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -100,8 +101,8 @@ module lsu_tap (
   end
 
   // instruction register
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir <= IR_IDCODE;
       ir_shift <= '0;
     end else begin
@@ -139,8 +140,8 @@ module lsu_tap (
   end
 
   // update
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       scancfg <= '0;
       bist_start <= 1'b0;
     end else begin
@@ -158,8 +159,8 @@ module lsu_tap (
   end
 
   // tdo on the falling edge
-  always_ff @(negedge tck) begin
-    if (!rst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];

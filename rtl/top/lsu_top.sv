@@ -51,13 +51,15 @@ module lsu_top #(
   import lsu_floorplan::*;
 
   // register stages on the long wires, the same for every bank
-  localparam int LREQ_STAGES = 0;
+  localparam int LREQ_STAGES = 1;
   localparam int BIST_STAGES = 1;
-  localparam int LBEAT_STAGES = 1;
+  localparam int FILL_STAGES = 2;
+  localparam int LBEAT_STAGES = 2;
   localparam int BANK_PULL_TO_BEAT = 2;
   localparam int PULL_TO_BUS = 1 + BANK_PULL_TO_BEAT + LBEAT_STAGES;
   localparam int LREQ_W = 8 + 41 + 32 + 160 + 1;
   localparam int BIST_W = 13;
+  localparam int FILL_W = 8 + 256;
   localparam int LBEAT_W = 1 + 1 + 512 + 16 + 16;
 
   localparam int UNIT_REQ = 0;
@@ -92,6 +94,7 @@ module lsu_top #(
 
   logic [GROUPS-1:0][LREQ_W-1:0] lreq_stage;
   logic [GROUPS-1:0][BIST_W-1:0] bist_stage;
+  logic [GROUPS-1:0][FILL_W-1:0] fill_stage;
   logic [GROUPS-1:0][LBEAT_W-1:0] lbeat_merge;
   logic [GROUPS-1:0][LBEAT_W-1:0] lbeat_stage;
   logic [GROUPS-1:0]        group_valid;
@@ -118,15 +121,19 @@ module lsu_top #(
   logic [7:0][42:0]  fetch_addr;
   logic [7:0][7:0]   fetch_id;
   logic [7:0]        fetch_credit;
+  logic [7:0]        arb_fill_valid;
+  logic [7:0]        arb_fill_id;
+  logic [255:0]      arb_fill_data;
   logic [7:0]        fill_valid;
-  logic [7:0]        fill_id;
-  logic [255:0]      fill_data;
+  logic [7:0][7:0]   fill_id;
+  logic [7:0][255:0] fill_data;
   logic [7:0]        bist_en;
   logic [7:0]        bist_valid;
   logic [7:0]        bist_write;
   logic [7:0][7:0]   bist_addr;
   logic [7:0]        bist_pattern;
   logic [7:0]        bist_clear;
+  logic [7:0][7:0]   bist_fail_port;
   logic [63:0]       bank_fail;
   logic [7:0][7:0]   bank_scan_out;
 
@@ -208,12 +215,18 @@ module lsu_top #(
     .entry_pop    (entry_pop)
   );
 
-  // broadcast and BIST command stages, one per bank group
+  // broadcast, fill and BIST command stages, one per bank group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     lsu_stage #(.WIDTH(LREQ_W), .DEPTH(LREQ_STAGES)) u_lreq_stage (
       .clk(clk),
       .d  ({line_valid, line_addr, line_mask, line_word, line_flush}),
       .q  (lreq_stage[g])
+    );
+
+    lsu_stage #(.WIDTH(FILL_W), .DEPTH(1)) u_fill_stage (
+      .clk(clk),
+      .d  ({arb_fill_id, arb_fill_data}),
+      .q  (fill_stage[g])
     );
 
     lsu_stage #(.WIDTH(BIST_W), .DEPTH(BIST_STAGES)) u_bist_stage (
@@ -227,6 +240,25 @@ module lsu_top #(
     assign lreq_valid[b] = lreq_stage[group_of(b)][LREQ_W-8+b];
     assign {lreq_line[b], lreq_mask[b], lreq_word[b], lreq_flush[b]} = lreq_stage[group_of(b)][LREQ_W-9:0];
     assign {bist_en[b], bist_valid[b], bist_write[b], bist_addr[b], bist_pattern[b], bist_clear[b]} = bist_stage[group_of(b)];
+
+    // The second fill register sits at each bank, because a column's first one is up to two rows away.
+    lsu_stage #(.WIDTH(FILL_W), .DEPTH(FILL_STAGES - 1)) u_fill_bank_stage (
+      .clk(clk),
+      .d  (fill_stage[group_of(b)]),
+      .q  ({fill_id[b], fill_data[b]})
+    );
+
+    lsu_stage #(.WIDTH(8), .DEPTH(BIST_STAGES)) u_fail_stage (
+      .clk(clk),
+      .d  (bist_fail_port[b]),
+      .q  (bank_fail[8*b +: 8])
+    );
+
+    lsu_stage #(.WIDTH(1), .DEPTH(FILL_STAGES)) u_fill_valid_stage (
+      .clk(clk),
+      .d  (arb_fill_valid[b]),
+      .q  (fill_valid[b])
+    );
   end
 
   // line-beats merged by group, then at the crossbar
@@ -304,9 +336,9 @@ module lsu_top #(
     .l1_rsp_valid (l1_rsp_valid),
     .l1_rsp_id    (l1_rsp_id),
     .l1_rsp_data  (l1_rsp_data),
-    .fill_valid   (fill_valid),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_valid   (arb_fill_valid),
+    .fill_id      (arb_fill_id),
+    .fill_data    (arb_fill_data),
     .idle         (arb_idle)
   );
 
@@ -356,7 +388,6 @@ module lsu_top #(
   lsu_tap u_tap (
     .tck       (tck),
     .trst_n    (trst_n),
-    .test_mode (test_mode),
     .tms       (tms),
     .tdi       (tdi),
     .tdo       (tdo),
@@ -413,15 +444,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[0]),
     .fetch_credit (fetch_credit[0]),
     .fill_valid   (fill_valid[0]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[0]),
+    .fill_data    (fill_data[0]),
     .bist_en      (bist_en[0]),
     .bist_valid   (bist_valid[0]),
     .bist_write   (bist_write[0]),
     .bist_addr    (bist_addr[0]),
     .bist_pattern (bist_pattern[0]),
     .bist_clear   (bist_clear[0]),
-    .bist_fail    (bank_fail[7:0]),
+    .bist_fail    (bist_fail_port[0]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -450,15 +481,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[1]),
     .fetch_credit (fetch_credit[1]),
     .fill_valid   (fill_valid[1]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[1]),
+    .fill_data    (fill_data[1]),
     .bist_en      (bist_en[1]),
     .bist_valid   (bist_valid[1]),
     .bist_write   (bist_write[1]),
     .bist_addr    (bist_addr[1]),
     .bist_pattern (bist_pattern[1]),
     .bist_clear   (bist_clear[1]),
-    .bist_fail    (bank_fail[15:8]),
+    .bist_fail    (bist_fail_port[1]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -487,15 +518,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[2]),
     .fetch_credit (fetch_credit[2]),
     .fill_valid   (fill_valid[2]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[2]),
+    .fill_data    (fill_data[2]),
     .bist_en      (bist_en[2]),
     .bist_valid   (bist_valid[2]),
     .bist_write   (bist_write[2]),
     .bist_addr    (bist_addr[2]),
     .bist_pattern (bist_pattern[2]),
     .bist_clear   (bist_clear[2]),
-    .bist_fail    (bank_fail[23:16]),
+    .bist_fail    (bist_fail_port[2]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -524,15 +555,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[3]),
     .fetch_credit (fetch_credit[3]),
     .fill_valid   (fill_valid[3]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[3]),
+    .fill_data    (fill_data[3]),
     .bist_en      (bist_en[3]),
     .bist_valid   (bist_valid[3]),
     .bist_write   (bist_write[3]),
     .bist_addr    (bist_addr[3]),
     .bist_pattern (bist_pattern[3]),
     .bist_clear   (bist_clear[3]),
-    .bist_fail    (bank_fail[31:24]),
+    .bist_fail    (bist_fail_port[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -561,15 +592,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[4]),
     .fetch_credit (fetch_credit[4]),
     .fill_valid   (fill_valid[4]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[4]),
+    .fill_data    (fill_data[4]),
     .bist_en      (bist_en[4]),
     .bist_valid   (bist_valid[4]),
     .bist_write   (bist_write[4]),
     .bist_addr    (bist_addr[4]),
     .bist_pattern (bist_pattern[4]),
     .bist_clear   (bist_clear[4]),
-    .bist_fail    (bank_fail[39:32]),
+    .bist_fail    (bist_fail_port[4]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -598,15 +629,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[5]),
     .fetch_credit (fetch_credit[5]),
     .fill_valid   (fill_valid[5]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[5]),
+    .fill_data    (fill_data[5]),
     .bist_en      (bist_en[5]),
     .bist_valid   (bist_valid[5]),
     .bist_write   (bist_write[5]),
     .bist_addr    (bist_addr[5]),
     .bist_pattern (bist_pattern[5]),
     .bist_clear   (bist_clear[5]),
-    .bist_fail    (bank_fail[47:40]),
+    .bist_fail    (bist_fail_port[5]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -635,15 +666,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[6]),
     .fetch_credit (fetch_credit[6]),
     .fill_valid   (fill_valid[6]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[6]),
+    .fill_data    (fill_data[6]),
     .bist_en      (bist_en[6]),
     .bist_valid   (bist_valid[6]),
     .bist_write   (bist_write[6]),
     .bist_addr    (bist_addr[6]),
     .bist_pattern (bist_pattern[6]),
     .bist_clear   (bist_clear[6]),
-    .bist_fail    (bank_fail[55:48]),
+    .bist_fail    (bist_fail_port[6]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),
@@ -672,15 +703,15 @@ module lsu_top #(
     .fetch_id     (fetch_id[7]),
     .fetch_credit (fetch_credit[7]),
     .fill_valid   (fill_valid[7]),
-    .fill_id      (fill_id),
-    .fill_data    (fill_data),
+    .fill_id      (fill_id[7]),
+    .fill_data    (fill_data[7]),
     .bist_en      (bist_en[7]),
     .bist_valid   (bist_valid[7]),
     .bist_write   (bist_write[7]),
     .bist_addr    (bist_addr[7]),
     .bist_pattern (bist_pattern[7]),
     .bist_clear   (bist_clear[7]),
-    .bist_fail    (bank_fail[63:56]),
+    .bist_fail    (bist_fail_port[7]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (8'b0),

@@ -258,9 +258,13 @@ module lsu_xbar #(
     end else begin
       ready_q <= bank_ready;
       bank_pull <= pull ? (8'b1 << e_bank) : 8'b0;
+      // the late pull only chooses between counts made ahead of it
       for (int b = 0; b < 8; b++) begin
-        ready_count[b] <= ready_count[b] + COUNT_W'(ready_q[b])
-                          - COUNT_W'(pull && (e_bank == 3'(b)));
+        if (ready_q[b] && !(pull && (e_bank == 3'(b)))) begin
+          ready_count[b] <= ready_count[b] + 1'b1;
+        end else if (!ready_q[b] && pull && (e_bank == 3'(b))) begin
+          ready_count[b] <= ready_count[b] - 1'b1;
+        end
       end
     end
   end

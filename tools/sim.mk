@@ -6,13 +6,13 @@ endif
 
 BENCH_POPPY_DIR ?= build/bench-poppy
 
-.PHONY: bench-poppy
+.PHONY: bench-fourstate
 
 $(BENCH_POPPY_DIR)/files.f: $(BENCH_RTL) tb/files.f
 	mkdir -p $(BENCH_POPPY_DIR)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_FILES) > $@
 
-bench-poppy: $(BENCH_POPPY_DIR)/files.f
+bench-fourstate: $(BENCH_POPPY_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \

@@ -73,7 +73,7 @@ Other targets:
 | --- | --- |
 | `make bank-place top-place` | both levels through placement |
 | `make bench` | every testbench run in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-fourstate` | the same runs in the four-state simulator |
 | `make bench-pending8` | the workload at `PENDING` 8 |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make pictures` | the layout pictures in `runs/` |

@@ -17,4 +17,5 @@ top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589 
 top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__
 top-1D        475033d     placement  -260      -21.6     -19.5        202,677    \-     315,790         `top-1 <top-1.rst>`__
 top-1E        475033d     placement  -1,765    -1,088    not run      not run    \-     315,790         `top-1 <top-1.rst>`__
+top-2         d0609f4     placement  -69.2     -4.2      -10 (ideal)  103,215    \-     315,790         `top-2 <top-2.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -26,9 +26,11 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 .PHONY: bench bench-pending8
 
 $(BENCH_DIR)/default/Vlsu_tb: $(BENCH_RTL) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/default
 	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/default $(BENCH_RTL) $(BENCH_FILES)
 
 $(BENCH_DIR)/pending8/Vlsu_tb: $(BENCH_RTL) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/pending8
 	$(BENCH_VERILATOR) +define+LSU_PENDING=8 --Mdir $(BENCH_DIR)/pending8 $(BENCH_RTL) $(BENCH_FILES)
 
 # a run passes on a last line of BENCH PASS, past the simulator's own summary

@@ -20,6 +20,7 @@ module lsu_l1_responder
   typedef struct {
     sector_t   address;
     bit [10:0] id;
+    region_t   region;
     longint    due;
   } request_t;
 
@@ -37,6 +38,20 @@ module lsu_l1_responder
     l1_rsp_id = '0;
     l1_rsp_data = '0;
   end
+
+  // region of a metadata read
+  function automatic region_t meta_region(sector_t address, bit [10:0] id);
+    addr_t offset;
+    offset = {address, 5'd0} + {id[2:1], 3'd0} - memory.meta_base;
+    return offset[39:3];
+  endfunction
+
+  // held responses wait for their release
+  function automatic bit held(request_t request);
+    if (request.id[0])
+      return l1_meta_held.exists(request.region);
+    return l1_hold_data;
+  endfunction
 
   // request checks
   task automatic check_request(sector_t address, bit [10:0] id);
@@ -56,7 +71,7 @@ module lsu_l1_responder
         fail($sformatf("l1 request id %03h is already outstanding", id));
     if (id[0]) begin
       offset = {address, 5'd0} + {field, 3'd0} - memory.meta_base;
-      region = offset[39:3];
+      region = meta_region(address, id);
       if (offset[47:40] != 0)
         fail($sformatf("metadata read at sector %011h, field %0d is outside the metadata table", address, field));
       else if (region_bank(region) != bank)
@@ -97,6 +112,7 @@ module lsu_l1_responder
       credits = CREDITS;
       owed = 0;
       l1_outstanding = 0;
+      l1_credits_owed = 0;
       l1_seen_since_reset = 1'b0;
       l1_req_credit <= 1'b0;
       l1_rsp_valid <= 1'b0;
@@ -114,7 +130,7 @@ module lsu_l1_responder
         else
           credits--;
         check_request(l1_req_addr, l1_req_id);
-        pending.push_back('{address: l1_req_addr, id: l1_req_id,
+        pending.push_back('{address: l1_req_addr, id: l1_req_id, region: meta_region(l1_req_addr, l1_req_id),
                             due: cycle + $urandom_range(l1_latency_max, l1_latency_min)});
         if (pending.size() > CREDITS)
           fail($sformatf("%0d l1 requests outstanding", pending.size()));
@@ -124,12 +140,17 @@ module lsu_l1_responder
       // one response per cycle
       pick = -1;
       ready.delete();
+      // held responses are passed over, and the others keep their order
       if (l1_in_order) begin
-        if (pending.size() > 0 && pending[0].due <= cycle)
-          pick = 0;
+        foreach (pending[i])
+          if (!held(pending[i])) begin
+            if (pending[i].due <= cycle)
+              pick = i;
+            break;
+          end
       end else begin
         foreach (pending[i])
-          if (pending[i].due <= cycle)
+          if (pending[i].due <= cycle && !held(pending[i]))
             ready.push_back(i);
         if (ready.size() > 0)
           pick = ready[$urandom_range(ready.size() - 1)];
@@ -169,6 +190,7 @@ module lsu_l1_responder
       end else begin
         l1_req_credit <= 1'b0;
       end
+      l1_credits_owed = owed;
     end
   end
 

@@ -30,6 +30,8 @@ module lsu_ring_master
   int reset_edges;
   int forwarded_count;
   int bounced_count;
+  int lost_count;
+  bit loss_allowed;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -60,6 +62,15 @@ module lsu_ring_master
         fail("ring_out_valid unknown");
       if (ring_out_valid === 1'b1) begin
         packet = ring_out_data;
+
+        // packets dropped by a reset pulse that this block did not sample
+        if (loss_allowed)
+          foreach (forwarded[i])
+            if (forwarded[i].packet == packet) begin
+              lost_count += i;
+              forwarded = forwarded[i:$];
+              break;
+            end
         if (forwarded.size() > 0 && forwarded[0].packet == packet) begin
           void'(forwarded.pop_front());
           forwarded_count++;
@@ -73,7 +84,10 @@ module lsu_ring_master
         end
       end
       if (forwarded.size() > 0 && ring_cycle - forwarded[0].sent > 3) begin
-        fail($sformatf("ring packet %012h was not forwarded within two cycles", forwarded[0].packet));
+        if (loss_allowed)
+          lost_count++;
+        else
+          fail($sformatf("ring packet %012h was not forwarded within two cycles", forwarded[0].packet));
         void'(forwarded.pop_front());
       end
 

@@ -262,10 +262,14 @@ module lsu_tb;
     longint start;
     wait_loads(limit);
     start = cycle;
-    while (l1_outstanding > 0 && cycle - start < limit)
+
+    // STATUS.idle also waits for every L1 credit, which the responder may still be withholding
+    while ((l1_outstanding > 0 || l1_credits_owed > 0) && cycle - start < limit)
       @(posedge clk);
     if (l1_outstanding > 0)
       fail("l1 requests still outstanding with no load in the unit");
+    if (l1_credits_owed > 0)
+      fail("l1 credits still withheld with no load in the unit");
     wait_cycles(20);
   endtask
 
@@ -532,7 +536,163 @@ module lsu_tb;
     l1_in_order = 1'b1;
     l1_latency_min = 30;
     l1_latency_max = 30;
+
+    // in-buffer full of raw sectors
+    for (int b = 0; b < 8; b++)
+      check_in_buffer_fill(b, all_codes + region_t'(192 + 16 * b));
+
+    model_cases();
     check_status_idle();
+  endtask
+
+  // Fifteen raw lines and one line of code 2 need 62 of the 64 in-buffer sectors. With every data
+  // response held, the bank must still request all 62.
+  task automatic check_in_buffer_fill(int bank, region_t start);
+    region_t raw;
+    region_t other;
+    int previous;
+    longint begin_cycle;
+
+    raw = region_in_bank(start, bank);
+    other = region_in_bank(raw + 1, bank);
+    build_region(raw, 1'b1, 14);
+    build_region(other, 1'b1, 12);
+    memory.store_line({other, 4'd1}, 3'd0, next_random());
+
+    // metadata of both regions cached
+    push_line({raw, 4'd15});
+    push_line({other, 4'd1});
+    wait_idle();
+
+    l1_hold_data = 1'b1;
+    previous = l1_data_requests;
+    for (int i = 0; i < 15; i++)
+      push_line({raw, 4'(i)});
+    push_line({other, 4'd0});
+    begin_cycle = cycle;
+    while (l1_data_requests - previous < 62 && cycle - begin_cycle < 400)
+      @(posedge clk);
+    wait_cycles(20);
+    if (l1_data_requests - previous != 62)
+      fail($sformatf("bank %0d requested %0d sectors with its data responses held, expected 62",
+                     bank, l1_data_requests - previous));
+    l1_hold_data = 1'b0;
+    wait_idle();
+  endtask
+
+  // model checking cases
+  localparam addr_t MODEL_META_BASE = 48'h8000_0000_0000;
+
+  function automatic void model_region(addr_t address, bit [2:0] codes [$]);
+    memory.clear_region(address[47:11], 1'b1);
+    foreach (codes[i])
+      memory.store_line({address[47:11], 4'(i)}, codes[i], next_random());
+  endfunction
+
+  // one lane at the first word of the line
+  task automatic model_load(addr_t base, output int load);
+    load = loads_accepted + request_queue.size();
+    push(base, '0, 32'h1);
+  endtask
+
+  task automatic wait_accepted(int load);
+    while (loads_accepted <= load)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic model_cases();
+    int load [6];
+    int meta_reads;
+    int data_reads;
+    int done;
+    region_t region_a;
+    region_t region_b;
+
+    set_meta_base(MODEL_META_BASE);
+    l1_latency_min = 1;
+    l1_latency_max = 1;
+
+    // intake overflow: the fill of the first load meets two lookups of its line
+    region_a = 48'h00_0000 >> 11;
+    model_region(48'h00_0000, '{1});
+    for (int delay = 0; delay <= 8; delay++) begin
+      flush();
+      meta_reads = l1_meta_requests;
+      data_reads = l1_data_requests;
+      l1_meta_held[region_a] = 1'b1;
+      model_load(48'h00_0080, load[0]);
+      wait_accepted(load[0]);
+      wait_until(accept_cycle[load[0]] + 4);
+      l1_meta_held.delete(region_a);
+      wait_cycles(delay);
+      model_load(48'h00_0080, load[1]);
+      model_load(48'h00_0080, load[2]);
+      wait_loads(1000);
+      wait_idle();
+      if (l1_meta_requests - meta_reads != 1 || l1_data_requests - data_reads != 0)
+        fail($sformatf("model_intake_overflow, D = %0d: %0d metadata and %0d data reads, expected 1 and 0",
+                       delay, l1_meta_requests - meta_reads, l1_data_requests - data_reads));
+    end
+    $display("model_intake_overflow: D = 0 to 8 done at cycle %0d", cycle);
+
+    // metadata write: two fills in consecutive cycles while line requests arrive
+    region_b = 48'h00_7800 >> 11;
+    model_region(48'h00_0000, '{2, 0, 1, 1});
+    model_region(48'h00_7800, '{1});
+    for (int delay = 0; delay <= 10; delay++) begin
+      flush();
+      meta_reads = l1_meta_requests;
+      l1_meta_held[region_a] = 1'b1;
+      l1_meta_held[region_b] = 1'b1;
+      model_load(48'h00_0000, load[0]);
+      model_load(48'h00_7800, load[1]);
+
+      // the later loads follow the held reads, as they do in the model, which has no top pipeline
+      while (l1_meta_requests - meta_reads < 2)
+        @(posedge clk);
+      for (int i = 2; i < 6; i++)
+        model_load(addr_t'(128 * (i - 1)), load[i]);
+      wait_accepted(load[2]);
+      wait_until(accept_cycle[load[2]] + delay);
+      l1_meta_held.delete(region_a);
+      wait_cycles(1);
+      l1_meta_held.delete(region_b);
+      wait_loads(1000);
+      wait_idle();
+      if (l1_meta_requests - meta_reads != 2)
+        fail($sformatf("model_meta_write, D = %0d: %0d metadata reads, expected 2",
+                       delay, l1_meta_requests - meta_reads));
+    end
+    $display("model_meta_write: D = 0 to 10 done at cycle %0d", cycle);
+
+    // follow race: a fill of set 0 beside a lookup in set 0
+    region_b = 48'h10_0000 >> 11;
+    model_region(48'h00_0000, '{2});
+    model_region(48'h10_0000, '{1});
+    for (int delay = 0; delay <= 8; delay++) begin
+      flush();
+      l1_meta_held[region_b] = 1'b1;
+      model_load(48'h00_0080, load[0]);
+      model_load(48'h10_0000, load[1]);
+      done = loads_done;
+      while (loads_done == done)
+        @(posedge clk);
+      model_load(48'h00_0000, load[2]);
+      wait_accepted(load[2]);
+      wait_until(accept_cycle[load[2]] + delay);
+      l1_meta_held.delete(region_b);
+      wait_loads(1000);
+      wait_idle();
+    end
+    $display("model_follow_race: D = 0 to 8 done at cycle %0d", cycle);
+
+    l1_latency_min = 30;
+    l1_latency_max = 30;
   endtask
 
   // lane patterns
@@ -670,7 +830,50 @@ module lsu_tb;
       fail($sformatf("metadata of a region in flight was fetched %0d times", l1_meta_fetches[flight]));
     l1_latency_min = 30;
     l1_latency_max = 30;
+    check_tree_lru(surface + 4096);
     check_status_idle();
+  endtask
+
+  // Five regions A to E share one metadata set in each bank. After A, B, C and D fill the four ways
+  // and A hits again, the tree LRU names C, so E must replace C and leave D cached.
+  task automatic check_tree_lru(region_t start);
+    region_t regions [8][5];
+    int order [8] = '{0, 1, 2, 3, 0, 4, 3, 2};
+    int line [8] = '{0, 0, 0, 0, 1, 0, 1, 1};
+    int want [5] = '{1, 1, 2, 1, 1};
+    int previous;
+
+    for (int b = 0; b < 8; b++) begin
+      regions[b][0] = region_in_bank(start + region_t'(16 * b), b);
+      for (int k = 0; k < 5; k++) begin
+        if (k > 0)
+          regions[b][k] = regions[b][0] + region_t'(512 * k);
+        build_region(regions[b][k], 1'b1, 12);
+      end
+    end
+    flush();
+
+    for (int step = 0; step < 8; step++) begin
+      for (int b = 0; b < 8; b++)
+        push_line({regions[b][order[step]], 4'(line[step])});
+      wait_idle();
+    end
+
+    for (int b = 0; b < 8; b++)
+      for (int k = 0; k < 5; k++)
+        if (l1_meta_fetches[regions[b][k]] != want[k])
+          fail($sformatf("bank %0d: metadata of region %c fetched %0d times, expected %0d",
+                         b, 8'(65 + k), l1_meta_fetches[regions[b][k]], want[k]));
+
+    // the eight lines since the flush all fit the out-buffer
+    previous = l1_data_requests + l1_meta_requests;
+    for (int step = 0; step < 8; step++)
+      for (int b = 0; b < 8; b++)
+        push_line({regions[b][order[step]], 4'(line[step])});
+    wait_idle();
+    if (l1_data_requests + l1_meta_requests != previous)
+      fail($sformatf("%0d l1 reads for lines that the out-buffer holds",
+                     l1_data_requests + l1_meta_requests - previous));
   endtask
 
   // mixed traffic
@@ -696,6 +899,8 @@ module lsu_tb;
     region_t first;
     int lengths [2];
     int done;
+    longint start;
+    int low;
     first = DATA_BASE[47:11];
     for (int r = 0; r < 16; r++)
       build_region(first + region_t'(r), 1'b1, 1);
@@ -728,6 +933,29 @@ module lsu_tb;
       wait_idle();
       check_status_idle();
     end
+
+    // A pulse between two edges of an idle unit is seen by no sampling block here, but the
+    // synchronizer asserts at once, so req_ready must fall and stay low for the stretch.
+    @(posedge clk);
+    #(period_ns / 5) rst_n = 1'b0;
+    #(period_ns / 5) rst_n = 1'b1;
+    start = cycle;
+    low = 0;
+    while (cycle - start < 400 && !(req_ready === 1'b1 && cycle - start > 2)) begin
+      @(posedge clk);
+      if (req_ready === 1'b0)
+        low++;
+    end
+    $display("core reset pulse between two edges: req_ready low for %0d cycles", low);
+    if (low < 32 || req_ready !== 1'b1)
+      fail($sformatf("req_ready low for %0d cycles after a core reset pulse between two edges, expected 32 or more", low));
+    beats_since_reset = 0;
+    memory.meta_base = '0;
+    check_status_idle();
+    set_meta_base(META_BASE);
+    push_traffic(first, 16, 40);
+    wait_idle();
+    check_status_idle();
   endtask
 
   // register ring
@@ -840,6 +1068,23 @@ module lsu_tb;
       outcome = (value == new_value) ? "took effect" : "was dropped";
       $display("ring reset %0d cycles into a write: the write %s", delay, outcome);
     end
+
+    // A pulse between two edges must still reset the node, which then stays in reset for the two
+    // edges of its synchronizer and drops the two packets that arrive at them.
+    previous = u_ring.lost_count;
+    u_ring.loss_allowed = 1'b1;
+    for (int i = 0; i < 8; i++)
+      u_ring.send_foreign({2'd0, 6'(9 + i), 8'(i), 32'he000_0000 | i});
+    repeat (3) @(posedge ring_clk);
+    #2 ring_rst_n = 1'b0;
+    #2 ring_rst_n = 1'b1;
+    repeat (12) @(posedge ring_clk);
+    u_ring.loss_allowed = 1'b0;
+    $display("ring reset pulse between two edges: %0d packets dropped", u_ring.lost_count - previous);
+    if (u_ring.lost_count - previous != 2)
+      fail($sformatf("a ring reset pulse between two edges dropped %0d packets, expected 2",
+                     u_ring.lost_count - previous));
+    u_ring.expect_read(REG_CONTROL, 32'h1);
     wait_idle();
     set_meta_base(META_BASE);
     flush();
@@ -995,6 +1240,14 @@ module lsu_tb;
     // metadata refetched after BIST
     if (l1_meta_fetches[first] != fetches + 1)
       fail("metadata was not fetched again after a BIST run");
+
+    // hits after the run, on the macros' own ports
+    push_line({first, 4'd1});
+    push_line({first, 4'd0});
+    push_line({first, 4'd1}, 32'h0f0f_0f0f);
+    wait_idle();
+    if (l1_meta_fetches[first] != fetches + 1)
+      fail("a metadata hit after a BIST run fetched the region again");
 
     // TAP reset during a run
     u_jtag.shift_ir(IR_BIST, captured);

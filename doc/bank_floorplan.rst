@@ -50,15 +50,15 @@ The line buffers are 33.25 by 46.8 um, the metadata data macro 16.72 by
 42.0 um and each tag macro 14.63 by 6.0 um. Their pins are all on the left
 edge, on M4, so the orientation decides which way they face.
 
-============================  ===============  ======================  ======  =====================================
-instance                      master           lower left (um)         orient  faces
-============================  ===============  ======================  ======  =====================================
-``u_out_buffer.u_low``        fakeram7_64x256  18.36, 95.22            MY      east, the slot stage
-``u_out_buffer.u_high``       fakeram7_64x256  91.62, 95.22            R0      west, the slot stage
-``u_in_buffer``               fakeram7_64x256  18.36, 1.08             MY      east, the fill and decompressor logic
-``u_meta_cache.u_data``       fakeram_256x64   172.28, 100.02          R0      west, the lookup logic
-``u_meta_cache.g_way[0..3]``  fakeram7_64x28   174.37, 91.86 to 67.38  R0      west, the lookup logic
-============================  ===============  ======================  ======  =====================================
+============================  ===============  ========================  ======  =====================================
+instance                      master           lower left (um)           orient  faces
+============================  ===============  ========================  ======  =====================================
+``u_out_buffer.u_low``        fakeram7_64x256  18.36, 95.184             MY      east, the slot stage
+``u_out_buffer.u_high``       fakeram7_64x256  91.62, 95.184             R0      west, the slot stage
+``u_in_buffer``               fakeram7_64x256  18.36, 1.104              MY      east, the fill and decompressor logic
+``u_meta_cache.u_data``       fakeram_256x64   172.28, 99.984            R0      west, the lookup logic
+``u_meta_cache.g_way[0..3]``  fakeram7_64x28   174.37, 91.824 to 67.344  R0      west, the lookup logic
+============================  ===============  ========================  ======  =====================================
 
 The out-buffers stand along the north edge with 40 um between them for
 the slot stage, where the read data of both meet, and the line-beat pins
@@ -119,3 +119,117 @@ Global placement aims at a density of 0.60 and is driven by timing. Ports
 get buffers, and slew, load and fanout are repaired before detailed
 placement. Setup is then repaired at the slow corner with the constraints'
 5% derate (10% on the SRAMs) and 27 ps of uncertainty, on an ideal clock.
+
+Clock tree
+----------
+
+The bank has one clock, ``clk``, which enters on the west edge. Its tree
+is built after detailed placement from LVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12``, with a ``BUFx12`` at the root). A leaf drives at most 24
+sinks within 40 um. Clock wires are estimated as M5 and M6 while the tree
+is built, and are routed on M4 to M6. The 65 clock gates
+(``ICGx1_ASAP7_75t_R``) stand in the tree, and the branches behind them
+are balanced against the free-running ones.
+
+The SRAM clock pins are disconnected before the tree is built and each is
+then connected to the free-running leaf whose driver stands nearest to
+it. The SRAMs are therefore clocked from the register tree, and no branch
+of their own runs ahead of the flip-flops.
+
+============================================  =================
+figure, slow corner, estimated wires          value
+============================================  =================
+sinks (15,362 flip-flops, 8 lockup latches)   15,370
+clock buffers                                 1,071
+levels                                        7 to 8
+latency at the registers                      284.6 to 301.3 ps
+skew                                          16.7 ps
+largest slew at a register                    37.9 ps
+============================================  =================
+
+After the tree the constraints are read again with ``clock_tree_built``
+set, so the port delays count from the mean clock arrival at the
+registers. Setup is then repaired at the slow corner, and hold at the
+slow and fast corners with 5 ps in hand. The SRAM inputs need most of the
+hold buffers per pin, because their Liberty asks for 50 ps of hold time.
+Hold is checked once more under the shift constraints, where
+``test_mode`` opens the clock gates.
+
+=============================  ==============  ==============  ===========
+stage                          setup WNS       hold WNS        TNS
+=============================  ==============  ==============  ===========
+placement, ideal clock         +53.2 ps        not timed       0
+clock tree, estimated wires    +12.9 ps        +5.9 ps         0
+global route, before repair    -9.6 ps         -0.3 ps
+routed, extracted              +27.8 ps        +3.8 ps         0
+=============================  ==============  ==============  ===========
+
+The setup figures leave out the lockup latches, which borrow from the
+next half cycle and report a slack of 0. The routed figures come from one
+extraction read into both corners. Hold repair added 7,458 buffers, most
+of them on the scan paths from one flip-flop's ``QN`` to the next one's
+``SI``.
+
+Scan chains
+-----------
+
+Every flip-flop of the bank is an ``SDFH`` scan flip-flop after the
+floorplan, with ``scan_en`` on its ``SE`` pin. The enable reaches the
+15,362 pins through the buffer tree that design repair builds in global
+placement. The chains are stitched after global placement, in the
+``scan`` stage, by ``flow/lib/scan_stitch.tcl``.
+
+The flip-flops are sorted by height into eight stripes of equal count,
+and chain ``k`` takes the stripe whose rank matches that of the
+``scan_in[k]`` pin on the west edge. A chain runs east through the upper
+half of its stripe and back west through the lower half, in columns of
+5.4 um that alternate up and down, so that it starts and ends near the
+west edge. Each chain holds 1,920 or 1,921 flip-flops, against the 5%
+that the chains may differ.
+
+A lockup latch (``scan_lockup_k``, ``DLLx1_ASAP7_75t_R``, transparent
+while ``clk`` is low) stands between ``scan_in[k]`` and the first
+flip-flop. It gives half a shift cycle of hold margin against the skew
+between the top's tree and the bank's own. ``scan_out[k]`` is driven by
+the ``QN`` output of the last flip-flop through the port buffer that held
+the output low before stitching, so the output stays registered. The
+bank has no synchronizer, but the stitch never ends a chain on a
+flip-flop named as a synchronizer's first stage (``*stage1*``) or on the
+reset's port register (``rst_n_q``).
+
+``SDFH`` has only a ``QN`` output, so every flip-flop inverts and a chain
+of odd length inverts as a whole.
+
+=====  ========  ==============
+chain  flops     ``scan_out``
+=====  ========  ==============
+0      1,921     inverted
+1      1,920     true
+2      1,920     true
+3      1,920     true
+4      1,921     inverted
+5      1,920     true
+6      1,920     true
+7      1,920     true
+=====  ========  ==============
+
+The chain definition for test is traced in the final netlist, through
+buffers and inverters, by ``flow/lib/scan_chains.py`` and written to
+``scan_chains.tsv`` in the build folder (``make bank-chains``). Its
+header lines give each chain's ports, length, lockup latch and polarity,
+and a row for each flip-flop gives:
+
+================  ====================================================
+column            content
+================  ====================================================
+``chain``         chain number
+``position``      place in the chain, 1 next to ``scan_in``
+``instance``      flip-flop instance
+``cell``          its library cell
+``in_inverted``   1 where the flip-flop holds the complement of the bit
+                  shifted in at ``scan_in``
+``out_inverted``  1 where that bit leaves ``scan_out`` complemented
+================  ====================================================
+
+The script fails when a chain breaks, forks or differs from the longest
+by more than 5%.

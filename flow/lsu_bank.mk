@@ -55,8 +55,18 @@ $(BANK_BUILD)/gplace.odb: $(BANK_BUILD)/gplace.stamp
 
 $(BANK_BUILD)/gplace.v $(BANK_BUILD)/gplace.def: $(BANK_BUILD)/gplace.odb ;
 
+# scan chains, stitched in placement order
+$(BANK_BUILD)/scan.stamp: $(BANK_BUILD)/gplace.odb flow/lsu_bank/scan.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
+
+$(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.stamp
+	$(call pnr_stage,flow/lsu_bank/scan.tcl,$(BANK_BUILD)/scan.log)
+	grep -E '^scan:' $(BANK_BUILD)/scan.log
+
+$(BANK_BUILD)/scan.v: $(BANK_BUILD)/scan.odb ;
+
 # detailed placement and slow-corner timing
-$(BANK_BUILD)/place.stamp: $(BANK_BUILD)/gplace.odb flow/lsu_bank/place.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+$(BANK_BUILD)/place.stamp: $(BANK_BUILD)/scan.odb flow/lsu_bank/place.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
 	$(bank_stamp)
 
 $(BANK_BUILD)/place.def: $(BANK_BUILD)/place.stamp
@@ -93,3 +103,55 @@ $(BANK_BUILD)/equiv/pass: $(BANK_BUILD)/equiv.stamp
 # constraints and taps on the placed bank
 bank-early: $(BANK_BUILD)/place.def
 	signoff run signoff/lsu_bank.toml --early $(BANK_BUILD)/place.def
+
+.PHONY: bank-clock bank-route bank-final bank-gds bank-chains
+
+bank-clock: $(BANK_BUILD)/clock.odb
+bank-route: $(BANK_BUILD)/route.odb
+bank-final: $(BANK_BUILD)/final.def
+bank-gds: $(BANK_BUILD)/final.gds
+bank-chains: $(BANK_BUILD)/scan_chains.tsv
+
+# clock tree, then setup and hold at both corners
+$(BANK_BUILD)/clock.stamp: $(BANK_BUILD)/place.odb flow/lsu_bank/clock.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
+
+$(BANK_BUILD)/clock.odb: $(BANK_BUILD)/clock.stamp
+	$(call pnr_stage,flow/lsu_bank/clock.tcl,$(BANK_BUILD)/clock.log)
+	grep -E '^(worst slack|tns|utilization)' $(BANK_BUILD)/clock.log
+
+# global and detailed routing, with fill
+$(BANK_BUILD)/route.stamp: $(BANK_BUILD)/clock.odb flow/lsu_bank/route.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
+
+$(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.stamp
+	$(call pnr_stage,flow/lsu_bank/route.tcl,$(BANK_BUILD)/route.log)
+	grep -E '^(worst slack|tns)' $(BANK_BUILD)/route.log
+
+# final layout, netlist and extracted timing
+$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/route.odb flow/lsu_bank/final.tcl $(BANK_SETUP) $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
+
+$(BANK_BUILD)/final.def: $(BANK_BUILD)/final.stamp
+	$(call pnr_stage,flow/lsu_bank/final.tcl,$(BANK_BUILD)/final.log)
+	grep -E '^(worst slack|tns)' $(BANK_BUILD)/final.log
+
+$(BANK_BUILD)/final.v $(BANK_BUILD)/final.odb: $(BANK_BUILD)/final.def ;
+
+# the kit has no layout of the fakeram macros, so they stay empty cells in the GDS
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.def flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(patsubst %,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef,R L SL) \
+			$(patsubst %,$(PLATFORM_DIR)/lef/%.lef,fakeram7_64x28 fakeram_256x64 fakeram7_64x256) \
+		--gds $(patsubst %,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL) \
+		--empty 'fakeram*' > $(BANK_BUILD)/gds.log 2>&1 || { tail -n 20 $(BANK_BUILD)/gds.log; exit 1; }
+	cat $(BANK_BUILD)/gds.log
+
+# chain definition for test, traced in the final netlist
+$(BANK_BUILD)/scan_chains.tsv: $(BANK_BUILD)/final.v flow/lib/scan_chains.py
+	python3 flow/lib/scan_chains.py --netlist $< --chains 8 --out $@
+
+# every check on the final layout of this build folder
+.PHONY: bank-signoff
+bank-signoff: $(BANK_BUILD)/final.def $(BANK_BUILD)/final.gds
+	signoff run signoff/lsu_bank.toml -D build=$(BANK_BUILD)

@@ -1,10 +1,14 @@
 include = "signoff/lsu_bank.limits.toml"
 design = "designs/lsu_bank.json"
 
+# the bank's build folder, which make takes as BANK_BUILD (signoff run ... -D build=FOLDER)
+[vars]
+build = "build/lsu_bank"
+
 [files]
-synth = "build/lsu_bank/synth.v"
-def = "build/lsu_bank/final.def"
-gds = "build/lsu_bank/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -49,8 +53,18 @@ output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a negative-level lockup latch at each chain input gives half a shift cycle of hold against the top's clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_id[7]"]
+reason = "the identifier keeps five entry bits for every PENDING, and at PENDING 16 the bank reads four of them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"

@@ -13,17 +13,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # out-buffers along the north edge, pins facing the slot stage between them
 set out_low [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *u_out_buffer.u_low.*]
 set out_high [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *u_out_buffer.u_high.*]
-place_macro -macro_name [get_full_name $out_low] -location {18.36 95.22} -orientation MY -exact
-place_macro -macro_name [get_full_name $out_high] -location {91.62 95.22} -orientation R0 -exact
+place_macro -macro_name [get_full_name $out_low] -location {18.36 95.184} -orientation MY -exact
+place_macro -macro_name [get_full_name $out_high] -location {91.62 95.184} -orientation R0 -exact
 
 # in-buffer on the south edge, pins facing the fill and decompressor logic
 set in_buffer [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *u_in_buffer.*]
-place_macro -macro_name [get_full_name $in_buffer] -location {18.36 1.08} -orientation MY -exact
+place_macro -macro_name [get_full_name $in_buffer] -location {18.36 1.104} -orientation MY -exact
 
 # metadata data and tag ways at the north-east corner, next to the line request pins
 set meta_data [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
-place_macro -macro_name [get_full_name $meta_data] -location {172.28 100.02} -orientation R0 -exact
-set tag_top 97.86
+place_macro -macro_name [get_full_name $meta_data] -location {172.28 99.984} -orientation R0 -exact
+set tag_top 97.824
 foreach tag [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] {get_full_name $cell}]] {
   set tag_top [expr {$tag_top - 6.0}]
   place_macro -macro_name $tag -location [list 174.37 $tag_top] -orientation R0 -exact

@@ -4,7 +4,7 @@ set step $::env(PLACE_STEP)
 if {$step eq "global"} {
   read_db $build/floorplan.odb
 } else {
-  read_db $build/gplace.odb
+  read_db $build/scan.odb
 }
 read_timing_libraries slow
 read_sdc $sdc

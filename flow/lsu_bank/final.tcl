@@ -1,0 +1,34 @@
+source flow/lsu_bank/setup.tcl
+
+read_db $build/route.odb
+read_timing_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# the router's patches go with extraction, so the layout is written first
+write_def $build/final.def
+write_verilog $build/final.v
+write_db $build/final.odb
+
+# one extraction, read back into each corner, or the fast corner keeps estimated wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_utilization

@@ -361,26 +361,35 @@ edge   top                                             bank
 0      load registered in the input register
 1      lane lines and word indices registered, with
        the line and bank of the first line request
-2      line request registered, driving ``lreq_*``
-3                                                      line request registered at the port
-4                                                      entry taken, out-buffer hit known
-5                                                      out-buffer samples half 0, ready pulse
+2      line request registered
+3      line request registered in its column's wire
+       stage, driving ``lreq_*``
+4                                                      line request registered at the port
+5                                                      entry taken, out-buffer hit known
+6                                                      out-buffer samples half 0, ready pulse
                                                        registered
-6      ready registered at the crossbar
-7      pull registered, driving ``lbeat_pull``
-8                                                      pull registered inside the bank
-9                                                      line-beat registered at the output
-10     line-beat ORed into its group register
-11     beat registered at ``ret_*``, ORed over the
+7      ready registered at the crossbar
+8      pull registered, driving ``lbeat_pull``
+9                                                      pull registered inside the bank
+10                                                     line-beat registered at the output
+11     line-beat ORed into its column's group
+       register
+12     line-beat registered in the crossbar's wire
+       stage
+13     beat registered at ``ret_*``, ORed over the
        groups
 =====  ==============================================  ===============================================
 
-The path takes 11 cycles against the limit of 14. The line request broadcast
-and the pull have no wire register and must reach the farthest bank in one
-cycle, with repeaters in the channels and the notch border. Wire registers may
-still be added on the broadcast and line-beat paths if the routed timing needs
-them. Each costs one cycle, and three can be added before the path reaches 14.
-Every bank must keep the same count on its pull and line-beat paths whatever is
+The path takes 13 cycles against the limit of 14 (``FIGURE
+hit_latency_cycles 13``). The line request broadcast has one wire stage and
+the line-beat path two, the same for every bank, because the south-east banks
+lie about 800 um from the request stage and the crossbar. The pull and the
+ready pulse have none and must reach the farthest bank in one cycle, with
+repeaters in the channels and the notch border. The fill path from the arbiter
+has two stages, one for each column group and one for each bank, and the BIST
+fail bits return through one register for each bank. One more stage could be
+added on the broadcast or line-beat path before the path reaches 14. Every
+bank must keep the same count on its pull and line-beat paths whatever is
 added.
 
 Within this budget the bank takes at most three cycles from a line request at
@@ -504,7 +513,7 @@ unless stated.
 case                                                    run                    result
 ======================================================  =====================  ======================
 ``halflines_per_kcycle``                                ``+test=workload``     1,000
-``hit_latency_cycles``                                  ``+test=latency``      11
+``hit_latency_cycles``                                  ``+test=latency``      13
 first beat on two lines                                 ``+test=latency``      13 cycles
 first beat on eight lines                               ``+test=latency``      25 cycles
 hit queued behind three loads                           ``+test=latency``      13 cycles

@@ -514,12 +514,12 @@ case                                                    run                    r
 ======================================================  =====================  ======================
 ``halflines_per_kcycle``                                ``+test=workload``     1,000
 ``hit_latency_cycles``                                  ``+test=latency``      13
-first beat on two lines                                 ``+test=latency``      13 cycles
-first beat on eight lines                               ``+test=latency``      25 cycles
-hit queued behind three loads                           ``+test=latency``      13 cycles
-stream over uncached regions (the port allows 970)      ``+test=cold``         944 half-lines per
+first beat on two lines                                 ``+test=latency``      15 cycles
+first beat on eight lines                               ``+test=latency``      27 cycles
+hit queued behind three loads                           ``+test=latency``      15 cycles
+stream over uncached regions (the port allows 970)      ``+test=cold``         926 half-lines per
                                                                                1,000 cycles
-six regions in one bank, uncached, L1 latency of 40     ``+test=cold``         192 beats in 564
+six regions in one bank, uncached, L1 latency of 40     ``+test=cold``         192 beats in 586
                                                                                cycles
 ``halflines_per_kcycle`` at ``PENDING`` of 8            ``make                 507
                                                         bench-pending8``

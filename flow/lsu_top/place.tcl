@@ -138,6 +138,43 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# Repairs leave the repeaters of the line-beats of the lower banks in the side channels and the west strip,
+# the nearest free rows, and the buses then jog back over partitions that have no horizontal tracks. Each
+# repeater is moved onto the track of its pin instead: the first into the channel above the bank, the
+# next into the channel above that, and the rest into the north strip under the merge registers.
+set channels {}
+for {set row 0} {$row < 2} {incr row} {
+    lappend channels [expr {$south_strip + $row * $row_step + $bank_height + 0.5 * ($row_step - $bank_height)}]
+}
+lappend channels [expr {$north_y + $column_height + 1.0}]
+set moved 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "lsu_bank"} continue
+    regexp {(\d+)\D*$} [$bank getName] -> number
+    if {$number > 3} continue
+    foreach term [$bank getITerms] {
+        if {![regexp {^lbeat_(valid|half|data|mask|nonres)} [[$term getMTerm] getName]]} continue
+        set x [lindex [$term getAvgXY] 1]
+        set net [$term getNet]
+        set channel [expr {$number / 2}]
+        while {$net ne "NULL"} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} { lappend loads $load }
+            }
+            if {[llength $loads] != 1} break
+            set repeater [[lindex $loads 0] getInst]
+            if {![regexp {^(rebuffer|load_slew|max_length)} [$repeater getName]]} break
+            set y [lindex $channels [expr {min($channel, 2)}]]
+            $repeater setLocation $x [expr {round($y * $dbu)}]
+            incr moved
+            incr channel
+            set net [[$repeater findITerm Y] getNet]
+        }
+    }
+}
+puts "line-beat repeaters moved onto their tracks: $moved"
+
 # Repairs put a new buffer into the group of its driver, and legalization would then pull a repeater
 # of a long wire back into that fence, hundreds of microns off its wire. A new cell joins the fence
 # that it stands in instead, or none.

@@ -50,6 +50,7 @@ module lsu_arb #(
 
   logic             credit_q;
   logic [CREDIT_W-1:0] credits;
+  logic             credit_ok;
 
   // one queue per bank, written straight from its fetch port
   for (genvar b = 0; b < 8; b++) begin : g_queue
@@ -66,10 +67,12 @@ module lsu_arb #(
   end
 
   // round robin from the bank after the last winner, as a one-hot grant
+  // The quick reset stays off the pick, whose loop is local. A pick in the few cycles before the
+  // arbiter's own reset arrives is lost with l1_req_valid held low, and every bank is reset with it.
   assign request = ~queue_empty;
   assign upper = request & after_last;
   assign grant = (upper != '0) ? (upper & (~upper + 8'd1)) : (request & (~request + 8'd1));
-  assign pick = enable && quick_rst_n && (request != '0) && (credits != '0);
+  assign pick = enable && (request != '0) && credit_ok;
   assign queue_pop = pick ? grant : 8'b0;
 
   always_comb begin
@@ -88,6 +91,7 @@ module lsu_arb #(
       fetch_credit <= '0;
       credit_q <= 1'b0;
       credits <= L1_CREDITS[CREDIT_W-1:0];
+      credit_ok <= 1'b1;
     end else begin
       if (pick) begin
         after_last <= ~(grant | (grant - 8'd1));
@@ -100,6 +104,7 @@ module lsu_arb #(
       end else if (!pick && credit_q) begin
         credits <= credits + 1'b1;
       end
+      credit_ok <= credit_q || (credits > CREDIT_W'(1)) || ((credits == CREDIT_W'(1)) && !pick);
     end
   end
 
@@ -149,6 +154,8 @@ module lsu_arb #(
   assign idle = (&queue_empty) && !pick_valid && !l1_req_valid
                 && (credits == L1_CREDITS[CREDIT_W-1:0]) && !credit_q;
 
+  credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_ok == (credits != '0));
   credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= L1_CREDITS[CREDIT_W-1:0]);
 

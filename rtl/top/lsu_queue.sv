@@ -1,6 +1,7 @@
 module lsu_queue #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -20,6 +21,7 @@ module lsu_queue #(
   logic [PTR_W-1:0] read_ptr;
   logic [COUNT_W-1:0] count;
   logic             full;
+  logic             one;
 
   // entries are clocked only when written
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -40,11 +42,15 @@ module lsu_queue #(
     assign entry[i] = value;
   end
 
+  // the empty flag is a register of its own, so that a late pop only picks between two terms
+  assign one = (count == COUNT_W'(1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -57,13 +63,31 @@ module lsu_queue #(
       end else if (!push && pop) begin
         count <= count - 1'b1;
       end
+      empty <= !push && (pop ? one : empty);
     end
   end
 
-  assign head = entry[read_ptr];
-  assign empty = (count == 0);
   assign full = (count == COUNT_W'(DEPTH));
 
+  // A registered head takes the read multiplexer off the consumer's paths. It loads the entry
+  // after the head on a pop, or the pushed word when the queue is about to hold that word alone.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] head_q;
+
+    always_ff @(posedge clk) begin
+      if (pop ? one : empty) begin
+        head_q <= push_data;
+      end else if (pop) begin
+        head_q <= entry[read_ptr + 1'b1];
+      end
+    end
+
+    assign head = head_q;
+  end else begin : g_head_mux
+    assign head = entry[read_ptr];
+  end
+
+  empty_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) empty == (count == '0));
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 

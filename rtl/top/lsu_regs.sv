@@ -33,18 +33,26 @@ module lsu_regs (
 
   logic [6:0]   loads;
   logic [31:0]  beats;
+  logic         beat_q;
+  logic         beat_last_q;
   flush_state_t flush_state;
   logic [1:0]   hold_count;
   logic         idle;
 
   // loads inside the unit
+  // The return port lies across the die, so its beats are registered here before they are counted.
+  // The count and quiet follow the last beat one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_q <= 1'b0;
+      beat_last_q <= 1'b0;
       loads <= '0;
       beats <= '0;
     end else begin
-      loads <= loads + 7'(accepted) - 7'(beat && beat_last);
-      if (beat) begin
+      beat_q <= beat;
+      beat_last_q <= beat && beat_last;
+      loads <= loads + 7'(accepted) - 7'(beat_last_q);
+      if (beat_q) begin
         beats <= beats + 1'b1;
       end
     end

@@ -44,6 +44,54 @@ module lsu_req #(
   import lsu_pkg::LANES;
   import lsu_pkg::bank_of;
 
+  // carries into bits 1 to 14 of a + b, by blocks of bits 3:0, 6:4, 10:7 and 13:11, so that the
+  // carries into bits 7, 11 and 14 take a few gates and no chain through all bits
+  function automatic logic [13:0] block_carries(input logic [13:0] a, input logic [13:0] b);
+    logic [13:0] generate_bit;
+    logic [13:0] propagate_bit;
+    logic [13:0] carry;
+    logic        carry_in;
+    logic        block_generate;
+    logic        block_propagate;
+    int          low;
+    int          high;
+
+    generate_bit = a & b;
+    propagate_bit = a ^ b;
+    carry_in = 1'b0;
+    low = 0;
+    for (int block = 0; block < 4; block++) begin
+      high = (block == 0) ? 3 : (block == 1) ? 6 : (block == 2) ? 10 : 13;
+      block_generate = 1'b0;
+      block_propagate = 1'b1;
+      for (int i = low; i <= high; i++) begin
+        block_generate = generate_bit[i] | (propagate_bit[i] & block_generate);
+        block_propagate = block_propagate & propagate_bit[i];
+        carry[i] = block_generate | (block_propagate & carry_in);
+      end
+      carry_in = carry[high];
+      low = high + 1;
+    end
+    block_carries = carry;
+  endfunction
+
+  // value of the lowest lane whose bit is set, by a tree of two-way selects
+  function automatic logic [28:0] lowest(input logic [LANES-1:0] set,
+                                         input logic [LANES-1:0][28:0] value);
+    logic [LANES-1:0]       any;
+    logic [LANES-1:0][28:0] chosen;
+
+    any = set;
+    chosen = value;
+    for (int width = 1; width < LANES; width *= 2) begin
+      for (int i = 0; i < LANES; i += 2 * width) begin
+        chosen[i] = any[i] ? chosen[i] : chosen[i + width];
+        any[i] = any[i] | any[i + width];
+      end
+    end
+    lowest = any[0] ? chosen[0] : '0;
+  endfunction
+
   localparam int INTAKE_ENTRIES = (16 - PENDING > 2) ? 16 - PENDING : 2;
   localparam int BANK_CREDITS = PENDING + INTAKE_ENTRIES;
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
@@ -75,19 +123,21 @@ module lsu_req #(
 
   logic [25:0]   lane_rel [LANES];
   logic [4:0]    lane_word [LANES];
-  logic [14:0]   lane_sum [LANES];
+  logic [13:0]   lane_carry [LANES];
   logic [LANES-1:0] carry7;
   logic [LANES-1:0] carry11;
+  logic [LANES-1:0] carry14;
+  logic [2:0]    lane_field [LANES];
   logic [2:0]    lane_bank [LANES];
   logic [2:0]    base_bank;
-  logic [31:0]   first;
+  logic [LANES-1:0][28:0] first_choice;
   logic [25:0]   first_rel;
   logic [24:0]   first_line;
   logic          first_carry;
   logic [2:0]    first_bank;
   logic [31:0]   match;
   logic [31:0]   rest;
-  logic [31:0]   next;
+  logic [LANES-1:0][28:0] next_choice;
   logic [25:0]   next_rel;
   logic [2:0]    next_bank;
   logic          emit;
@@ -152,34 +202,34 @@ module lsu_req #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_sum[i] = {1'b0, s0_base[13:0]} + {1'b0, s0_offset[32*i +: 14]};
-      carry7[i] = lane_sum[i][7] ^ s0_base[7] ^ s0_offset[32*i+7];
-      carry11[i] = lane_sum[i][11] ^ s0_base[11] ^ s0_offset[32*i+11];
-      lane_word[i] = lane_sum[i][6:2];
+      lane_carry[i] = block_carries(s0_base[13:0], s0_offset[32*i +: 14]);
+      carry7[i] = lane_carry[i][6];
+      carry11[i] = lane_carry[i][10];
+      carry14[i] = lane_carry[i][13];
+      lane_word[i] = s0_base[6:2] ^ s0_offset[32*i+2 +: 5] ^ lane_carry[i][5:1];
       lane_rel[i] = carry7[i] ? {1'b0, s0_offset[32*i+7 +: 25]} + 26'd1 : {1'b0, s0_offset[32*i+7 +: 25]};
-      lane_bank[i] = base_bank + s0_offset[32*i+11 +: 3] + s0_offset[32*i+14 +: 3]
-                     + 3'(carry11[i]) + 3'(lane_sum[i][14]);
+
+      // the fields are summed while the carries settle, which then only pick the sum
+      lane_field[i] = base_bank + s0_offset[32*i+11 +: 3] + s0_offset[32*i+14 +: 3];
+      if (carry11[i] && carry14[i]) begin
+        lane_bank[i] = lane_field[i] + 3'd2;
+      end else if (carry11[i] || carry14[i]) begin
+        lane_bank[i] = lane_field[i] + 3'd1;
+      end else begin
+        lane_bank[i] = lane_field[i];
+      end
+      first_choice[i] = {s0_offset[32*i+7 +: 25], carry7[i], lane_bank[i]};
     end
+
+    // the offset's line is selected while the carries settle, and incremented once
+    {first_line, first_carry, first_bank} = lowest(s0_mask, first_choice);
+    first_rel = {1'b0, first_line} + 26'(first_carry);
   end
 
   bank_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s0_move && (s0_mask != '0) |-> first_bank == bank_of(s0_base[47:7] + 41'(first_rel)));
-
-  assign first = s0_mask & (~s0_mask + 32'd1);
-
-  always_comb begin
-    first_line = '0;
-    first_carry = 1'b0;
-    first_bank = '0;
-    for (int i = 0; i < LANES; i++) begin
-      first_line = first_line | (first[i] ? s0_offset[32*i+7 +: 25] : '0);
-      first_carry = first_carry | (first[i] && carry7[i]);
-      first_bank = first_bank | (first[i] ? lane_bank[i] : '0);
-    end
-
-    // the offset's line is selected while the carries settle, and incremented once
-    first_rel = {1'b0, first_line} + 26'(first_carry);
-  end
+  lane_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s0_valid |-> {carry7[31], lane_word[31]} == 6'((8'(s0_base[6:0]) + 8'(s0_offset[998:992])) >> 2));
 
   lsu_clock_gate u_s1_gate (
     .clk      (clk),
@@ -217,15 +267,12 @@ module lsu_req #(
   assign rest = s1_unserved & ~match;
   assign emit = s1_valid && (s1_unserved != '0) && credit_ok[s1_lead_bank] && (entries_free != '0);
   assign s1_finish = s1_valid && ((s1_unserved == '0) || (emit && (rest == '0)));
-  assign next = rest & (~rest + 32'd1);
 
   always_comb begin
-    next_rel = '0;
-    next_bank = '0;
     for (int i = 0; i < LANES; i++) begin
-      next_rel = next_rel | (next[i] ? s1_rel[i] : '0);
-      next_bank = next_bank | (next[i] ? s1_bank[i] : '0);
+      next_choice[i] = {s1_rel[i], s1_bank[i]};
     end
+    {next_rel, next_bank} = lowest(rest, next_choice);
   end
 
   always_ff @(posedge clk) begin

@@ -123,7 +123,7 @@ module lsu_xbar #(
   logic [2:0]  select;
 
   // schedule queues
-  lsu_queue #(.DEPTH(LOAD_DEPTH), .WIDTH(10)) u_loads (
+  lsu_queue #(.DEPTH(LOAD_DEPTH), .WIDTH(10), .HEAD_REGISTER(1'b1)) u_loads (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
@@ -134,7 +134,7 @@ module lsu_xbar #(
     .empty    (load_empty)
   );
 
-  lsu_queue #(.DEPTH(ENTRY_DEPTH), .WIDTH(8)) u_entries (
+  lsu_queue #(.DEPTH(ENTRY_DEPTH), .WIDTH(8), .HEAD_REGISTER(1'b1)) u_entries (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),

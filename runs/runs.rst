@@ -18,4 +18,5 @@ top-1C        475033d     placement  -726      -21.7     not run      188,793   
 top-1D        475033d     placement  -260      -21.6     -19.5        202,677    \-     315,790         `top-1 <top-1.rst>`__
 top-1E        475033d     placement  -1,765    -1,088    not run      not run    \-     315,790         `top-1 <top-1.rst>`__
 top-2         d0609f4     placement  -69.2     -4.2      -10 (ideal)  103,215    \-     315,790         `top-2 <top-2.rst>`__
+top-3         306c132     placement  +13.3     0         -9.7, ideal  8,006      \-     315,790         `top-3 <top-3.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

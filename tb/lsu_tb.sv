@@ -403,6 +403,90 @@ module lsu_tb;
     check_status_idle();
   endtask
 
+  // The next three cases count entries and out-buffer lines of bank 0 from reset, so they run first.
+
+  // After 32 misses the replacement pointer is back at out-buffer line 0. Entry 2 then hits line 2,
+  // two steps ahead of the pointer, and the third miss after it must pass over that line.
+  task automatic check_held_line(region_t start);
+    region_t first;
+    region_t second;
+    region_t fresh;
+    sector_t held;
+
+    first = region_in_bank(start, 0);
+    second = region_in_bank(first + 1, 0);
+    fresh = region_in_bank(second + 1, 0);
+    build_region(first, 1'b1, 11);
+    build_region(second, 1'b1, 11);
+    build_region(fresh, 1'b1, 11);
+
+    // one line at a time, so that no held line steers the pointer
+    for (int i = 0; i < 32; i++) begin
+      push_line({(i < 16) ? first : second, 4'(i)});
+      wait_idle();
+    end
+
+    // eighteen hits on line 10 keep the held line waiting
+    held = {first, 4'd2, 2'd0};
+    for (int i = 0; i < 18; i++)
+      push_line({first, 4'd10});
+    push_line({first, 4'd2});
+    for (int i = 0; i < 3; i++)
+      push_line({fresh, 4'(i)});
+    push_line({first, 4'd2});
+    wait_idle();
+    if (l1_data_fetches[held] != 1)
+      fail($sformatf("a line held by a waiting hit was replaced and fetched %0d times",
+                     l1_data_fetches[held]));
+  endtask
+
+  // The tag macros hold zero before their first write. A region with tag 0 in a set that nothing
+  // has used since reset (set 49) must still miss and come back resident.
+  task automatic check_reset_set();
+    region_t region;
+
+    region = region_t'(49 * 8 + 7);
+    build_region(region, 1'b1, 12);
+    push_line({region, 4'd3});
+    wait_idle();
+  endtask
+
+  // The fill of a region meets the compare stage of a later lookup in that region at one of the
+  // offsets. The owner of the fetch, on an even entry, has a reserved code and fetches nothing,
+  // and the lookup beside it needs one sector.
+  task automatic check_fill_beside_lookup(region_t start);
+    region_t region;
+    int meta_reads;
+
+    region = region_in_bank(start, 0);
+    memory.clear_region(region, 1'b1);
+    memory.store_line({region, 4'd0}, 3'd6, next_random());
+    memory.store_line({region, 4'd1}, 3'd1, next_random());
+    l1_latency_min = 1;
+    l1_latency_max = 1;
+    for (int offset = -8; offset <= 12; offset++) begin
+      flush();
+      l1_meta_held[region] = 1'b1;
+      meta_reads = l1_meta_requests;
+      push_line({region, 4'd0});
+      while (l1_meta_requests == meta_reads)
+        @(posedge clk);
+      wait_cycles(4);
+      if (offset < 0) begin
+        push_line({region, 4'd1});
+        wait_cycles(-offset);
+        l1_meta_held.delete(region);
+      end else begin
+        l1_meta_held.delete(region);
+        wait_cycles(offset);
+        push_line({region, 4'd1});
+      end
+      wait_idle();
+    end
+    l1_latency_min = 30;
+    l1_latency_max = 30;
+  endtask
+
   // first-beat latency of hits
   task automatic test_latency();
     region_t region;
@@ -413,6 +497,10 @@ module lsu_tb;
     bit [1023:0] offset;
 
     start_unit();
+    check_held_line(DATA_BASE[47:11] + 400);
+    check_reset_set();
+    check_fill_beside_lookup(DATA_BASE[47:11] + 600);
+
     for (int b = 0; b < 8; b++) begin
       region = region_in_bank(DATA_BASE[47:11] + region_t'(16 * b), b);
       build_region(region, 1'b1, 1);

@@ -1,0 +1,57 @@
+bank-3: the bank routed and through a whole sign-off run
+========================================================
+
+Commit 3dc8474 takes the bank from placement to GDS (``make bank-gds
+bank-chains``): eight scan chains stitched after global placement, the
+clock tree, global and detailed routing on M1 to M6, extraction and the
+GDS merge. The whole flow rebuilds in about 11 minutes on four threads.
+One whole ``signoff run signoff/lsu_bank.toml`` was made on that layout
+(output in ``build/signoff/lsu_bank_full``).
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+scan chains                            8 chains of 1,920 or 1,921 flip-flops, each
+                                       behind a lockup latch
+clock tree                             1,071 buffers, latency 285 to 301 ps,
+                                       skew 16.7 ps (estimated wires)
+global route overflow                  1 track on one gcell edge at the end
+detailed route                         0 violations, 0 antenna violations
+setup, routed and extracted            met in every mode and corner (sign-off slack)
+hold, fast corner                      +4.2 ps in the flow; met in sign-off
+SLVT share                             3.4% of logic cells
+=====================================  ===========================================
+
+Sign-off verdicts
+-----------------
+
+=============  =======  ===================================================================
+check          verdict  note
+=============  =======  ===================================================================
+lock           PASS
+placement      PASS
+size           PASS
+grid           PASS
+design         PASS
+structure      PASS     eight lockup latches and ``fill_id[7]`` listed
+crossings      PASS
+lvs            PASS     the SRAMs are empty cells, compared as black boxes
+equiv, rtl     PASS     scan outputs not compared, ``scan_en`` held at 0
+slack          PASS     72 items, four modes at each corner
+corners        PASS
+bench          PASS
+coverage       PASS
+macros         PASS
+drc            PASS
+routing        PASS
+electrical     FAIL     ``rst_n`` met a gate and a hold buffer with no port buffer between
+gatesim        FAIL     the arbiter's credit assertion fired from random start states
+mutants        FAIL     only because the pending list still held the bank's row
+=============  =======  ===================================================================
+
+The other checks (power, IR drop, clocks, constraints and the goals) had
+not reported when this record was written. The three failures have fixes
+in the following commits: a buffer is put back behind every input port
+that repair left without one, the RTL assertions wait for a reset before
+they check, and the mutant row left the pending list once the bank's draw
+reached 28 of 30. None of the three has been through a sign-off run yet.

@@ -10,30 +10,35 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![placed top, run top-1D](runs/lsu_top_place.png)
+![placed top, run top-3](runs/lsu_top_place.png)
 
-The placed top of run top-1D: eight partitions in the L outline, with the
+The placed top of run top-3: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner.
 
 ## Targets and results
 
-The design is not signed off. It has been synthesized and placed at both
-levels; clock trees, routing, GDS and the whole sign-off run are still open.
+The design is not signed off. The bank partition is routed and has been
+through one whole sign-off run (run bank-3), with three checks failing whose
+fixes are committed but not yet re-run. The top is placed with setup met;
+its clock trees, routing, GDS and sign-off run are still open.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slow corner, at placement (bank) | 0.909 ns, WNS >= -45 ps | WNS +55.7 ps, TNS 0 | bank-2, c056413 |
-| core clock, slow corner, at placement (top) | 0.909 ns, WNS >= -45 ps | WNS -260 ps, TNS -21.6 ns | top-1D, 475033d |
-| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | bench `test=workload`, c056413 |
-| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 11 | bench `test=latency`, c056413 |
-| BIST through the TAP, core cycles | <= 40,000 | 9,373 (RTL) | bench `test=tap`, c056413 |
-| cells, partition | <= 56,000 | 50,797 | bank-2, c056413 |
-| cells, top's own | <= 34,000 | 25,998 | top-1D, 475033d |
+| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items) | bank-3, 3dc8474 |
+| core clock, top, at placement | 0.909 ns, WNS >= -45 ps | WNS +13.3 ps, TNS 0 | top-3, 306c132 |
+| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 8f5ba00 |
+| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 8f5ba00 |
+| BIST through the TAP, core cycles | <= 40,000 | about 9,400 (RTL) | testbench `test=tap`, 8f5ba00 |
+| cells, partition | <= 56,000 | 50,797 synthesized | bank-2, c056413 |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,121 synthesized | top-3, 306c132 |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
-| channels between partitions | <= 10 um | 9.94 um | top-1D, 475033d |
-| SLVT share of cells | <= 28% | 10.3% bank, 19.9% top (placed) | bank-2, top-1D |
-| mutants caught | 26 of 30, 14 of 20 | 20 of 30 | CI trial, 849ab19 |
-| hold, IR drop, DRC, LVS, scan balance, lockup latches | as specified | not run | |
+| channels between partitions | <= 10 um | 9.94 um | top-3, 306c132 |
+| SLVT share of cells | <= 28% | 3.4% bank (routed), 7.9% top (placed) | bank-3, top-3 |
+| scan chains in the partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-3, 3dc8474 |
+| mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
+| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | 5d8f9d9 |
+| DRC, LVS, routing, bank | clean | pass | bank-3, 3dc8474 |
+| hold, IR drop, top scan chains, BIST on the routed netlist | as specified | not run | |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -46,14 +51,18 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst)) and the interface
 ([doc/design_review.rst](doc/design_review.rst)), two protocol models
 (`make model`, [doc/models.rst](doc/models.rst)), the RTL of both levels at
 full size, the self-checking testbench with its reference model (every run
-passes on the RTL), the constraints of every mode at both levels, and both
-levels' flows through placement. `signoff run --early` passes at both levels.
-The bank's netlist after global placement is proved equivalent to its RTL.
+passes on the RTL, in Verilator and in the four-state simulator), the
+constraints of every mode at both levels, both levels' flows through
+placement, and the bank's flow to GDS with its scan chains and their
+definition file. `signoff run --early` passes at both levels, and the bank's
+netlist after global placement is proved equivalent to its RTL.
 
-Open: the top's placed timing (-260 ps, run top-1D), the mutant figure,
-scan flip-flops at the top, scan chains and lockup latches, clock trees,
-routing, GDS, the hand-off views, the power grid's IR drop, and the whole
-sign-off run at both levels.
+Open: the top's mutant figure (24 of 30), the top's 484 slew misses and
+8,006 tracks of overflow at placement, the bank's sign-off re-run after the
+fixes for its port buffer and gate-level assertions, the top's scan chains,
+clock trees and routing, the partition views from the routed bank, GDS of
+the top, the hand-off views, IR drop, the scan shift and BIST simulations on
+the netlists, and the whole sign-off run at the top.
 
 ## Building and testing
 

@@ -135,15 +135,7 @@ module lsu_bank_beat_queue (
   end
 
 `ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-`endif
-
-`ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= 4'd8);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 4'd8);
 `endif
 
 endmodule

@@ -242,18 +242,10 @@ module lsu_bank_out_buffer (
     end
   end
 
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-`endif
-
-  line_once: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !repeated);
-  single_copy: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({hit_vector, staged_hit}));
-  victim_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(allocate && !victim_ok_q));
-  victim_unpinned: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(allocate && held[victim_q]));
+  line_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !repeated);
+  single_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({hit_vector, staged_hit}));
+  victim_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && !victim_ok_q));
+  victim_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && held[victim_q]));
 `endif
 
 endmodule

@@ -106,17 +106,9 @@ module lsu_bank_slot #(
   end
 
 `ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-`endif
-
-`ifndef SYNTHESIS
-  beats_drained: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(line_done && pending0 && pending1));
-  one_half0: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(dec_valid && read_first));
-  one_line: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(dec_valid && dec_half && read_second));
+  beats_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_done && pending0 && pending1));
+  one_half0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dec_valid && read_first));
+  one_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dec_valid && dec_half && read_second));
 `endif
 
 endmodule

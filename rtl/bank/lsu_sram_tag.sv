@@ -63,16 +63,8 @@ module lsu_sram_tag (
   end
 
 `ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-`endif
-
-`ifndef SYNTHESIS
-  one_access: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(write && read));
-  idle_under_test: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(bist_en && (write || read)));
+  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && read));
+  idle_under_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_en && (write || read)));
 `endif
 
 endmodule

@@ -154,17 +154,9 @@ module lsu_arb #(
   assign idle = (&queue_empty) && !pick_valid && !l1_req_valid
                 && (credits == L1_CREDITS[CREDIT_W-1:0]) && !credit_q;
 
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-
-  credit_flag: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_ok == (credits != '0));
-  credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= L1_CREDITS[CREDIT_W-1:0]);
-`endif
 
 endmodule

@@ -137,15 +137,7 @@ module lsu_bist (
   end
 
   // busy is a register of its own, since the TAP synchronizes it
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-
-  busy_follows_state: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) busy == (state != IDLE));
-`endif
+  busy_follows_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy == (state != IDLE));
 
   assign running = (state == RUN) || (state == TAIL) || (state == EXIT);
 

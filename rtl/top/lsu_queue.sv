@@ -87,16 +87,8 @@ module lsu_queue #(
     assign head = entry[read_ptr];
   end
 
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-
-  empty_flag: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) empty == (count == '0));
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push && full && !pop));
-  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(pop && empty));
-`endif
+  empty_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) empty == (count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule

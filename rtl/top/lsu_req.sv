@@ -226,18 +226,10 @@ module lsu_req #(
     first_rel = {1'b0, first_line} + 26'(first_carry);
   end
 
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-
-  bank_sum: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  bank_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s0_move && (s0_mask != '0) |-> first_bank == bank_of(s0_base[47:7] + 41'(first_rel)));
-  lane_address: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  lane_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s0_valid |-> {carry7[31], lane_word[31]} == 6'((8'(s0_base[6:0]) + 8'(s0_offset[998:992])) >> 2));
-`endif
 
   lsu_clock_gate u_s1_gate (
     .clk      (clk),
@@ -368,11 +360,9 @@ module lsu_req #(
     end
   end
 
-`ifndef SYNTHESIS
-  credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_count[0] <= CREDIT_W'(BANK_CREDITS) && credit_count[7] <= CREDIT_W'(BANK_CREDITS));
-  credit_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  credit_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     emit |-> credit_count[s1_lead_bank] != '0);
-`endif
 
 endmodule

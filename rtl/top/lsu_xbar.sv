@@ -340,19 +340,11 @@ module lsu_xbar #(
                                         | (select[2] ? bus : '0);
   end
 
-`ifndef SYNTHESIS
-  // a simulation may start from any state, so the checks wait for a reset
-  logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
-
-  beat_on_time: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  beat_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bus_valid == arrive.in_valid && (!bus_valid || bus_half == arrive.in_half));
-  quiet_return: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  quiet_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !ret_valid |-> (ret_tag == '0) && !ret_half && !ret_last && (ret_data == '0) && (ret_mask == '0) && (ret_nonres == '0));
-  pull_with_ready: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  pull_with_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pull |-> ready_avail[e_bank]);
-`endif
 
 endmodule

@@ -50,8 +50,8 @@ mutants        FAIL     only because the pending list still held the bank's row
 =============  =======  ===================================================================
 
 The other checks (power, IR drop, clocks, constraints and the goals) had
-not reported when this record was written. The three failures have fixes
-in the following commits: a buffer is put back behind every input port
-that repair left without one, the RTL assertions wait for a reset before
-they check, and the mutant row left the pending list once the bank's draw
-reached 28 of 30. None of the three has been through a sign-off run yet.
+not reported when this record was written. The mutant row left the pending
+list once the bank's draw reached 28 of 30. A buffer put back behind
+``rst_n`` after repair left 11 router violations, and a simulation-only
+reset flag for the assertions was refused by the design check, so both
+of those failures stay open and are listed.

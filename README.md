@@ -18,8 +18,8 @@ texture filter's notch in the north-east corner.
 ## Targets and results
 
 The design is not signed off. The bank partition is routed and has been
-through one whole sign-off run (run bank-3), with three checks failing whose
-fixes are committed but not yet re-run. The top is placed with setup met;
+through one whole sign-off run (run bank-3), with two checks still failing
+(a port buffer on `rst_n` and the gate-level runs from random start states). The top is placed with setup met;
 its clock trees, routing, GDS and sign-off run are still open.
 
 | target | limit | measured | run, commit |
@@ -58,8 +58,8 @@ definition file. `signoff run --early` passes at both levels, and the bank's
 netlist after global placement is proved equivalent to its RTL.
 
 Open: the top's mutant figure (24 of 30), the top's 484 slew misses and
-8,006 tracks of overflow at placement, the bank's sign-off re-run after the
-fixes for its port buffer and gate-level assertions, the top's scan chains,
+8,006 tracks of overflow at placement, the bank's port buffer on `rst_n` and its
+gate-level runs, the top's scan chains,
 clock trees and routing, the partition views from the routed bank, GDS of
 the top, the hand-off views, IR drop, the scan shift and BIST simulations on
 the netlists, and the whole sign-off run at the top.

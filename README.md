@@ -26,9 +26,9 @@ its clock trees, routing, GDS and sign-off run are still open.
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items) | bank-3, 3dc8474 |
 | core clock, top, at placement | 0.909 ns, WNS >= -45 ps | WNS +13.3 ps, TNS 0 | top-3, 306c132 |
-| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 8f5ba00 |
-| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 8f5ba00 |
-| BIST through the TAP, core cycles | <= 40,000 | about 9,400 (RTL) | testbench `test=tap`, 8f5ba00 |
+| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 5d8f9d9 |
+| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 5d8f9d9 |
+| BIST through the TAP, core cycles | <= 40,000 | about 9,400 (RTL) | testbench `test=tap`, 5d8f9d9 |
 | cells, partition | <= 56,000 | 50,797 synthesized | bank-2, c056413 |
 | cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,121 synthesized | top-3, 306c132 |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |

@@ -44,13 +44,24 @@ coverage       PASS
 macros         PASS
 drc            PASS
 routing        PASS
+power          PASS
+exceptions     PASS
+constrained    PASS
+sdc            PASS
 electrical     FAIL     ``rst_n`` met a gate and a hold buffer with no port buffer between
 gatesim        FAIL     the arbiter's credit assertion fired from random start states
 mutants        FAIL     only because the pending list still held the bank's row
+ir             FAIL     1.30% on VDD and 1.31% on VSS, at the tag macros, against 0.8%
+clocks         FAIL     52 of 15,370 clock pins up to 155 ps of slew at TT, against 60 ps
+record         ERROR    no row in ``runs/signoff.csv`` yet
 =============  =======  ===================================================================
 
-The other checks (power, IR drop, clocks, constraints and the goals) had
-not reported when this record was written. The mutant row left the pending
+The run took 66 minutes on a loaded machine. The bank's build folder was
+rebuilt from the same scripts while the run's last checks (power, IR drop,
+clocks) were reading it; their figures are from that run as printed. The
+IR drop peaks at the tag macros in the east column, where the kit's
+M5 and M6 mesh of 5.4 um pitch is the only feed; the clock slew misses are
+behind clock gates in the metadata cache. The mutant row left the pending
 list once the bank's draw reached 28 of 30. A buffer put back behind
 ``rst_n`` after repair left 11 router violations, and a simulation-only
 reset flag for the assertions was refused by the design check, so both

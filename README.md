@@ -18,8 +18,9 @@ texture filter's notch in the north-east corner.
 ## Targets and results
 
 The design is not signed off. The bank partition is routed and has been
-through one whole sign-off run (run bank-3), with two checks still failing
-(a port buffer on `rst_n` and the gate-level runs from random start states). The top is placed with setup met;
+through one whole sign-off run (run bank-3): 22 checks pass, and the port
+buffer on `rst_n`, the gate-level runs from random start states, IR drop
+and clock slew behind clock gates still fail. The top is placed with setup met;
 its clock trees, routing, GDS and sign-off run are still open.
 
 | target | limit | measured | run, commit |
@@ -38,7 +39,9 @@ its clock trees, routing, GDS and sign-off run are still open.
 | mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | 5d8f9d9 |
 | DRC, LVS, routing, bank | clean | pass | bank-3, 3dc8474 |
-| hold, IR drop, top scan chains, BIST on the routed netlist | as specified | not run | |
+| static IR drop, bank | <= 0.8% | 1.30% VDD, 1.31% VSS | bank-3, 3dc8474 |
+| clock slew at registers, bank, TT | <= 60 ps | 155 ps on 52 of 15,370 pins | bank-3, 3dc8474 |
+| top: hold, IR drop, scan chains, routing; BIST and scan shift on netlists | as specified | not run | |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,

@@ -61,8 +61,9 @@ definition file. `signoff run --early` passes at both levels, and the bank's
 netlist after global placement is proved equivalent to its RTL.
 
 Open: the top's mutant figure (24 of 30), the top's 484 slew misses and
-8,006 tracks of overflow at placement, the bank's port buffer on `rst_n` and its
-gate-level runs, the top's scan chains,
+8,006 tracks of overflow at placement, the bank's port buffer on `rst_n`, its
+gate-level runs, its IR drop (1.3% against 0.8%) and the clock slew behind
+its clock gates, the top's scan chains,
 clock trees and routing, the partition views from the routed bank, GDS of
 the top, the hand-off views, IR drop, the scan shift and BIST simulations on
 the netlists, and the whole sign-off run at the top.

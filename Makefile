@@ -1,7 +1,7 @@
 # Eyedropper-LSU build
 
 .PHONY: all
-all: bank-place top-place
+all: bank-gds bank-chains top-place
 
 include tools/tools.mk
 include tb/bench.mk

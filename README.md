@@ -84,7 +84,7 @@ Other targets:
 
 | command | what it does |
 | --- | --- |
-| `make bank-place top-place` | both levels through placement |
+| `make` | the bank to GDS with its chain definitions, and the top through placement |
 | `make bench` | every testbench run in Verilator |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make bench-pending8` | the workload at `PENDING` 8 |

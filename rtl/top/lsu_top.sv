@@ -418,8 +418,20 @@ module lsu_top #(
     .fail         (bist_fail)
   );
 
-  // chains are stitched after placement
-  assign scan_out = '0;
+  // Top-level scan chains. Chain k enters at scan_in[k], passes through the top's own
+  // segment k (its flip-flops are stitched after placement, between the port and the
+  // first partition) and then through chain k of each partition in the order 0, 2, 4, 5,
+  // 3, 1, 6, 7. A set SCANCFG bit passes that partition's chain inputs on to the next.
+  localparam int CHAIN_BANKS [8] = '{0, 2, 4, 5, 3, 1, 6, 7};
+  logic [8:0][7:0] chain_link;
+  logic [7:0][7:0] bank_scan_in;
+
+  assign chain_link[0] = scan_in;
+  for (genvar i = 0; i < 8; i++) begin : g_chain
+    assign bank_scan_in[CHAIN_BANKS[i]] = chain_link[i];
+    assign chain_link[i+1] = scancfg[CHAIN_BANKS[i]] ? chain_link[i] : bank_scan_out[CHAIN_BANKS[i]];
+  end
+  assign scan_out = chain_link[8];
 
   // banks
   lsu_bank u_bank0 (
@@ -455,7 +467,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[0]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[0]),
     .scan_out     (bank_scan_out[0])
   );
 
@@ -492,7 +504,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[1]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[1]),
     .scan_out     (bank_scan_out[1])
   );
 
@@ -529,7 +541,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[2]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[2]),
     .scan_out     (bank_scan_out[2])
   );
 
@@ -566,7 +578,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[3]),
     .scan_out     (bank_scan_out[3])
   );
 
@@ -603,7 +615,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[4]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[4]),
     .scan_out     (bank_scan_out[4])
   );
 
@@ -640,7 +652,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[5]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[5]),
     .scan_out     (bank_scan_out[5])
   );
 
@@ -677,7 +689,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[6]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[6]),
     .scan_out     (bank_scan_out[6])
   );
 
@@ -714,7 +726,7 @@ module lsu_top #(
     .bist_fail    (bist_fail_port[7]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (8'b0),
+    .scan_in      (bank_scan_in[7]),
     .scan_out     (bank_scan_out[7])
   );
 

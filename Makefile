@@ -11,8 +11,9 @@ include flow/lsu_bank.mk
 include flow/lsu_top.mk
 
 # the top's stages hash the bank's views, which must be built first
-$(TOP_BUILD)/synth.sum: $(TOP_BANK_LIB)
-$(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/pdn.sum $(TOP_BUILD)/place.sum: $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+$(TOP_BUILD)/synth.sum: $(TOP_SYNTH_BANK_LIB)
+$(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/pdn.sum $(TOP_BUILD)/place.sum $(TOP_BUILD)/scan.sum: $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+$(TOP_BUILD)/clock.sum $(TOP_BUILD)/route.sum $(TOP_BUILD)/final.sum: $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 # continuous integration: the function checks and the layout checks run side by side
 .PHONY: ci ci-function ci-layout ci-bank-layout ci-top-layout check-floorplan
@@ -34,8 +35,9 @@ ci-bank-layout: $(BANK_BUILD)/gplace.def bank-equiv
 	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v --pending signoff/pending
 
 # the top's synthesized netlist and floorplan on the placed bank's views
-ci-top-layout: $(TOP_BUILD)/floorplan.odb bank-abstract
-	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v
+ci-top-layout: bank-abstract-early
+	$(MAKE) TOP_BANK_VIEWS=$(BANK_BUILD)/early $(TOP_BUILD)/floorplan.odb
+	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v -D bank_views=$(BANK_BUILD)/early
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
 		--def $(TOP_BUILD)/floorplan.def --floorplan-only
 	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def --floorplan-only --pending signoff/pending

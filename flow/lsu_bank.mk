@@ -10,7 +10,7 @@ BANK_CORNERS := slow typical fast
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BANK_BUILD
 
-.PHONY: bank-synth bank-floorplan bank-gplace bank-place bank-abstract bank-equiv bank-early bank-inputs
+.PHONY: bank-synth bank-floorplan bank-gplace bank-place bank-abstract bank-abstract-early bank-equiv bank-early bank-inputs
 
 bank-inputs: ;
 
@@ -19,6 +19,7 @@ bank-floorplan: $(BANK_BUILD)/floorplan.odb
 bank-gplace: $(BANK_BUILD)/gplace.odb
 bank-place: $(BANK_BUILD)/place.def
 bank-abstract: $(BANK_BUILD)/lsu_bank.lef $(BANK_CORNERS:%=$(BANK_BUILD)/lsu_bank_%.lib)
+bank-abstract-early: $(BANK_BUILD)/early/lsu_bank.lef $(BANK_CORNERS:%=$(BANK_BUILD)/early/lsu_bank_%.lib)
 bank-equiv: $(BANK_BUILD)/equiv/pass
 
 # A stage reruns only when the hash of its inputs' content changes, so each
@@ -75,21 +76,35 @@ $(BANK_BUILD)/place.def: $(BANK_BUILD)/place.stamp
 
 $(BANK_BUILD)/place.odb: $(BANK_BUILD)/place.def ;
 
-# views for the top, from constraints without the driving cells
-$(BANK_BUILD)/abstract.stamp: $(BANK_BUILD)/place.odb flow/lib/abstract.tcl flow/lib/libraries.tcl $(BANK_TOOLS) $(BANK_SDC) bank-inputs
-	$(bank_stamp)
-
-$(BANK_BUILD)/abstract_sdc/func.sdc: $(BANK_BUILD)/abstract.stamp
+# views for the top, one corner a session, from constraints without the driving cells:
+# early views from the placed bank with ideal clocks, final views from the routed bank
+$(BANK_BUILD)/abstract_sdc/func.sdc: $(BANK_SDC)
 	@mkdir -p $(@D)
 	for file in $(BANK_SDC); do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(BANK_BUILD)/lsu_bank.lef: $(BANK_BUILD)/abstract.stamp
-	ABSTRACT_VIEW=lef ABSTRACT_DB=$(BANK_BUILD)/place.odb ABSTRACT_OUT=$(BANK_BUILD) \
-	$(call pnr_stage,flow/lib/abstract.tcl,$(BANK_BUILD)/abstract_lef.log)
+$(BANK_BUILD)/early/abstract.stamp: $(BANK_BUILD)/place.odb flow/lsu_bank/abstract.tcl flow/lib/libraries.tcl $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
 
-$(BANK_BUILD)/lsu_bank_%.lib: $(BANK_BUILD)/abstract_sdc/func.sdc
-	ABSTRACT_VIEW=$* ABSTRACT_DB=$(BANK_BUILD)/place.odb ABSTRACT_OUT=$(BANK_BUILD) ABSTRACT_SDC=$< \
-	$(call pnr_stage,flow/lib/abstract.tcl,$(BANK_BUILD)/abstract_$*.log)
+$(BANK_BUILD)/early/lsu_bank.lef: $(BANK_BUILD)/early/abstract.stamp
+	ABSTRACT_VIEW=lef ABSTRACT_DB=$(BANK_BUILD)/place.odb ABSTRACT_OUT=$(@D) ABSTRACT_SPEF= \
+	$(call pnr_stage,flow/lsu_bank/abstract.tcl,$(@D)/abstract_lef.log)
+
+$(BANK_BUILD)/early/lsu_bank_%.lib: $(BANK_BUILD)/early/abstract.stamp $(BANK_BUILD)/abstract_sdc/func.sdc
+	ABSTRACT_VIEW=$* ABSTRACT_DB=$(BANK_BUILD)/place.odb ABSTRACT_OUT=$(@D) ABSTRACT_SPEF= \
+	ABSTRACT_SDC=$(BANK_BUILD)/abstract_sdc/func.sdc \
+	$(call pnr_stage,flow/lsu_bank/abstract.tcl,$(@D)/abstract_$*.log)
+
+$(BANK_BUILD)/abstract.stamp: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef flow/lsu_bank/abstract.tcl flow/lib/libraries.tcl $(BANK_TOOLS) $(BANK_SDC) bank-inputs
+	$(bank_stamp)
+
+$(BANK_BUILD)/lsu_bank.lef: $(BANK_BUILD)/abstract.stamp
+	ABSTRACT_VIEW=lef ABSTRACT_DB=$(BANK_BUILD)/final.odb ABSTRACT_OUT=$(BANK_BUILD) ABSTRACT_SPEF= \
+	$(call pnr_stage,flow/lsu_bank/abstract.tcl,$(BANK_BUILD)/abstract_lef.log)
+
+$(BANK_BUILD)/lsu_bank_%.lib: $(BANK_BUILD)/abstract.stamp $(BANK_BUILD)/abstract_sdc/func.sdc
+	ABSTRACT_VIEW=$* ABSTRACT_DB=$(BANK_BUILD)/final.odb ABSTRACT_OUT=$(BANK_BUILD) ABSTRACT_SPEF=$(BANK_BUILD)/final.spef \
+	ABSTRACT_SDC=$(BANK_BUILD)/abstract_sdc/func.sdc \
+	$(call pnr_stage,flow/lsu_bank/abstract.tcl,$(BANK_BUILD)/abstract_$*.log)
 
 # equivalence of the globally placed netlist with the RTL, in functional mode
 $(BANK_BUILD)/equiv.stamp: $(BANK_BUILD)/gplace.v $(BANK_RTL) tools/equiv.sh $(BANK_TOOLS) bank-inputs
@@ -136,7 +151,7 @@ $(BANK_BUILD)/final.def: $(BANK_BUILD)/final.stamp
 	$(call pnr_stage,flow/lsu_bank/final.tcl,$(BANK_BUILD)/final.log)
 	grep -E '^(worst slack|tns)' $(BANK_BUILD)/final.log
 
-$(BANK_BUILD)/final.v $(BANK_BUILD)/final.odb: $(BANK_BUILD)/final.def ;
+$(BANK_BUILD)/final.v $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.def ;
 
 # the kit has no layout of the fakeram macros, so they stay empty cells in the GDS
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.def flow/lib/gds.py

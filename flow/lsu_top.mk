@@ -2,6 +2,11 @@ TOP_BUILD := build/lsu_top
 TOP_BANK_VIEWS ?= build/lsu_bank
 TOP_BANK_LEF ?= $(TOP_BANK_VIEWS)/lsu_bank.lef
 TOP_BANK_LIB ?= $(TOP_BANK_VIEWS)/lsu_bank_slow.lib
+TOP_BANK_LIBS ?= $(TOP_BANK_LIB) $(TOP_BANK_VIEWS)/lsu_bank_fast.lib
+TOP_BANK_GDS ?= build/lsu_bank/final.gds
+
+# synthesis needs only the bank's ports and budgets, so it takes the placed bank's view
+TOP_SYNTH_BANK_LIB ?= build/lsu_bank/early/lsu_bank_slow.lib
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # the bank stays out of the top's synthesis and is linked from its Liberty view
@@ -11,21 +16,30 @@ TOP_RTL := rtl/common/lsu_pkg.sv rtl/top/lsu_floorplan.sv \
 TOP_SDC := $(wildcard constraints/lsu_top/*.sdc)
 TOP_SCRIPTS := flow/lsu_top/setup.tcl $(wildcard flow/lib/*.tcl)
 
-TOP_INPUTS_synth := $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_BANK_LIB)
+TOP_INPUTS_synth := $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_SYNTH_BANK_LIB)
 TOP_INPUTS_floorplan := $(TOP_BUILD)/synth.v flow/lsu_top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 TOP_INPUTS_pdn := $(TOP_BUILD)/floorplan.odb flow/lsu_top/pdn.tcl $(TOP_SCRIPTS) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 TOP_INPUTS_place := $(TOP_BUILD)/pdn.odb flow/lsu_top/place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+TOP_INPUTS_scan := $(TOP_BUILD)/place.odb flow/lsu_top/scan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+TOP_INPUTS_clock := $(TOP_BUILD)/scan.odb flow/lsu_top/clock.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_route := $(TOP_BUILD)/clock.odb flow/lsu_top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_final := $(TOP_BUILD)/route.odb flow/lsu_top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
-	BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
+	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-final top-gds top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-clock: $(TOP_BUILD)/clock.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
 
 # A stage reruns only when the content of its inputs changes: each sum file is rewritten
 # only when the hashes differ, so its time stamp follows the content and not the file dates.
@@ -37,10 +51,14 @@ $(TOP_BUILD)/%.sum: FORCE
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
-		DESIGN_FILES="$(TOP_RTL)" DESIGN_SDC=constraints/lsu_top/func.sdc BLACKBOX_LIBS=$(TOP_BANK_LIB); \
+		DESIGN_FILES="$(TOP_RTL)" DESIGN_SDC=constraints/lsu_top/func.sdc BLACKBOX_LIBS=$(TOP_SYNTH_BANK_LIB); \
 		$(call synth_stage,$(TOP_BUILD)/synth.log)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/synth.v
@@ -51,6 +69,35 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sum $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum $(TOP_BUILD)/pdn.odb
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/place.tcl,$(TOP_BUILD)/place.log)
+
+# top segments of the scan chains, stitched in placement order
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.sum $(TOP_BUILD)/place.odb
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/scan.tcl,$(TOP_BUILD)/scan.log)
+	grep -E '^scan:' $(TOP_BUILD)/scan.log
+
+# clock trees, then setup and hold at both corners
+$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.sum $(TOP_BUILD)/scan.odb
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/clock.tcl,$(TOP_BUILD)/clock.log)
+
+# global and detailed routing on M1 to M7, with fill
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum $(TOP_BUILD)/clock.odb
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/route.tcl,$(TOP_BUILD)/route.log)
+
+# final layout, netlist and extracted timing
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum $(TOP_BUILD)/route.odb
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
+	grep -E '^(worst slack|tns)' $(TOP_BUILD)/final.log
+
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def ;
+
+# the partitions come from their own layout, whose SRAMs stay empty cells
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(patsubst %,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef,R L SL) \
+			$(TOP_BANK_LEF) \
+		--gds $(patsubst %,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL) $(TOP_BANK_GDS) \
+		--empty 'fakeram*' > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	cat $(TOP_BUILD)/gds.log
 
 # constraints and taps of the placed top in every mode
 top-early: $(TOP_BUILD)/place.odb

@@ -1,6 +1,10 @@
 include = "signoff/lsu_top.limits.toml"
 design = "design.json"
 
+# the routed bank's views; CI's early check takes the placed bank's
+[vars]
+bank_views = "build/lsu_bank"
+
 [files]
 synth = "build/lsu_top/synth.v"
 def = "build/lsu_top/final.def"
@@ -22,12 +26,12 @@ sdc = ["constraints/lsu_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/lsu_top/capture.sdc"]
 
-# the placed bank, from its own run
+# the routed bank, from its own run
 [[macro]]
 name = "lsu_bank"
-lef = "build/lsu_bank/lsu_bank.lef"
+lef = "$bank_views/lsu_bank.lef"
 gds = "build/lsu_bank/final.gds"
-lib = { slow = "build/lsu_bank/lsu_bank_slow.lib", typical = "build/lsu_bank/lsu_bank_typical.lib", fast = "build/lsu_bank/lsu_bank_fast.lib" }
+lib = { slow = "$bank_views/lsu_bank_slow.lib", typical = "$bank_views/lsu_bank_typical.lib", fast = "$bank_views/lsu_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -82,9 +86,13 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "bist", "shift", "capture"]
 input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift", "capture"]
 output_pct = [0.0, 40.0]
 
 # resets

@@ -8,6 +8,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/lsu_top/ports.sdc
 
+# The tester reads scan_out only in the scan modes. Here the chains return across the die from the last
+# partition through the bypass multiplexers, so scan_out is timed against a tester clock of its own,
+# asynchronous to the unit's clocks, in place of the core clock's budget.
+create_clock -name scan_tester -period 10000
+set_output_delay -clock scan_tester -max 4000 [get_ports scan_out*]
+set_output_delay -clock scan_tester -min 0 [get_ports scan_out*]
+# the tester clock shares no path with the core, ring or TAP clock
+set_clock_groups -asynchronous -group [get_clocks scan_tester]
+
 # Each reset is asynchronous here and bounded to its clock's period. rst_n and ring_rst_n reach only their
 # two-stage synchronizers, which time their release, so hold is not checked. trst_n also clears the TAP's own
 # flops, which are on no scan chain, and its release is not timed either.

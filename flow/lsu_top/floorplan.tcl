@@ -1,4 +1,5 @@
 source flow/lsu_top/setup.tcl
+read_top_timing slow
 
 read_verilog $::env(NETLIST)
 link_design lsu_top

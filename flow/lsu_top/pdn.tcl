@@ -1,4 +1,5 @@
 source flow/lsu_top/setup.tcl
+read_top_timing slow
 read_db $results/floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

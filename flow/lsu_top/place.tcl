@@ -1,4 +1,5 @@
 source flow/lsu_top/setup.tcl
+read_top_timing slow
 read_db $results/pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl

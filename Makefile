@@ -33,6 +33,7 @@ ci-bank-layout: $(BANK_BUILD)/gplace.def bank-equiv
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
 		--def $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v
 	bash tests/checks/floorplan_faults.sh lsu_bank $(BANK_BUILD)/gplace.def --netlist $(BANK_BUILD)/synth.v --pending signoff/pending
+	bash tests/checks/scan_paths_faults.sh
 
 # the top's synthesized netlist and floorplan on the placed bank's views
 ci-top-layout: bank-abstract-early

@@ -17,6 +17,15 @@ set_output_delay -clock scan_tester -min 0 [get_ports scan_out*]
 # the tester clock shares no path with the core, ring or TAP clock
 set_clock_groups -asynchronous -group [get_clocks scan_tester]
 
+# A partition's chain input reaches only the lockup latch ahead of the SI pin of its first scan flip-flop,
+# which scan_en holds on its D input here, so what the chains carry between partitions is never captured
+# (the structure is checked on the netlists by checks/scan_paths.py).
+set_false_path -from [get_clocks clk] -to [get_pins u_bank*/scan_in*]
+
+# SCANCFG is written through the TAP only while the chains are idle, and its bypass selects settle long
+# before the next shift, so it is bounded to four core periods instead of one.
+set_max_delay 3636 -from [get_cells u_tap.scancfg*] -ignore_clock_latency
+
 # Each reset is asynchronous here and bounded to its clock's period. rst_n and ring_rst_n reach only their
 # two-stage synchronizers, which time their release, so hold is not checked. trst_n also clears the TAP's own
 # flops, which are on no scan chain, and its release is not timed either.

@@ -37,11 +37,9 @@ set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" l1_*]
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports -filter "direction == output" l1_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" l1_*]
 
-# scan chains, core clock
+# scan chain inputs, core clock
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # register ring
 set ring [at_mean_arrival ring_clk]

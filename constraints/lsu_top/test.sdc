@@ -1,5 +1,9 @@
 source constraints/lsu_top/ports.sdc
 
+# chain outputs, read by the tester on the core clock
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
 # test_mode bypasses the reset synchronizers, so the tester drives each reset on its own clock
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -29,7 +29,7 @@ TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-final top-gds top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -98,6 +98,32 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) flow/lib/gds.py
 		--gds $(patsubst %,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL) $(TOP_BANK_GDS) \
 		--empty 'fakeram*' > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 	cat $(TOP_BUILD)/gds.log
+
+# chain definitions through the top's segments, the partitions and the bypass multiplexers
+TOP_CELL_VIEWS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)))
+
+top-chains: $(TOP_BUILD)/scan_chains.tsv
+
+$(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/final.v $(BANK_BUILD)/scan_chains.tsv flow/lib/top_chains.py
+	python3 flow/lib/top_chains.py --netlist $< --chains 8 --partition $(BANK_BUILD)/scan_chains.tsv \
+		--liberty $(TOP_CELL_VIEWS) $(TOP_BANK_LIB) --out $@
+
+# the unit's own views for the core, one corner a session, from constraints without the driving cells
+top-abstract: $(TOP_BUILD)/views/lsu_top.lef $(BANK_CORNERS:%=$(TOP_BUILD)/views/lsu_top_%.lib)
+
+$(TOP_BUILD)/views/sdc/func.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	for file in $(TOP_SDC); do sed -e '/^set_driving_cell/d' -e 's|constraints/lsu_top/|$(@D)/|' $$file > $(@D)/$$(basename $$file); done
+
+$(TOP_BUILD)/views/lsu_top.lef: $(TOP_BUILD)/final.def flow/lsu_top/abstract.tcl
+	@mkdir -p $(@D)
+	export $(TOP_STAGE_ENV) ABSTRACT_VIEW=lef ABSTRACT_OUT=$(@D); \
+		$(call pnr_stage,flow/lsu_top/abstract.tcl,$(@D)/abstract_lef.log)
+
+$(TOP_BUILD)/views/lsu_top_%.lib: $(TOP_BUILD)/final.def flow/lsu_top/abstract.tcl $(TOP_BUILD)/views/sdc/func.sdc
+	export $(TOP_STAGE_ENV) ABSTRACT_VIEW=$* ABSTRACT_OUT=$(@D) ABSTRACT_SDC=$(TOP_BUILD)/views/sdc/func.sdc; \
+		$(call pnr_stage,flow/lsu_top/abstract.tcl,$(@D)/abstract_$*.log)
 
 # constraints and taps of the placed top in every mode
 top-early: $(TOP_BUILD)/place.odb

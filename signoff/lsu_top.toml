@@ -149,6 +149,11 @@ scheme = "qualified"
 from = ["u_bist.fail"]
 reason = "the fail bits are still after a run, and the TAP captures them only once done is synchronized"
 
+[[allow]]
+what = "latch"
+names = ["scan_ring_lockup_*"]
+reason = "a negative-level lockup latch on ring_clk where each chain moves from the ring node's flip-flops to the core's"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -9,6 +9,7 @@ include tools/sim.mk
 include model/murphi/model.mk
 include flow/lsu_bank.mk
 include flow/lsu_top.mk
+include checks/netsim.mk
 
 # the top's stages hash the bank's views, which must be built first
 $(TOP_BUILD)/synth.sum: $(TOP_SYNTH_BANK_LIB)

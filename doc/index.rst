@@ -11,4 +11,6 @@ Eyedropper load unit
   protocols and what they leave out.
 - `Design review <design_review.html>`__ lists the failing cases found
   against the plan, their fixes and the runs that cover them.
+- `Test procedure <test.html>`__ gives the scan chains, SCANCFG and the
+  BIST run through the TAP for the test team, and the netlist simulations.
 - Integration notes will follow with the hand-off views.

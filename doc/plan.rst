@@ -344,9 +344,11 @@ SRAM wrappers
 Each macro sits in a wrapper of its own, which holds the BIST multiplexer, the
 read comparator and the sticky fail bit. A wrapper's index in the bank is the
 index of its fail bit in the BIST register of the interface, and the fail bits,
-the instance names and the BIST procedure use one numbering. The wrapper holds
-the macro's chip enable low while ``scan_en`` is high, so that shifting cannot
-write a macro. Each macro is single-ported and takes at most one access per
+the instance names and the BIST procedure use one numbering. The wrapper does not
+gate the macro's chip enable in the scan modes, so the random values that a
+shift leaves in the wrapper's registers can read and write a macro. Macro
+contents are therefore not kept across a scan test, and the scan-shift power
+analysis counts every macro at its assumed power. Each macro is single-ported and takes at most one access per
 cycle.
 
 Pipeline and hit latency

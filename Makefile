@@ -60,3 +60,38 @@ pictures:
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_WIDTH=600 \
 		PICTURE_PNG=runs/lsu_top_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -no_init flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# hand-off views of both levels: layout, abstract, timing views, netlist, parasitics, constraints, chains
+.PHONY: handoff
+HANDOFF := build/handoff
+
+handoff: bank-gds bank-abstract bank-chains top-gds top-abstract top-chains
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lsu_bank/sdc $(HANDOFF)/lsu_top/sdc
+	cp $(BANK_BUILD)/final.gds $(HANDOFF)/lsu_bank/lsu_bank.gds
+	cp $(BANK_BUILD)/final.v $(HANDOFF)/lsu_bank/lsu_bank.v
+	cp $(BANK_BUILD)/final.spef $(HANDOFF)/lsu_bank/lsu_bank.spef
+	cp $(BANK_BUILD)/lsu_bank.lef $(BANK_CORNERS:%=$(BANK_BUILD)/lsu_bank_%.lib) $(HANDOFF)/lsu_bank/
+	cp $(BANK_BUILD)/scan_chains.tsv $(HANDOFF)/lsu_bank/lsu_bank_chains.tsv
+	cp constraints/lsu_bank/*.sdc $(HANDOFF)/lsu_bank/sdc/
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/lsu_top/lsu_top.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/lsu_top/lsu_top.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/lsu_top/lsu_top.spef
+	cp $(TOP_BUILD)/views/lsu_top.lef $(BANK_CORNERS:%=$(TOP_BUILD)/views/lsu_top_%.lib) $(HANDOFF)/lsu_top/
+	cp $(TOP_BUILD)/scan_chains.tsv $(HANDOFF)/lsu_top/lsu_top_chains.tsv
+	cp constraints/lsu_top/*.sdc $(HANDOFF)/lsu_top/sdc/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	ls -l $(HANDOFF)/lsu_bank $(HANDOFF)/lsu_top
+
+# From a clean checkout: both levels to GDS, the sign-off command on each, then the project's own checks
+# on the final netlists and layouts. The bank's run comes first, because the top's reads its verdict.
+.PHONY: signoff own-checks
+signoff: handoff
+	signoff run signoff/lsu_bank.toml
+	signoff run signoff/lsu_top.toml
+	$(MAKE) own-checks
+
+own-checks: handoff
+	python3 checks/scan_paths.py --netlist $(BANK_BUILD)/final.v --chains 8
+	bash tests/checks/scan_paths_faults.sh
+	$(MAKE) netsim netsim-faults

@@ -43,6 +43,7 @@ top-gds: $(TOP_BUILD)/final.gds
 
 # A stage reruns only when the content of its inputs changes: each sum file is rewritten
 # only when the hashes differ, so its time stamp follows the content and not the file dates.
+# A stage's output therefore depends on its own sum alone, which in turn waits for the stage before.
 $(TOP_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(TOP_INPUTS_$*); echo '$(TOP_STAGE_ENV)'; } > $@.next
@@ -61,30 +62,30 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 		DESIGN_FILES="$(TOP_RTL)" DESIGN_SDC=constraints/lsu_top/func.sdc BLACKBOX_LIBS=$(TOP_SYNTH_BANK_LIB); \
 		$(call synth_stage,$(TOP_BUILD)/synth.log)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sum $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/pdn.tcl,$(TOP_BUILD)/pdn.log)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/place.tcl,$(TOP_BUILD)/place.log)
 
 # top segments of the scan chains, stitched in placement order
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.sum $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/scan.tcl,$(TOP_BUILD)/scan.log)
 	grep -E '^scan:' $(TOP_BUILD)/scan.log
 
 # clock trees, then setup and hold at both corners
-$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.sum $(TOP_BUILD)/scan.odb
+$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/clock.tcl,$(TOP_BUILD)/clock.log)
 
 # global and detailed routing on M1 to M7, with fill
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum $(TOP_BUILD)/clock.odb
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/route.tcl,$(TOP_BUILD)/route.log)
 
 # final layout, netlist and extracted timing
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
 	grep -E '^(worst slack|tns)' $(TOP_BUILD)/final.log
 

@@ -24,7 +24,7 @@ set_false_path -from [get_clocks clk] -to [get_pins u_bank*/scan_in*]
 
 # SCANCFG is written through the TAP only while the chains are idle, and its bypass selects settle long
 # before the next shift, so it is bounded to four core periods instead of one.
-set_max_delay 3636 -from [get_cells u_tap.scancfg*] -ignore_clock_latency
+set_max_delay 3636 -from [get_cells u_tap.scancfg*] -to [get_pins u_bank*/scan_in*] -ignore_clock_latency
 
 # Each reset is asynchronous here and bounded to its clock's period. rst_n and ring_rst_n reach only their
 # two-stage synchronizers, which time their release, so hold is not checked. trst_n also clears the TAP's own

@@ -29,6 +29,10 @@ repair_timing -hold -hold_margin 10
 read_sdc constraints/lsu_top/shift.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
+
+# The reset pins reach the synchronizers' asynchronous inputs, which must meet the core period in the
+# functional modes, so their removal in shift is not mended with delay cells here.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -10,6 +10,7 @@ include model/murphi/model.mk
 include flow/lsu_bank.mk
 include flow/lsu_top.mk
 include checks/netsim.mk
+include checks/timing.mk
 
 # the top's stages hash the bank's views, which must be built first
 $(TOP_BUILD)/synth.sum: $(TOP_SYNTH_BANK_LIB)

@@ -1,4 +1,4 @@
-TOP_BUILD := build/lsu_top
+TOP_BUILD ?= build/lsu_top
 TOP_BANK_VIEWS ?= build/lsu_bank
 TOP_BANK_LEF ?= $(TOP_BANK_VIEWS)/lsu_bank.lef
 TOP_BANK_LIB ?= $(TOP_BANK_VIEWS)/lsu_bank_slow.lib

@@ -120,8 +120,11 @@ dict for {name count} $counts {
     puts "fence $name: $count cells"
 }
 
-# The channels between partitions hold the partitions' pins and the wires that turn into them,
-# so they are kept free of logic in global placement. Repeaters may still be legalized there.
+# The channels between partitions hold the partitions' pins and the wires that turn into them. The row
+# channels are kept free of logic in global placement and take the repeaters of the buses that leave the
+# partitions' north edges. The column channels take no cells at all: repeaters that later repairs legalized
+# there pulled the north leg's line-beats off their columns, across partitions that have no horizontal tracks. Their blockages leave
+# out the end caps, which stand 1 um from the partitions.
 set leg_x1 [expr {$west_strip + $column_step + $bank_width}]
 for {set row 0} {$row < 2} {incr row} {
     set y0 [expr {$south_strip + $row * $row_step + $bank_height}]
@@ -130,7 +133,7 @@ for {set row 0} {$row < 2} {incr row} {
 for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {$west_strip + $column * $column_step + $bank_width}]
     set y1 [expr {$column ? $south_strip + $bank_height : $south_strip + 2 * $row_step + $bank_height}]
-    create_blockage -region [list $x0 $south_strip [expr {$west_strip + ($column + 1) * $column_step}] $y1] -soft
+    create_blockage -region [list [expr {$x0 + 1.6}] $south_strip [expr {$west_strip + ($column + 1) * $column_step - 1.6}] $y1]
 }
 
 # placement

@@ -1,6 +1,9 @@
 include = "signoff/lsu_top.limits.toml"
 design = "design.json"
 
+# the whole unit is read flat, eight partitions with it, so every tool gets three times its time
+patience = 3
+
 # the routed bank's views; CI's early check takes the placed bank's
 [vars]
 bank_views = "build/lsu_bank"

@@ -87,7 +87,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 # final layout, netlist and extracted timing
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
-	grep -E '^(worst slack|tns)' $(TOP_BUILD)/final.log
+	grep -E '^(worst slack|tns|extraction refused)' $(TOP_BUILD)/final.log
 
 $(TOP_BUILD)/final.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def ;
 

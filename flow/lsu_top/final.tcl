@@ -11,8 +11,14 @@ write_def $results/final.def
 write_verilog $results/final.v
 write_db $results/final.odb
 
-# one extraction, read back into each corner, or the fast corner keeps estimated wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# One extraction, read back into each corner, or the fast corner keeps estimated wires. The extractor
+# refuses a layout with shorts; the stage then ends with the layout written and no SPEF, so that every
+# later step that needs parasitics stops on the missing file.
+file delete -force $results/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "extraction refused: $message"
+    exit 0
+}
 write_spef $results/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results/final.spef

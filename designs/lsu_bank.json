@@ -68,7 +68,7 @@
       "+test=patterns",
       "+test=core_reset",
       "+test=ring",
-      "+test=tap",
+      "+test=tap +stitched_partitions",
       "+test=cold",
       "+test=random +seed=1",
       "+test=random +seed=2"

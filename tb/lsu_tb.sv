@@ -222,6 +222,25 @@ module lsu_tb;
     end
   end
 
+  // scan chains with scan_en low
+  bit stitched_partitions = 1'b0;
+  bit scan_toggling = 1'b0;
+  bit scan_watching = 1'b0;
+  bit [7:0] scan_follows;
+  bit [7:0] scan_inverts;
+
+  always @(posedge clk)
+    if (scan_toggling)
+      scan_in <= 8'($urandom);
+
+  always @(negedge clk)
+    if (scan_watching) begin
+      if (!stitched_partitions && scan_out !== 8'h00)
+        fail($sformatf("scan_out %02h with scan_en low and a partition in the chains", scan_out));
+      scan_follows &= ~(scan_out ^ scan_in);
+      scan_inverts &= scan_out ^ scan_in;
+    end
+
   // stimulus state
   int unsigned random_state = 1;
   bit [7:0] next_tag;
@@ -440,14 +459,18 @@ module lsu_tb;
                      l1_data_fetches[held]));
   endtask
 
-  // The tag macros hold zero before their first write. A region with tag 0 in a set that nothing
-  // has used since reset (set 49) must still miss and come back resident.
+  // Before their first write the tag macros hold the simulator's start value, all zeros or all
+  // ones. Regions with either tag, in a set of bank 0 that nothing has used since reset (set 49),
+  // must still miss and come back resident.
   task automatic check_reset_set();
-    region_t region;
+    region_t regions [2];
 
-    region = region_t'(49 * 8 + 7);
-    build_region(region, 1'b1, 12);
-    push_line({region, 4'd3});
+    regions[0] = {28'h000_0000, 6'd49, 3'd7};
+    regions[1] = {28'hfff_ffff, 6'd49, 3'd7};
+    foreach (regions[i]) begin
+      build_region(regions[i], 1'b1, 12);
+      push_line({regions[i], 4'd3});
+    end
     wait_idle();
   endtask
 
@@ -1235,6 +1258,44 @@ module lsu_tb;
       fail($sformatf("IDCODE reads %08h after a TAP reset", out[31:0]));
   endtask
 
+  // Every partition ties its chain outputs low in RTL, so scan_out must stay 0 while scan_in toggles
+  // with scan_en low and any partition in the chains. With all eight left out (FF), scan_out is
+  // not compared, because the layout netlist puts the top's own segment of flip-flops in that path.
+  // The partition's own gate-level runs put its stitched netlist in place of every bank, whose
+  // chain outputs carry its flip-flops. Those runs pass +stitched_partitions, which keeps only the
+  // check that scan_out follows neither scan_in nor its inverse.
+  task automatic check_scan_bypass();
+    bit [7:0] settings [12] = '{8'h00, 8'hfe, 8'hfd, 8'hfb, 8'hf7, 8'hef, 8'hdf, 8'hbf, 8'h7f, 8'h69,
+                                8'hff, 8'h00};
+    bit [7:0] previous;
+    bit compared;
+    bit [127:0] out;
+    bit [3:0] captured;
+
+    u_jtag.shift_ir(IR_SCANCFG, captured);
+    scan_toggling = 1'b1;
+    previous = 8'h00;
+    foreach (settings[i]) begin
+      compared = settings[i] != 8'hff;
+      if (!compared)
+        scan_watching = 1'b0;
+      u_jtag.shift_dr(8, 128'(settings[i]), out);
+      if (out[7:0] != previous)
+        fail($sformatf("SCANCFG reads %02h, expected %02h", out[7:0], previous));
+      previous = settings[i];
+      scan_follows = '1;
+      scan_inverts = '1;
+      scan_watching = compared;
+      wait_cycles(128);
+      if (compared && (scan_follows | scan_inverts) != 8'h00)
+        fail($sformatf("scan_out follows scan_in in bits %02h with SCANCFG %02h",
+                       scan_follows | scan_inverts, settings[i]));
+    end
+    scan_watching = 1'b0;
+    scan_toggling = 1'b0;
+    scan_in <= '0;
+  endtask
+
   // TAP and BIST
   task automatic test_tap();
     region_t first;
@@ -1283,6 +1344,7 @@ module lsu_tb;
     u_jtag.shift_dr(8, '0, out);
     if (out[7:0] != 8'h00)
       fail($sformatf("SCANCFG reads %02h after a TAP reset", out[7:0]));
+    check_scan_bypass();
 
     // BIST with loads pending
     for (int i = 0; i < 8; i++)
@@ -1469,6 +1531,7 @@ module lsu_tb;
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
       random_state = seed;
+    stitched_partitions = $test$plusargs("stitched_partitions");
     random_state = random_state ^ 32'h5bd1_e995;
     $display("test %s, seed %0d, clock period %0.3f ns", test, random_state, period_ns);
 

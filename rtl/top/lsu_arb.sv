@@ -154,9 +154,12 @@ module lsu_arb #(
   assign idle = (&queue_empty) && !pick_valid && !l1_req_valid
                 && (credits == L1_CREDITS[CREDIT_W-1:0]) && !credit_q;
 
-  credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credit_ok == (credits != '0));
-  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credits <= L1_CREDITS[CREDIT_W-1:0]);
+  // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
+  // reset needs three edges (synchronizer, stretch, unit register) to reach this unit.
+  credit_flag: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || (credit_ok == (credits != '0))))
+    else $error("credit_ok disagrees with the credit count");
+  credit_bound: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1)
+    || (credits <= L1_CREDITS[CREDIT_W-1:0])))
+    else $error("more credits than L1_CREDITS");
 
 endmodule

@@ -24,8 +24,8 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	signoff run signoff/lsu_top.toml --only lock,design,bench,mutants
-	signoff run signoff/lsu_bank.toml --only lock,design,bench,mutants
+	signoff run signoff/lsu_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/lsu_bank.toml --only lock,design,bench,coverage,mutants
 
 ci-layout: ci-bank-layout ci-top-layout
 

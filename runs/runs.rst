@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Times are slow-corner slacks
 (SS, 0.63 V, 100 C, 5% OCV and 27 ps uncertainty) at the stage reached, with
 an ideal clock before the clock tree. Overflow is the global router's
-estimate at placement. Area is the outline. Each run has its record beside
-this table.
+estimate at placement, or on the global route for runs that went past the
+clock tree, and DRC counts the detailed router's violations. Area is the
+outline. Each run has its record beside this table.
 
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================
 run           commit      stage      WNS (ps)  TNS (ns)  hold (ps)    overflow   DRC    area (um2)      record
@@ -20,4 +21,6 @@ top-1D        475033d     placement  -260      -21.6     -19.5        202,677   
 top-1E        475033d     placement  -1,765    -1,088    not run      not run    \-     315,790         `top-1 <top-1.rst>`__
 top-2         d0609f4     placement  -69.2     -4.2      -10 (ideal)  103,215    \-     315,790         `top-2 <top-2.rst>`__
 top-3         306c132     placement  +13.3     0         -9.7, ideal  8,006      \-     315,790         `top-3 <top-3.rst>`__
+top-4A        e73dd2f     clock      -94       not read  met          55,359     \-     315,790         `top-4 <top-4.rst>`__
+top-4B        3b3d8b2     sign-off   not read  not read  not read     32,008     464k   315,790         `top-4 <top-4.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -72,3 +72,35 @@ exist. Repair on the global route was left out: in run top-4A it had not
 ended after 50 minutes on wires that the overflow had lengthened. The
 clock tree is the tree builder's, not the planned trunk in the channels,
 and its late south strip is the main cause of the hold buffers.
+
+Sign-off run
+------------
+
+One whole ``signoff run signoff/lsu_top.toml`` was made on the layout of
+run top-4B, from a clean worktree of commit 3b3d8b2 (output in
+``build/signoff/lsu_top``). The bank inside is that of run bank-3.
+
+=============  =======  ===================================================================
+check          verdict  note
+=============  =======  ===================================================================
+lock           PASS
+size           PASS     cells inside the partitions not counted
+design         PASS
+structure      PASS     eight ring lockup latches listed
+placement      PASS
+bench          PASS
+coverage       PASS
+grid           PASS
+macros         PASS
+crossings      FAIL     scan_out against the tester clock, SCANCFG into the chains, the
+                        TAP's own reset and the gated synchronizers have no entries
+gatesim        FAIL     bank assertions fire from random start states (miss queue,
+                        line-beat queue)
+equiv, rtl     FAIL     the partitions' chain inputs now come from the top's segments; 16
+                        fill-valid registers were not matched to the RTL and not analyzed
+lvs            FAIL     721 shorts, VDD to VSS among them, and 1,287 open nets
+power, ir      ERROR    the extracted SPEF of the shorted layout did not parse
+timing checks  ERROR    parasitics, slack, clocks, electrical, sdc, constrained, corners
+                        and exceptions stop on the same SPEF
+mutants        OPEN     23 of 30; the new survivor is a bypass select of the chains
+=============  =======  ===================================================================

@@ -10,63 +10,85 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![placed top, run top-3](runs/lsu_top_place.png)
+![routed top, run top-4B](runs/lsu_top_route.png)
 
-The placed top of run top-3: eight partitions in the L outline, with the
-texture filter's notch in the north-east corner.
+The first routed top (run top-4B): eight partitions in the L outline, with
+the texture filter's notch in the north-east corner. Its route still has
+overflow and violations.
 
 ## Targets and results
 
-The design is not signed off. The bank partition is routed and has been
-through one whole sign-off run (run bank-3): 22 checks pass, and the port
-buffer on `rst_n`, the gate-level runs from random start states, IR drop
-and clock slew behind clock gates still fail. The top is placed with setup met;
-its clock trees, routing, GDS and sign-off run are still open.
+The design is not signed off. The bank partition is routed and clean in
+DRC, LVS and timing, and its last whole sign-off run (bank-3) left IR drop,
+clock slew behind its clock gates, gate-level runs from random start states
+and a port buffer open. The top has been taken through scan stitching, its
+clock trees and a first route on the routed bank's views, and through one
+whole sign-off run (top-4B), but the route does not close: it keeps the
+global router's overflow, 464,162 detailed-route violations and 48,183
+shorts, so the top's parasitics, timing, IR drop, DRC and LVS are not met.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items) | bank-3, 3dc8474 |
-| core clock, top, at placement | 0.909 ns, WNS >= -45 ps | WNS +13.3 ps, TNS 0 | top-3, 306c132 |
+| core clock, top, after the clock tree (estimated wires) | 0.909 ns | WNS -94 ps | top-4A, e73dd2f |
+| core clock, top, routed | 0.909 ns | not timed: the layout has shorts and is not extracted | top-4B, 3b3d8b2 |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 5d8f9d9 |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 5d8f9d9 |
-| BIST through the TAP, core cycles | <= 40,000 | about 9,400 (RTL) | testbench `test=tap`, 5d8f9d9 |
-| cells, partition | <= 56,000 | 50,797 synthesized | bank-2, c056413 |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,121 synthesized | top-3, 306c132 |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (top stitched before routing, routed bank) | `make bist-sim`, a806740 |
+| cells, partition | <= 56,000 | 50,822 synthesized | bank-3 flow, 3b3d8b2 |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,316 synthesized | top-4, 3b3d8b2 |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
 | channels between partitions | <= 10 um | 9.94 um | top-3, 306c132 |
-| SLVT share of cells | <= 28% | 3.4% bank (routed), 7.9% top (placed) | bank-3, top-3 |
-| scan chains in the partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-3, 3dc8474 |
+| SLVT share of cells | <= 28% | 3.6% bank (routed), 10.2% top (after the clock tree) | `make cell-mix`, 492dc9d |
+| scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-3, 3dc8474 |
+| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-4B, 3b3d8b2 |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff (stitched top before routing) | `make netsim`, a806740 |
 | mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | 5d8f9d9 |
+| mutants caught, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | top-4B sign-off, 3b3d8b2 |
 | DRC, LVS, routing, bank | clean | pass | bank-3, 3dc8474 |
 | static IR drop, bank | <= 0.8% | 1.30% VDD, 1.31% VSS | bank-3, 3dc8474 |
 | clock slew at registers, bank, TT | <= 60 ps | 155 ps on 52 of 15,370 pins | bank-3, 3dc8474 |
-| top: hold, IR drop, scan chains, routing; BIST and scan shift on netlists | as specified | not run | |
+| top: routing, DRC, LVS, IR drop, timing, flat timing | as specified | not met, see `signoff/pending` | top-4B, 3b3d8b2 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
 the project's own checks under keys without a colon.
 
+## RTL freeze
+
+The RTL is frozen at commit c1f5dad. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in the record of
+the run that shows it. The last changes before the freeze passed the
+top-level chains through the partitions with their SCANCFG bypass and moved
+the top's assertions to the fourth clock edge. The first change that the
+freeze will have to admit is already known: the partitions' own assertions
+fire in the top's gate-level runs from random start states, as the top's
+did.
+
 ## What is closed and what is open
 
-Closed: the specification ([doc/plan.rst](doc/plan.rst)) and the interface
-([doc/interface.rst](doc/interface.rst)), the design review table
+Closed: the specification ([doc/plan.rst](doc/plan.rst)), the interface
+([doc/interface.rst](doc/interface.rst)), the test procedure
+([doc/test.rst](doc/test.rst)), the design review table
 ([doc/design_review.rst](doc/design_review.rst)), two protocol models
 (`make model`, [doc/models.rst](doc/models.rst)), the RTL of both levels at
-full size, the self-checking testbench with its reference model (every run
-passes on the RTL, in Verilator and in the four-state simulator), the
-constraints of every mode at both levels, both levels' flows through
-placement, and the bank's flow to GDS with its scan chains and their
-definition file. `signoff run --early` passes at both levels, and the bank's
-netlist after global placement is proved equivalent to its RTL.
+full size with the top-level scan chains through the partitions and their
+SCANCFG bypass, the self-checking testbench with its reference model, the
+constraints of every mode at both levels, the bank's flow to GDS with its
+chain definitions and its views for the top (one corner a session, from the
+routed bank), the top's flow from synthesis to GDS with its chain
+definitions, and the project's own checks: floorplan and scan structure,
+the scan path structure behind the functional false paths, netlist
+simulations of scan shift, BIST through the TAP and reset, flat timing,
+clock arrivals and the SLVT share, each shown to fail on a bad input.
 
-Open: the top's mutant figure (24 of 30), the top's 484 slew misses and
-8,006 tracks of overflow at placement, the bank's port buffer on `rst_n`, its
-gate-level runs, its IR drop (1.3% against 0.8%) and the clock slew behind
-its clock gates, the top's scan chains,
-clock trees and routing, the partition views from the routed bank, GDS of
-the top, the hand-off views, IR drop, the scan shift and BIST simulations on
-the netlists, and the whole sign-off run at the top.
+Open: the top's route (overflow at the partitions' edges and in the south
+strip), its clock tree (the tree builder's, with the south strip up to
+190 ps late and 12,000 to 15,000 hold buffers, not the planned trunk), and
+everything that depends on a clean top layout (extraction, timing, IR
+drop, DRC, LVS, flat timing); the top's crossings entries and gate-level
+runs; the top's mutant figure; the bank's IR drop, clock slew, port buffer
+and gate-level runs; the record row of a clean whole run.
 
 ## Building and testing
 
@@ -77,14 +99,20 @@ The test command, which `.ci/run` calls on a clean clone, is:
 It runs the sign-off command's lock, design, bench and mutant checks at both
 levels, takes the bank through global placement, proves that netlist
 equivalent to the RTL, runs `signoff run --early` on both levels, and holds
-both floorplans to their targets with `checks/floorplan.py`, which is shown
-to fail on planted faults by `tests/checks/floorplan_faults.sh`.
+both floorplans to their targets with `checks/floorplan.py`. The floorplan
+check and the scan path check are shown to fail on planted faults
+(`tests/checks/`).
 
 Other targets:
 
 | command | what it does |
 | --- | --- |
 | `make` | the bank to GDS with its chain definitions, and the top through placement |
+| `make top-gds top-chains` | the top to GDS on the routed bank's views, and its chain definitions |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC and chain definitions of both levels in `build/handoff` |
+| `make signoff` | both levels from a clean checkout, the sign-off command on each, then the own checks |
+| `make netsim` | scan shift, BIST through the TAP and reset on the netlists; `make netsim-faults` shows each failing |
+| `make flat-timing`, `make clock-report`, `make cell-mix` | flat timing over the hierarchy, clock arrivals at both levels, the SLVT share |
 | `make bench` | every testbench run in Verilator |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make bench-pending8` | the workload at `PENDING` 8 |
@@ -104,9 +132,9 @@ draws the pictures. `build/` may be a link to a cache folder.
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/`, `model/` | testbench, reference model and protocol models |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | flow library and each level's setup, floorplan, grid and placement scripts |
+| `flow/` | flow library and each level's stage scripts, from floorplan to views |
 | `tools/` | everything that names a tool: make include, synthesis and equivalence scripts |
 | `signoff/`, `designs/`, `design.json` | sign-off configuration and locked limits |
 | `checks/`, `tests/` | the project's own checks and their cases |
-| `doc/` | specification, interface, floorplan, models and review |
+| `doc/` | specification, interface, test procedure, floorplan, models and review |
 | `runs/` | run table, run records and layout pictures |

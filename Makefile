@@ -93,6 +93,11 @@ signoff: handoff
 	$(MAKE) own-checks
 
 own-checks: handoff
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
+		--def $(BANK_BUILD)/final.def --netlist $(BANK_BUILD)/synth.v
+	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
+		--def $(TOP_BUILD)/final.def
 	python3 checks/scan_paths.py --netlist $(BANK_BUILD)/final.v --chains 8
 	bash tests/checks/scan_paths_faults.sh
 	$(MAKE) netsim netsim-faults
+	$(MAKE) cell-mix flat-timing clock-report TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef

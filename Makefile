@@ -42,15 +42,16 @@ ci-top-layout: bank-abstract-early
 	$(MAKE) TOP_BANK_VIEWS=$(BANK_BUILD)/early $(TOP_BUILD)/floorplan.odb
 	signoff run signoff/lsu_top.toml --early $(TOP_BUILD)/synth.v -D bank_views=$(BANK_BUILD)/early
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
-		--def $(TOP_BUILD)/floorplan.def --floorplan-only
-	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def --floorplan-only --pending signoff/pending
+		--def $(TOP_BUILD)/floorplan.def --floorplan-only --lef $(BANK_BUILD)/early/lsu_bank.lef
+	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def --floorplan-only --pending signoff/pending \
+		--lef $(BANK_BUILD)/early/lsu_bank.lef
 
 # the placed layouts against the floorplan and scan targets
 check-floorplan: $(BANK_BUILD)/place.def $(TOP_BUILD)/place.odb
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
 		--def $(BANK_BUILD)/place.def --netlist $(BANK_BUILD)/synth.v
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
-		--def $(TOP_BUILD)/place.def
+		--def $(TOP_BUILD)/place.def --lef $(TOP_BANK_LEF)
 
 # small layout pictures for the run records, from the layouts as they stand
 .PHONY: pictures
@@ -96,7 +97,7 @@ own-checks: handoff
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_bank --pending signoff/pending \
 		--def $(BANK_BUILD)/final.def --netlist $(BANK_BUILD)/synth.v
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
-		--def $(TOP_BUILD)/final.def
+		--def $(TOP_BUILD)/final.def --lef $(TOP_BANK_LEF)
 	python3 checks/scan_paths.py --netlist $(BANK_BUILD)/final.v --chains 8
 	bash tests/checks/scan_paths_faults.sh
 	$(MAKE) netsim netsim-faults

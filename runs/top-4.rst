@@ -99,8 +99,32 @@ gatesim        FAIL     bank assertions fire from random start states (miss queu
 equiv, rtl     FAIL     the partitions' chain inputs now come from the top's segments; 16
                         fill-valid registers were not matched to the RTL and not analyzed
 lvs            FAIL     721 shorts, VDD to VSS among them, and 1,287 open nets
+routing        FAIL     1,302 open signal nets and spacing and cut violations on every
+                        layer (3 of 53 items pass)
 power, ir      ERROR    the extracted SPEF of the shorted layout did not parse
 timing checks  ERROR    parasitics, slack, clocks, electrical, sdc, constrained, corners
                         and exceptions stop on the same SPEF
 mutants        OPEN     23 of 30; the new survivor is a bypass select of the chains
 =============  =======  ===================================================================
+
+Own checks on the routed netlists
+---------------------------------
+
+The routed top's netlist is logically whole, although its wiring is not, so
+the netlist simulations were run on it with the routed bank in every
+partition (``make scan-sim-top bist-sim reset-sim-top`` with
+``NETSIM_TOP=build/lsu_top/final.v``, 3 min 41 s on two threads):
+
+=====================================  ===============================================
+check                                  result
+=====================================  ===============================================
+scan shift, SCANCFG 00                 8 chains of 17,263 to 17,272 flops, every bit
+                                       as the definitions give, 18,296 shift cycles
+scan shift, SCANCFG 20 and ff          shorter by bank 5's chain, and by all eight
+BIST through the TAP                   pass, 9,857 core cycles (224 tck cycles)
+four-state reset                       every control output known; req_ready rises
+                                       41 cycles after rst_n is released
+SLVT share (``checks/cells.py``)       13.6% of all cells, 17.0% of logic cells
+floorplan and scan structure           pass on the final DEF
+flat timing                            not run: the routed top has no SPEF
+=====================================  ===============================================

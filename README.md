@@ -34,15 +34,16 @@ shorts, so the top's parasitics, timing, IR drop, DRC and LVS are not met.
 | core clock, top, routed | 0.909 ns | not timed: the layout has shorts and is not extracted | top-4B, 3b3d8b2 |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 5d8f9d9 |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 5d8f9d9 |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (top stitched before routing, routed bank) | `make bist-sim`, a806740 |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-4B, `make bist-sim` |
 | cells, partition | <= 56,000 | 50,822 synthesized | bank-3 flow, 3b3d8b2 |
 | cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,316 synthesized | top-4, 3b3d8b2 |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
 | channels between partitions | <= 10 um | 9.94 um | top-3, 306c132 |
-| SLVT share of cells | <= 28% | 3.6% bank (routed), 10.2% top (after the clock tree) | `make cell-mix`, 492dc9d |
+| SLVT share of cells | <= 28% | 3.6% bank, 13.6% top (routed netlists) | bank-3, top-4B, `checks/cells.py` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-3, 3dc8474 |
 | scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-4B, 3b3d8b2 |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff (stitched top before routing) | `make netsim`, a806740 |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-3, top-4B, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-3, top-4B, `make netsim` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | top-4B sign-off, 3b3d8b2 |
 | DRC, LVS, routing, bank | clean | pass | bank-3, 3dc8474 |

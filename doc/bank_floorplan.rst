@@ -101,10 +101,33 @@ Power grid
 The grid uses M1 to M6. M1 and M2 carry the row rails (0.018 um). M5
 straps (0.12 um, a VDD and VSS pair 0.072 um apart) and M6 straps
 (0.288 um, 0.096 um apart) repeat every 5.4 um, which is 20 rows, over
-the whole core and over the macros. The M5 straps reach the SRAMs' M4
-supply bars inside a 2.16 um halo. Every M6 strap is a supply pin of the
-partition, and the top joins them from M7. The static drop has not been
-analysed yet.
+the whole core and over the line buffers and the data macro. The M5
+straps reach the SRAMs' M4 supply bars inside a 2.16 um halo. Every M6
+strap is a supply pin of the partition, and the top joins them from M7.
+
+Each tag macro has M5 straps of its own in place of the core straps. An
+SRAM is taken at 3.09 mW in the workload, whatever its size, so a tag
+macro draws as much as a line buffer from an eighteenth of its area. The
+core straps would cross it with two M5 straps of each rail and leave a
+drop of 1.3% there. The tag straps are 0.216 um wide, a VDD and VSS pair
+0.096 um apart, and repeat every 1.35 um from 1.0 um inside the pin edge,
+so the pins are still reached on M4 from the west. Each crosses all
+eight M4 bars of its rail, and the M6 strap of its rail that passes over
+the macro feeds it. They take up about half of the M5 tracks over the
+tag column, where signal wires need about 8% of them.
+
+The drop is analysed from the M6 supply pins, each held at the typical
+corner's 0.7 V, to every cell and SRAM, against the partition's share.
+The workload figures come from sign-off, and the scan-shift figures from
+``make bank-ir-shift``. Both rest on the SRAMs' assumed power and are
+estimates.
+
+=========================  ==========  ==========  ==============================
+case                       VDD         VSS         worst place
+=========================  ==========  ==========  ==============================
+workload, 1.1 GHz          0.39%       0.38%       the tag macros
+scan shift, 100 MHz        0.20%       0.14%       the north-west corner's rows
+=========================  ==========  ==========  ==============================
 
 Routing
 -------
@@ -131,10 +154,13 @@ is built, and are routed on M4 to M6. The 65 clock gates
 (``ICGx1_ASAP7_75t_R``) stand in the tree, and the branches behind them
 are balanced against the free-running ones.
 
-The SRAM clock pins are disconnected before the tree is built and each is
-then connected to the free-running leaf whose driver stands nearest to
-it. The SRAMs are therefore clocked from the register tree, and no branch
-of their own runs ahead of the flip-flops.
+The SRAM clock pins are disconnected before the tree is built. Each SRAM
+then gets a buffer of its own beside its clock pin, of the same size as
+the leaf buffer that stands nearest and fed from the same net. The SRAMs
+are therefore clocked at the level of the leaves, and no branch of their
+own runs ahead of the flip-flops. An SRAM clock pin takes 25 fF, as much
+as 50 flip-flops, so a leaf that also drove SRAMs would pass the clock
+slew limit of 60 ps.
 
 ============================================  =================
 figure, slow corner, estimated wires          value

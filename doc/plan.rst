@@ -849,11 +849,23 @@ to the partition pins, and 0.8% for each partition, from its pins to its cells.
 Each level is checked at the workload's power against its share, and the
 scan-shift case is checked against the same shares.
 
-The macros have typical-only views without usable power, so the analysis
-assumes the specification's estimates of 1.5 mW for each 256x64 or 64x256 macro
-and 0.4 mW for each 64x28 macro. The eight macros of a partition then draw 7.6
-mW, and the 64 macros of the unit 60.8 mW. Cell power comes from the activity
-of the workload run.
+Cell power comes from the activity of the workload run. The SRAM views are
+typical only, and their power does not follow the size of the macro. Each of
+the three masters draws 1.345 pJ on every edge of its clock and leaks 129 uW.
+The sign-off power check counts these figures, so at the workload's 1.1 GHz
+every SRAM is taken at 3.09 mW and the eight SRAMs of a partition at 24.7 mW.
+This is above the specification's estimates of 1.5 mW for each 256x64 or
+64x256 macro and 0.4 mW for each 64x28 macro (7.6 mW for a partition), so the
+workload analysis covers them with no setting of its own. The sign-off
+configuration's macro power would be added to the Liberty figure, not put in
+its place, and it is left unset. The drop figures rest on these assumed powers
+and are estimates.
+
+In scan shift each flip-flop changes state in each cycle of the 100 MHz
+clock, and the clock gates are open. At that clock the Liberty gives each SRAM
+about 0.41 mW, so the shift analysis (``make bank-ir-shift``) takes each SRAM
+at the specification's estimate or at its Liberty figure, whichever is higher.
+It fails when either rail drops more than the partition's share.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

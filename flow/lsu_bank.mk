@@ -166,6 +166,12 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.def flow/lib/gds.py
 $(BANK_BUILD)/scan_chains.tsv: $(BANK_BUILD)/final.v flow/lib/scan_chains.py
 	python3 flow/lib/scan_chains.py --netlist $< --chains 8 --out $@
 
+# static drop in scan shift against the partition's share, which sign-off checks only in the workload
+.PHONY: bank-ir-shift
+bank-ir-shift: $(BANK_BUILD)/final.def $(BANK_BUILD)/final.spef
+	$(call pnr_stage,flow/lsu_bank/ir_shift.tcl,$(BANK_BUILD)/ir_shift.log)
+	grep '^ir_shift' $(BANK_BUILD)/ir_shift.log
+
 # every check on the final layout of this build folder
 .PHONY: bank-signoff
 bank-signoff: $(BANK_BUILD)/final.def $(BANK_BUILD)/final.gds

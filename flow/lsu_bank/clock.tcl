@@ -7,7 +7,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The SRAM clock pins are taken off before the tree is built and hung on its leaves after.
+# The SRAM clock pins are taken off before the tree is built and hung on its last level after.
 # Left on, the tree builder gives them a branch of their own, clocked far ahead of the flops.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
@@ -42,11 +42,14 @@ while {[llength $nets]} {
   }
 }
 
-# each SRAM takes the leaf whose driver stands nearest its clock pin
+# Each SRAM gets a buffer of its own beside its clock pin, of the cell of the leaf buffer that
+# stands nearest and fed from the same net, so it lies at the level of the leaves. Hung on a
+# leaf directly, the 25 fF of an SRAM clock pin slowed that leaf's edges past the slew limit.
+set units [$block getDbUnitsPerMicron]
 foreach term $macro_clocks {
   set box [$term getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach net $leaves {
     foreach driver [$net getITerms] {
@@ -54,14 +57,27 @@ foreach term $macro_clocks {
         lassign [[$driver getInst] getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $net
+          set best [$driver getInst]
           set best_distance $distance
         }
       }
     }
   }
-  $term connect $best
-  puts "clock: [[$term getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  set feed [[$best findITerm A] getNet]
+  $term connect $feed
+
+  # just outside the halo on the side that the pin faces
+  set macro [$term getInst]
+  set outline [$macro getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {double([$outline xMin]) / $units - $macro_halo - 1.0}]
+  } else {
+    set buffer_x [expr {double([$outline xMax]) / $units + $macro_halo}]
+  }
+  set pin "[$macro getName]/[[$term getMTerm] getName]"
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $pin] \
+    -location [list $buffer_x [expr {double($y) / $units}]] -buffer_name sram_clock_buffer -net_name sram_clock
+  puts "clock: [$macro getName] behind a [[$best getMaster] getName] on [$feed getName], [expr {$best_distance / 1000.0}] um from [$best getName]"
 }
 
 # port budgets count from the tree's mean arrival from here on

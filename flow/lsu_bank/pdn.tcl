@@ -14,7 +14,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins are M4 bars, reached from the M5 straps that cross them
-define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A tag macro draws its current from a far smaller area than the other SRAMs, so it gets wide,
+# dense straps of its own. They replace the core straps over it and are fed by the M6 straps
+# that cross it.
+define_pdn_grid -name tag -macro -cells fakeram7_64x28 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.096 -pitch 1.35 -offset 1.0
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen

@@ -17,6 +17,17 @@ if {$step eq "global"} {
   # port buffers, then slew, load and fanout repair (scan_en gets its tree here)
   estimate_parasitics -placement
   buffer_ports
+
+  # The reset's port buffer is kept out of later repairs. Setup repair takes it out as a plain
+  # buffer otherwise, which leaves the port on a gate and a hold buffer.
+  set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
+  if {[llength $reset_loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $reset_loads] ref_name]]} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net rst_n -buffer_name reset_port_buffer
+    set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
+  }
+  set_dont_touch [get_cells -of_objects $reset_loads]
+  set_dont_touch [get_nets rst_n]
+  puts "reset port buffer: [get_full_name [get_cells -of_objects $reset_loads]]"
   repair_design
   global_connect
 

@@ -14,6 +14,7 @@ run           commit      stage      WNS (ps)  TNS (ns)  hold (ps)    overflow  
 bank-1        fc4e4c6     placement  +6.6      0         +19 (ideal)  not run    \-     27,201          `bank-1 <bank-1.rst>`__
 bank-2        c056413     placement  +55.7     0         not run      not run    \-     27,201          `bank-2 <bank-2.rst>`__
 bank-3        3dc8474     sign-off   met       0         met          1          0      27,201          `bank-3 <bank-3.rst>`__
+bank-4        c38892a     sign-off   met       0         met          not read   0      27,201          `bank-4 <bank-4.rst>`__
 top-1A        475033d     placement  -1,273    -1,270    not run      1,326,500  \-     315,790         `top-1 <top-1.rst>`__
 top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589  \-     315,790         `top-1 <top-1.rst>`__
 top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__

@@ -1,0 +1,37 @@
+bank-4: the bank's drop, clock slew and reset buffer mended
+===========================================================
+
+Commit c38892a rebuilds the partition from its floorplan with three fixes
+for the misses of run bank-3, on the same floorplan, pins and macro places.
+The checks that those fixes touch were run on the new layout
+(``signoff run signoff/lsu_bank.toml --only
+ir,clocks,electrical,slack,drc,lvs,routing``); a whole run on it has not
+been made.
+
+The drop peaked at the tag macros. Sign-off feeds the partition from its
+M6 supply pins and counts every SRAM at 3.09 mW from its Liberty, so a tag
+macro draws as much as a line buffer from about an eighteenth of the area,
+and only two M5 straps a rail crossed it. The tag macros now have their
+own M5 straps. The 52 slow clock pins were not behind clock gates: they
+were on the five leaves where the flow hung the SRAM clock pins after the
+tree, one of which carried all four tag macros. Each SRAM now gets its own
+buffer beside its pin. Setup repair had taken out the reset's port buffer
+as a plain buffer; the buffer is now kept out of later repairs.
+
+====================================  ==========================  ==========================
+figure                                bank-3                      bank-4
+====================================  ==========================  ==========================
+static drop, VDD / VSS (limit 0.8%)   1.30% / 1.31%               0.39% / 0.38%
+drop in scan shift (own check)        0.22% / 0.19%               0.20% / 0.14%
+clock slew over 60 ps at TT           52 of 15,370 pins, 155 ps   none, worst 30.3 ps
+port buffer on ``rst_n``              missing                     present
+slack, 72 items                       pass, FF hold +3.9 ps       pass, FF hold +2.9 ps
+drc, lvs, routing                     pass                        pass, 0 router violations
+clock tree                            latency 285 to 301 ps       923 buffers, 271 to 294 ps
+====================================  ==========================  ==========================
+
+The DRC deck checks 60 of 300 windows a run; two draws passed. The shift
+check uses a switching estimate at the typical corner, not real patterns.
+Fast-corner hold is thin at +2.9 ps. Equivalence and ``--early`` were not
+rerun on this layout by hand, and the top of run top-4 was built on the
+bank of run bank-3, not on this one.

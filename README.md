@@ -19,9 +19,12 @@ overflow and violations.
 ## Targets and results
 
 The design is not signed off. The bank partition is routed and clean in
-DRC, LVS and timing, and its last whole sign-off run (bank-3) left IR drop,
-clock slew behind its clock gates, gate-level runs from random start states
-and a port buffer open. The top has been taken through scan stitching, its
+DRC, LVS and timing. Its last whole sign-off run (bank-3) left IR drop,
+clock slew at the SRAM clocks, gate-level runs from random start states and
+a port buffer open; the flow now mends the first three of those, which the
+checks they touch confirm on the new layout (bank-4), and the gate-level
+runs were mended in the testbench, but no whole run has been made on that
+layout yet. The top has been taken through scan stitching, its
 clock trees and a first route on the routed bank's views, and through one
 whole sign-off run (top-4B), but the route does not close: it keeps the
 global router's overflow, 464,162 detailed-route violations and 48,183
@@ -46,9 +49,10 @@ shorts, so the top's parasitics, timing, IR drop, DRC and LVS are not met.
 | four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-3, top-4B, `make netsim` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | top-4B sign-off, 3b3d8b2 |
-| DRC, LVS, routing, bank | clean | pass | bank-3, 3dc8474 |
-| static IR drop, bank | <= 0.8% | 1.30% VDD, 1.31% VSS | bank-3, 3dc8474 |
-| clock slew at registers, bank, TT | <= 60 ps | 155 ps on 52 of 15,370 pins | bank-3, 3dc8474 |
+| DRC, LVS, routing, bank | clean | pass | bank-4, c38892a |
+| static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
+| static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4, c38892a |
+| clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
 | top: routing, DRC, LVS, IR drop, timing, flat timing | as specified | not met, see `signoff/pending` | top-4B, 3b3d8b2 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
@@ -88,8 +92,8 @@ strip), its clock tree (the tree builder's, with the south strip up to
 190 ps late and 12,000 to 15,000 hold buffers, not the planned trunk), and
 everything that depends on a clean top layout (extraction, timing, IR
 drop, DRC, LVS, flat timing); the top's crossings entries and gate-level
-runs; the top's mutant figure; the bank's IR drop, clock slew, port buffer
-and gate-level runs; the record row of a clean whole run.
+runs; the top's mutant figure; a whole sign-off run on the bank of run
+bank-4, the top rebuilt on it, and the record row of a clean whole run.
 
 ## Building and testing
 

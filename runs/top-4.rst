@@ -105,6 +105,8 @@ power, ir      ERROR    the extracted SPEF of the shorted layout did not parse
 timing checks  ERROR    parasitics, slack, clocks, electrical, sdc, constrained, corners
                         and exceptions stop on the same SPEF
 mutants        OPEN     23 of 30; the new survivor is a bypass select of the chains
+drc and later  \-       drc, levels, goals, faults and record had not ended when this
+                        record was written
 =============  =======  ===================================================================
 
 Own checks on the routed netlists

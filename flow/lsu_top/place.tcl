@@ -122,9 +122,9 @@ dict for {name count} $counts {
 
 # The channels between partitions hold the partitions' pins and the wires that turn into them. The row
 # channels are kept free of logic in global placement and take the repeaters of the buses that leave the
-# partitions' north edges. The column channels take no cells at all: repeaters that later repairs legalized
-# there pulled the north leg's line-beats off their columns, across partitions that have no horizontal tracks. Their blockages leave
-# out the end caps, which stand 1 um from the partitions.
+# partitions' north edges. The column channels take no cells beside the partitions: repeaters that later repairs
+# legalized there pulled the north leg's line-beats off their columns, across partitions that have no horizontal tracks. Their
+# blockages leave out the end caps, which stand 1 um from the partitions, and the crossings with the row channels.
 set leg_x1 [expr {$west_strip + $column_step + $bank_width}]
 for {set row 0} {$row < 2} {incr row} {
     set y0 [expr {$south_strip + $row * $row_step + $bank_height}]
@@ -132,8 +132,12 @@ for {set row 0} {$row < 2} {incr row} {
 }
 for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {$west_strip + $column * $column_step + $bank_width}]
-    set y1 [expr {$column ? $south_strip + $bank_height : $south_strip + 2 * $row_step + $bank_height}]
-    create_blockage -region [list [expr {$x0 + 1.6}] $south_strip [expr {$west_strip + ($column + 1) * $column_step - 1.6}] $y1]
+    set rows [expr {$column ? 1 : 3}]
+    for {set row 0} {$row < $rows} {incr row} {
+        set y0 [expr {$south_strip + $row * $row_step}]
+        create_blockage -region [list [expr {$x0 + 1.6}] $y0 [expr {$west_strip + ($column + 1) * $column_step - 1.6}] \
+            [expr {$y0 + $bank_height}]]
+    }
 }
 
 # placement
@@ -141,6 +145,12 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# The row channels were closed to global placement alone; legalization treats a soft blockage as
+# closed too and pushed the repeaters moved there out to the strips.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 
 # Repairs leave the repeaters of the line-beats of the lower banks in the side channels and the west strip,
 # the nearest free rows, and the buses then jog back over partitions that have no horizontal tracks. Each
@@ -178,6 +188,7 @@ foreach bank [$block getInsts] {
     }
 }
 puts "line-beat repeaters moved onto their tracks: $moved"
+move_off_partitions
 
 # Repairs put a new buffer into the group of its driver, and legalization would then pull a repeater
 # of a long wire back into that fence, hundreds of microns off its wire. A new cell joins the fence

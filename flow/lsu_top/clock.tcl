@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # inner insertion delay, which the builder reads from their timing views.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
 
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
@@ -37,6 +37,7 @@ repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+move_off_partitions
 detailed_placement
 check_placement -verbose
 global_connect

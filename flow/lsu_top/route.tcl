@@ -8,15 +8,21 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_supplies 1
 
-# The global route is accepted with overflow, so that a first layout and its sign-off show where the
-# top is short of tracks, and the detailed route is bounded in its rounds.
-global_route -allow_congestion -congestion_report_file $results/congestion.rpt -verbose
+# the detailed route is most of the top's run time
+set_thread_count 8
+
+global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
-# No repair runs on the global route while it still overflows: the detours it takes there lengthen
-# the long buses by hundreds of microns, and repair on those wires did not end within an hour.
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+write_guides $results/route.guide
+
+# No repair runs on the global route: repair_design there had not passed its first round after
+# 17 minutes, so the misses that the global route shows are left to the records.
 
 # fill goes in ahead of the detailed route, since decaps added later can break spacing to wires
 set fill_cells {}
@@ -29,7 +35,7 @@ filler_placement $fill_cells
 global_connect
 check_supplies 1
 
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 
 # The kit's technology file has no antenna rules and its library no diode, so this only confirms that nothing is found.
 check_antennas

@@ -28,8 +28,9 @@ set clock_layers M4-M7
 
 # The top has only vertical tracks over the partitions, so a cell that a repair or the tree builder
 # leaves over a partition or in a closed channel is moved straight up or down into the nearest open
-# rows. Legalized sideways instead, it drew its wires across a partition. A repeater of a partition's
-# pin on its north or south edge first goes onto that pin's track.
+# rows. Legalized sideways instead, it drew its wires across a partition. The repeaters between a
+# partition's pin on its north or south edge and the logic that it serves first go onto that pin's
+# track, wherever the repair left them.
 proc move_off_partitions {} {
     set block [ord::get_db_block]
     set keepouts {}
@@ -44,8 +45,8 @@ proc move_off_partitions {} {
         set box [$blockage getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set core [$block getCoreArea]
-    set top [$core yMax]
+    set top [[$block getCoreArea] yMax]
+    set tracks [partition_tracks $block]
 
     set moved 0
     foreach inst [$block getInsts] {
@@ -56,8 +57,8 @@ proc move_off_partitions {} {
         lassign [$inst getLocation] x0 y0
         set x $x0
         set y $y0
-        if {[regexp {^(BUF|INV)} [$master getName]] && [$inst getGroup] eq "NULL"} {
-            set x [partition_pin_x $inst $x]
+        if {[dict exists $tracks $inst]} {
+            set x [expr {[dict get $tracks $inst] - $width / 2}]
         }
         for {set step 0} {$step < 8} {incr step} {
             set hit {}
@@ -85,20 +86,47 @@ proc move_off_partitions {} {
     puts "cells moved off the partitions and closed channels: $moved"
 }
 
-proc partition_pin_x {inst x} {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach pin [$net getITerms] {
-            set other [$pin getInst]
-            if {![[$other getMaster] isBlock]} continue
-            set box [$other getBBox]
+# x of the pin for every repeater in a chain from a partition's north or south pin, as far as the chain
+# stays between the strips and within 70 um of the pin's track
+proc partition_tracks {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set edge [expr {$dbu / 2}]
+    set reach [expr {70 * $dbu}]
+    set bottom {}
+    set top {}
+    foreach partition [$block getInsts] {
+        if {![[$partition getMaster] isBlock]} continue
+        set box [$partition getBBox]
+        if {$bottom eq "" || [$box yMin] < $bottom} { set bottom [$box yMin] }
+        if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+    }
+    set tracks [dict create]
+    foreach partition [$block getInsts] {
+        if {![[$partition getMaster] isBlock]} continue
+        set box [$partition getBBox]
+        foreach pin [$partition getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} continue
             lassign [$pin getAvgXY] found pin_x pin_y
-            set edge [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
-            if {$found && ($pin_y >= [$box yMax] - $edge || $pin_y <= [$box yMin] + $edge)} {
-                return [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+            if {!$found || ($pin_y < [$box yMax] - $edge && $pin_y > [$box yMin] + $edge)} continue
+            set output [$pin isOutputSignal]
+            for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+                set next {}
+                foreach term [$net getITerms] {
+                    if {$output ? [$term isInputSignal] : [$term isOutputSignal]} {
+                        lappend next $term
+                    }
+                }
+                if {[llength $next] != 1} break
+                set repeater [[lindex $next 0] getInst]
+                if {![regexp {^(BUF|INV)} [[$repeater getMaster] getName]] || [$repeater getGroup] ne "NULL"
+                    || [dict exists $tracks $repeater]} break
+                lassign [$repeater getLocation] x y
+                if {abs($x - $pin_x) > $reach || $y < $bottom || $y > $top} break
+                dict set tracks $repeater $pin_x
+                set net [[$repeater findITerm [expr {$output ? "Y" : "A"}]] getNet]
             }
         }
     }
-    return $x
+    return $tracks
 }

@@ -75,9 +75,19 @@ module lsu_tb;
     end
   end
 
+  // In shift the tester drives clk and ring_clk from one source, so ring_clk then follows clk.
+  bit clocks_joined = 1'b0;
+
   initial begin
     #3.1;
-    forever #5 ring_clk = ~ring_clk;
+    forever begin
+      if (clocks_joined) begin
+        @(clk);
+        ring_clk = clk;
+      end else begin
+        #5 ring_clk = ~ring_clk;
+      end
+    end
   end
 
   initial begin
@@ -354,6 +364,7 @@ module lsu_tb;
 
   // bring-up
   task automatic start_unit(addr_t meta_base = META_BASE, bit set_base = 1'b1);
+    longint start;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
@@ -365,10 +376,11 @@ module lsu_tb;
     @(posedge tck);
     trst_n <= 1'b1;
     checks_on = 1'b1;
-    while (req_ready !== 1'b1 && cycle < 1000)
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 1000)
       @(posedge clk);
     if (req_ready !== 1'b1)
-      fail("req_ready did not rise after the first reset");
+      fail("req_ready did not rise after the reset");
     if (set_base)
       set_meta_base(meta_base);
   endtask
@@ -1296,6 +1308,80 @@ module lsu_tb;
     scan_in <= '0;
   endtask
 
+  // With every partition left out, each chain is the top's own segment alone, so in shift scan_out
+  // must repeat scan_in after a fixed number of edges, inverted or not. The segment has up to 1,904
+  // flip-flops in the netlist and none in RTL. The core and ring resets are held, and the checks
+  // are off, because in a netlist the shift fills every flip-flop with random bits.
+  task automatic check_scan_all_out(region_t region);
+    localparam int WINDOW = 64;
+    localparam int MAX_LAG = 2048;
+    bit [7:0] sent [$];
+    bit [7:0] seen [$];
+    bit [7:0] found;
+    bit [7:0] inverted;
+    int lag [8];
+    int last;
+    bit match;
+    string lags;
+    bit [127:0] out;
+    bit [3:0] captured;
+
+    @(posedge clk);
+    rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+    wait_cycles(4);
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    clocks_joined = 1'b1;
+    u_jtag.shift_ir(IR_SCANCFG, captured);
+    u_jtag.shift_dr(8, 128'hff, out);
+    scan_en = 1'b1;
+
+    // shift until every chain shows its input
+    found = '0;
+    while (found != 8'hff && sent.size() < MAX_LAG + WINDOW) begin
+      @(negedge clk);
+      scan_in = 8'($urandom);
+      #(period_ns / 4);
+      sent.push_back(scan_in);
+      seen.push_back(scan_out);
+      if (sent.size() % WINDOW != 0)
+        continue;
+      last = sent.size() - 1;
+      for (int k = 0; k < 8; k++)
+        for (int d = 0; d <= last + 1 - WINDOW && !found[k]; d++) begin
+          match = 1'b1;
+          for (int t = last - WINDOW + 1; t <= last && match; t++)
+            match = (seen[t][k] ^ sent[t-d][k]) == (seen[last][k] ^ sent[last-d][k]);
+          if (match) begin
+            found[k] = 1'b1;
+            lag[k] = d;
+            inverted[k] = seen[last][k] ^ sent[last-d][k];
+          end
+        end
+    end
+    scan_en = 1'b0;
+    lags = "";
+    for (int k = 0; k < 8; k++)
+      if (!found[k])
+        fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] within %0d shift cycles with SCANCFG ff",
+                       k, k, sent.size()));
+      else
+        lags = {lags, $sformatf(" %0d", lag[k])};
+    $display("scan shift with SCANCFG ff: chains 0 to 7 repeat their inputs after%s edges, inverted in bits %02h",
+             lags, inverted & found);
+
+    // functional mode again, through all three resets
+    scan_in = '0;
+    test_mode = 1'b0;
+    clocks_joined = 1'b0;
+    start_unit();
+    push_line({region, 4'd5});
+    push_line({region, 4'd6}, 32'h00ff_ff00);
+    wait_idle();
+    check_status_idle();
+  endtask
+
   // TAP and BIST
   task automatic test_tap();
     region_t first;
@@ -1416,6 +1502,7 @@ module lsu_tb;
     push_line({first, 4'd2});
     wait_idle();
     check_status_idle();
+    check_scan_all_out(first);
   endtask
 
   // cold streams

@@ -32,6 +32,33 @@ clock tree                            latency 285 to 301 ps       923 buffers, 2
 
 The DRC deck checks 60 of 300 windows a run; two draws passed. The shift
 check uses a switching estimate at the typical corner, not real patterns.
-Fast-corner hold is thin at +2.9 ps. Equivalence and ``--early`` were not
-rerun on this layout by hand, and the top of run top-4 was built on the
+Fast-corner hold is thin at +2.9 ps. The top of run top-4 was built on the
 bank of run bank-3, not on this one.
+
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/lsu_bank.toml --record`` was then made on this
+layout from a clean worktree of commit 920816f (93 minutes on 8 cores, 461
+minutes of processor time). Every check passed but two, and those two
+failed only because their pending rows had gone stale: the gate-level runs
+passed all 21 items from random start states, and the record item had no
+row before this run wrote one. Both rows were taken off the pending list
+with the figures (commit 49aa589). Levels, goals and faults do not apply to
+the partition.
+
+=============================================  ===============================
+figure (run of commit 920816f)                  value
+=============================================  ===============================
+checks passed                                   26 of 28 (gatesim, record:
+                                                stale pending rows)
+setup slack, slow corner                        0 ps (met)
+hold slack, fast corner                         +2.9 ps
+power, typical corner                           32.2 mW
+cells after synthesis                           50,814
+cell area                                       10,736 um2
+wire length                                     610,716 um
+DRC windows                                     60 of 300
+mutants                                         pass; survivors 10, 23, 90, 92
+                                                and 98 listed in the report
+=============================================  ===============================

@@ -132,3 +132,8 @@ top-early: $(TOP_BUILD)/place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# every check on the final layout of this build folder
+.PHONY: top-signoff
+top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	signoff run signoff/lsu_top.toml -D build=$(TOP_BUILD)

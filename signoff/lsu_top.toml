@@ -4,14 +4,16 @@ design = "design.json"
 # the whole unit is read flat, eight partitions with it, so every tool gets three times its time
 patience = 3
 
-# the routed bank's views; CI's early check takes the placed bank's
+# the top's build folder, which make takes as TOP_BUILD (signoff run ... -D build=FOLDER), and the
+# routed bank's views; CI's early check takes the placed bank's
 [vars]
+build = "build/lsu_top"
 bank_views = "build/lsu_bank"
 
 [files]
-synth = "build/lsu_top/synth.v"
-def = "build/lsu_top/final.def"
-gds = "build/lsu_top/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -45,6 +45,31 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The constraints end the scan paths at the partitions' chain inputs, which are leaf pins in the
+# partitions' views. Read flat, those pins are hierarchical and end no path, so each exception that
+# names them with -to is given again through them.
+proc sdc_lines {file} {
+  set lines {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^source\s+(constraints/\S+)} $line -> nested]} {
+      lappend lines {*}[sdc_lines $nested]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return $lines
+}
+set chain_exceptions 0
+foreach line [sdc_lines $sdc] {
+  if {[regsub -- {-to (\[get_pins u_bank\*/scan_in\*\])} $line {-through \1} through]} {
+    eval $through
+    incr chain_exceptions
+  }
+}
+puts "chain exceptions given through the partitions' pins: $chain_exceptions"
+
 # parasitics, the bank's once for each instance
 if {$top_spef ne ""} {
   need_file $top_spef

@@ -1,9 +1,6 @@
 source flow/lsu_top/setup.tcl
-read_top_timing {slow fast}
+read_top_timing slow
 read_db $results/clock.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_supplies 1
@@ -11,18 +8,12 @@ check_supplies 1
 # the detailed route is most of the top's run time
 set_thread_count 8
 
+# The route runs without the constraints. Read with them, the global route held the clock nets to
+# their layers and routed by slack, and the detailed route kept about 11,000 shorts on M7 after two
+# rounds and stalled; without them it was down to 37 on M7 after two rounds. The timing of the
+# routed wires is read in the final stage.
 global_route -congestion_report_file $results/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-report_checks -path_delay max -group_path_count 20 -format end -digits 1
-report_checks -path_delay min -group_path_count 20 -format end -digits 1
 write_guides $results/route.guide
-
-# No repair runs on the global route: repair_design there had not passed its first round after
-# 17 minutes, so the misses that the global route shows are left to the records.
 
 # fill goes in ahead of the detailed route, since decaps added later can break spacing to wires
 set fill_cells {}

@@ -1331,6 +1331,10 @@ module lsu_tb;
     ring_rst_n <= 1'b0;
     wait_cycles(4);
     checks_on = 1'b0;
+
+    // In a netlist the shift also drives the partitions' reset pins from the top's wire registers,
+    // so the partitions' own assertions are held off until the unit has been reset again.
+    $assertoff;
     test_mode = 1'b1;
     clocks_joined = 1'b1;
     u_jtag.shift_ir(IR_SCANCFG, captured);
@@ -1376,6 +1380,7 @@ module lsu_tb;
     test_mode = 1'b0;
     clocks_joined = 1'b0;
     start_unit();
+    $asserton;
     push_line({region, 4'd5});
     push_line({region, 4'd6}, 32'h00ff_ff00);
     wait_idle();

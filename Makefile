@@ -62,6 +62,9 @@ pictures:
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_WIDTH=600 \
 		PICTURE_PNG=runs/lsu_top_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -no_init flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=600 \
+		PICTURE_PNG=runs/lsu_top_route.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init flow/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1
 
 # hand-off views of both levels: layout, abstract, timing views, netlist, parasitics, constraints, chains
 .PHONY: handoff

@@ -9,8 +9,8 @@ check_supplies 1
 set_thread_count 8
 
 # The route runs without the constraints. Read with them, the global route held the clock nets to
-# their layers and routed by slack, and the detailed route kept about 11,000 shorts on M7 after two
-# rounds and stalled; without them it was down to 37 on M7 after two rounds. The timing of the
+# their layers and routed by slack, and after two rounds the detailed route had 16,000 to 18,000
+# violations, 11,000 of them shorts on M7; without them it had 11,400, 5,700 on M7. The timing of the
 # routed wires is read in the final stage.
 global_route -congestion_report_file $results/congestion.rpt -verbose
 write_guides $results/route.guide

@@ -10,50 +10,50 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-4B](runs/lsu_top_route.png)
+![routed top, run top-5](runs/lsu_top_route.png)
 
-The first routed top (run top-4B): eight partitions in the L outline, with
-the texture filter's notch in the north-east corner. Its route still has
-overflow and violations.
+The routed top of run top-5: eight partitions in the L outline, with the
+texture filter's notch in the north-east corner, and the top's logic in the
+strips and channels around them. Its route is nearly closed but not clean.
 
 ## Targets and results
 
-The design is not signed off. The bank partition is routed and clean in
-DRC, LVS and timing. Its last whole sign-off run (bank-3) left IR drop,
-clock slew at the SRAM clocks, gate-level runs from random start states and
-a port buffer open; the flow now mends the first three of those, which the
-checks they touch confirm on the new layout (bank-4), and the gate-level
-runs were mended in the testbench, but no whole run has been made on that
-layout yet. The top has been taken through scan stitching, its
-clock trees and a first route on the routed bank's views, and through one
-whole sign-off run (top-4B), but the route does not close: it keeps the
-global router's overflow, 464,162 detailed-route violations and 48,183
-shorts, so the top's parasitics, timing, IR drop, DRC and LVS are not met.
+The design is not signed off. The bank partition passed a whole sign-off
+run on its final layout (run bank-4, commit 920816f): every check passed but
+two pending rows that the run found stale and that were then removed. The
+top has been routed on that partition (run top-5, flow of commit ce50fae):
+the global route has 4 tracks of overflow, and the detailed route ended
+with 3,079 violations, 783 of them shorts, most of them in the south strip.
+The sign-off command's extraction reads that layout, and its logic checks
+pass, but its LVS, timing, electrical and IR checks miss. Its clock tree is
+still the tree builder's.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items) | bank-3, 3dc8474 |
-| core clock, top, after the clock tree (estimated wires) | 0.909 ns | WNS -94 ps | top-4A, e73dd2f |
-| core clock, top, routed | 0.909 ns | not timed: the layout has shorts and is not extracted | top-4B, 3b3d8b2 |
-| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, 5d8f9d9 |
-| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, 5d8f9d9 |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-4B, `make bist-sim` |
-| cells, partition | <= 56,000 | 50,822 synthesized | bank-3 flow, 3b3d8b2 |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,316 synthesized | top-4, 3b3d8b2 |
+| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.9 ps) | bank-4, whole run at 920816f |
+| core clock, top, after the clock tree (estimated wires, flat over both levels) | 0.909 ns | func, slow corner: setup -48.4 ps, hold +19.7 ps | top-5, ce50fae, `make flat-timing` |
+| core clock, top, routed, every mode and corner | 0.909 ns, no negative slack | setup -327.6 ps (SS), hold -39.2 ps (FF), shift hold -758.6 ps, on the sign-off command's extraction of a layout with 783 shorts | top-5, ce50fae |
+| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, bank-4 whole run |
+| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-4 whole run |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-5, `make netsim` |
+| cells, partition | <= 56,000 | 50,814 synthesized | bank-4, whole run |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,316 synthesized | top-5, ce50fae |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
-| channels between partitions | <= 10 um | 9.94 um | top-3, 306c132 |
-| SLVT share of cells | <= 28% | 3.6% bank, 13.6% top (routed netlists) | bank-3, top-4B, `checks/cells.py` |
-| scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-3, 3dc8474 |
-| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-4B, 3b3d8b2 |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-3, top-4B, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-3, top-4B, `make netsim` |
-| mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 5d8f9d9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | top-4B sign-off, 3b3d8b2 |
-| DRC, LVS, routing, bank | clean | pass | bank-4, c38892a |
+| channels between partitions | <= 10 um | 9.94 um | top-5, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 6.0% bank, 6.6% top (routed netlists, fill and decap counted) | bank-4, top-5, `make cell-mix` |
+| scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-4 |
+| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-5, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-5, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-5, `make netsim` |
+| mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bank-4 whole run |
+| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | 857b365, `signoff --only mutants` |
+| DRC, LVS, routing, bank | clean | pass | bank-4 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
 | static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4, c38892a |
 | clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
-| top: routing, DRC, LVS, IR drop, timing, flat timing | as specified | not met, see `signoff/pending` | top-4B, 3b3d8b2 |
+| top: detailed-route violations | 0 | 3,079 (783 shorts) | top-5, ce50fae |
+| top: static IR drop, workload | <= 1.6% | 8.05% VDD, 6.66% VSS, worst in the south strip | top-5, ce50fae |
+| top: sign-off checks (all but DRC, goals, faults and record) | pass | lock, size, structure, design, placement, crossings, bench, grid, macros, equiv, rtl and coverage pass; gatesim passes since b6df0a7; lvs, slack, electrical, ir and mutants open | top-5, ce50fae |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -63,12 +63,11 @@ the project's own checks under keys without a colon.
 
 The RTL is frozen at commit c1f5dad. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in the record of
-the run that shows it. The last changes before the freeze passed the
-top-level chains through the partitions with their SCANCFG bypass and moved
-the top's assertions to the fourth clock edge. The first change that the
-freeze will have to admit is already known: the partitions' own assertions
-fire in the top's gate-level runs from random start states, as the top's
-did.
+the run that shows it. One such change has been made: the partition's own
+assertions start at the sixth clock edge (commit 0415829), because they
+fired in the top's gate-level runs of run top-4B from random start states
+before the pin reset had reached the partition's units. The synthesized
+partition netlist is unchanged by it, byte for byte.
 
 ## What is closed and what is open
 
@@ -79,21 +78,25 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst)), the interface
 (`make model`, [doc/models.rst](doc/models.rst)), the RTL of both levels at
 full size with the top-level scan chains through the partitions and their
 SCANCFG bypass, the self-checking testbench with its reference model, the
-constraints of every mode at both levels, the bank's flow to GDS with its
-chain definitions and its views for the top (one corner a session, from the
-routed bank), the top's flow from synthesis to GDS with its chain
-definitions, and the project's own checks: floorplan and scan structure,
-the scan path structure behind the functional false paths, netlist
-simulations of scan shift, BIST through the TAP and reset, flat timing,
-clock arrivals and the SLVT share, each shown to fail on a bad input.
+constraints of every mode at both levels, the bank partition to a clean
+whole sign-off run with its chain definitions and its views for the top
+(one corner a session), the top's flow from synthesis to GDS with its chain
+definitions, the top's crossings, equivalence and gate-level checks, and
+the project's own checks: floorplan and scan structure, the scan path
+structure behind the functional false paths, netlist simulations of scan
+shift, BIST through the TAP and reset, flat timing, clock arrivals and the
+SLVT share, each shown to fail on a bad input.
 
-Open: the top's route (overflow at the partitions' edges and in the south
-strip), its clock tree (the tree builder's, with the south strip up to
-190 ps late and 12,000 to 15,000 hold buffers, not the planned trunk), and
-everything that depends on a clean top layout (extraction, timing, IR
-drop, DRC, LVS, flat timing); the top's crossings entries and gate-level
-runs; the top's mutant figure; a whole sign-off run on the bank of run
-bank-4, the top rebuilt on it, and the record row of a clean whole run.
+Open, each in [signoff/pending](signoff/pending) with its figure: the top's
+detailed route (3,079 violations, most of them in the south strip, which
+holds the fill stages, the arbiter and half of the hold buffers in 26 um),
+and with it LVS, routing and DRC; the top's timing on routed wires (setup
+-327.6 ps, hold -39.2 ps, shift hold -758.6 ps), slew at the scan enables,
+IR drop (8.05%) and flat timing on routed wires; the top's clock tree (the
+tree builder's, with the arbiter's gated branches and the south strip up to
+140 ps later than the rest and 12,300 hold buffers, not the planned trunk
+in the channels); the top's mutant figure (24 of 30); a whole sign-off run
+of the top on a clean layout and its record row.
 
 ## Building and testing
 

@@ -730,7 +730,9 @@ Top
 Partitions stand on the grid of the top's M4 and M5 tracks (0.432 um in x and
 2.16 um in y), so that their edge pins meet the top's tracks. The step between
 columns and between rows is the largest on that grid that keeps the channels
-within 10 um.
+within 10 um. The south strip holds the fill stages of all eight partitions,
+the memory arbiter and their hold buffers, and is 35 um tall because at 25 um
+the detailed route left over 2,000 violations in it.
 
 =================================  =============  ===========================================
 quantity                           value (um)     derivation
@@ -738,16 +740,16 @@ quantity                           value (um)     derivation
 column step                        200.016        190.08 plus a channel of 9.936
 row step                           151.20         143.10 plus a channel of 8.10
 west strip                         20.304         20 rounded up to the x grid
-south strip                        25.92          25 rounded up to the y grid
+south strip                        36.72          35 rounded up to the y grid
 bounding box width                 810.43         20.304 + 3 x 200.016 + 190.08
-bounding box height                526.50         25.92 + 2 x 151.20 + 143.10 + 55.08
+bounding box height                537.30         36.72 + 2 x 151.20 + 143.10 + 55.08
 north strip                        55.08          55 rounded up to the row height
 notch border                       45.04 x 45.09  45 rounded up to the site and the row
-notch                              355.0 x 312.4  26.0% of the bounding box
+notch                              355.0 x 312.4  25.5% of the bounding box
 =================================  =============  ===========================================
 
 Partition columns start at x = 20.304, 220.320, 420.336 and 620.352, and rows
-at y = 25.92, 177.12 and 328.32. In columns 0 and 1, bank ``2r + c`` sits in
+at y = 36.72, 187.92 and 339.12. In columns 0 and 1, bank ``2r + c`` sits in
 column ``c`` and row ``r``, with row 0 at the bottom, and these six banks form
 the north leg. Banks 6 and 7 sit in columns 2 and 3 of the bottom row and form
 the south-east leg. The notch lies north of the south-east leg and is left to
@@ -756,16 +758,16 @@ the texture filter.
 =======================  ================  ================  ===================================================
 region                   x (um)            y (um)            contents
 =======================  ================  ================  ===================================================
-south strip              0 to 810.43       0 to 25.92        memory arbiter, ``l1_*`` pins
-west strip               0 to 20.30        25.92 to 526.50   ring node, TAP, BIST controller, reset stretch,
+south strip              0 to 810.43       0 to 36.72        memory arbiter, ``l1_*`` pins
+west strip               0 to 20.30        36.72 to 537.30   ring node, TAP, BIST controller, reset stretch,
                                                              clock entry, pins of the clocks, resets, ring,
                                                              TAP, scan and test
-north strip              20.30 to 410.40   471.42 to 526.50  request stage, crossbar to the east,
+north strip              20.30 to 410.40   482.22 to 537.30  request stage, crossbar to the east,
                                                              group registers, ``req_*`` and ``ret_*`` pins
-notch border, south      410.40 to 810.43  169.02 to 214.11  line-beats, line requests, ready and pull of
+notch border, south      410.40 to 810.43  179.82 to 224.91  line-beats, line requests, ready and pull of
                                                              banks 6 and 7, their group register
-notch border, west       410.40 to 455.44  169.02 to 526.50  the same buses on their way to the crossbar
-notch                    455.44 to 810.43  214.11 to 526.50  texture filter, outside the unit
+notch border, west       410.40 to 455.44  179.82 to 537.30  the same buses on their way to the crossbar
+notch                    455.44 to 810.43  224.91 to 537.30  texture filter, outside the unit
 channels                 9.936 wide        8.10 high         core clock trunk, repeaters for wires over
                                                              partitions
 =======================  ================  ================  ===================================================

@@ -29,7 +29,8 @@ set row_step [snap_down [expr {$bank_height + 10.0}] $y_grid]
 
 # strips and notch border
 set west_strip [snap_up 20.0 $x_grid]
-set south_strip [snap_up 25.0 $y_grid]
+# the south strip carries the fill stages of all eight partitions and the arbiter
+set south_strip [snap_up 35.0 $y_grid]
 set north_strip 55.0
 set notch_border 45.0
 

@@ -26,7 +26,10 @@ the global route has 4 tracks of overflow, and the detailed route ended
 with 3,079 violations, 783 of them shorts, most of them in the south strip.
 The sign-off command's extraction reads that layout, and its logic checks
 pass, but its LVS, timing, electrical and IR checks miss. Its clock tree is
-still the tree builder's.
+still the tree builder's. The flow of commit 295925e raises the south strip
+to 36.72 um, and its route (run top-6) ends with 108 violations, 35 of them
+shorts, at the unit's pins; no sign-off check has been run on that layout,
+so the sign-off figures below are those of run top-5.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -51,7 +54,7 @@ still the tree builder's.
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
 | static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4, c38892a |
 | clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
-| top: detailed-route violations | 0 | 3,079 (783 shorts) | top-5, ce50fae |
+| top: detailed-route violations | 0 | 3,079 (783 shorts); 108 (35 shorts) with the taller south strip | top-5, ce50fae; top-6, 295925e |
 | top: static IR drop, workload | <= 1.6% | 8.05% VDD, 6.66% VSS, worst in the south strip | top-5, ce50fae |
 | top: sign-off checks (all but DRC, goals, faults and record) | pass | lock, size, structure, design, placement, crossings, bench, grid, macros, equiv, rtl and coverage pass; gatesim passes since b6df0a7; lvs, slack, electrical, ir and mutants open | top-5, ce50fae |
 
@@ -88,9 +91,9 @@ shift, BIST through the TAP and reset, flat timing, clock arrivals and the
 SLVT share, each shown to fail on a bad input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-detailed route (3,079 violations, most of them in the south strip, which
-holds the fill stages, the arbiter and half of the hold buffers in 26 um),
-and with it LVS, routing and DRC; the top's timing on routed wires (setup
+detailed route (108 violations at the unit's pins in run top-6, after 3,079
+in run top-5, most of them in a south strip then 26 um tall), and with it
+LVS, routing and DRC; the top's timing on routed wires (setup
 -327.6 ps, hold -39.2 ps, shift hold -758.6 ps), slew at the scan enables,
 IR drop (8.05%) and flat timing on routed wires; the top's clock tree (the
 tree builder's, with the arbiter's gated branches and the south strip up to

@@ -81,7 +81,17 @@ set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $so
 # whose ports its synchronized value quiets in the first cycle.
 set_io_pin_constraint -pin_names [get_ports rst_n] -region [format "left:%.3f-%.3f" \
     [expr {$die_height - $north_strip - 100.0}] [expr {$die_height - $north_strip}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# The M5 pins on the north and south edges keep 0.25 um from each pair of M5 straps, which reach the die's edge:
+# run top-6 placed pins on and beside them, and its detailed route ended with 70 violations between such pins
+# and the straps.
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set excluded {}
+for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+    set stretch [format "%.3f-%.3f" [expr {max(0.0, $x - 0.25)}] [expr {min($die_width, $x + $strap_pair + 0.25)}]]
+    lappend excluded -exclude top:$stretch -exclude bottom:$stretch
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # Scan flops as in the partition, but the TAP stays on plain flops because it is on no chain.
 # The reset synchronizers keep their asynchronous flops, which have no scan twin.

@@ -11,15 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 
 # M7 straps run north over the partitions too, 20 um apart for each rail, about 7% of the M7 tracks
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 5.0
 
-# mesh under the bumps, 50 um apart for each rail, VDD at 25 um from the origin and VSS 25 um after it
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0 -starts_with POWER
+# Mesh under the bumps, 50 um apart for each rail, VDD at 25 um from the origin and VSS 25 um after it.
+# M8 and M9 carry nothing else, and at 0.4 ohm a square single 1.6 um straps (run top-5) dropped 2 to 8% of
+# the supply between the bumps and the strips. Straps may be at most 2 um wide there, so M8 has a 2 um strap
+# of each rail every 12.5 um, and M9 three 2 um straps of a rail 6 um apart (6 um of metal) under each
+# column of bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+foreach {net centre} {VDD 25.0 VSS 50.0} {
+    foreach shift {-6.0 0.0 6.0} {
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$centre + $shift}] -nets $net
+    }
+}
 
 # Vias above M6 are spread to the cut spacing of V6 to V8, which pdngen's default arrays break.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -185,6 +185,48 @@ check_placement
 estimate_parasitics -placement
 repair_design
 
+# The scan enable's tree stood in run top-5 as global placement's repairs left it, with buffers up to
+# 580 um from their loads and 2.84 ns of slew at 7,186 scan-enable pins. Design repair leaves the nets of
+# ports under case analysis alone, so the trees of scan_en and test_mode are taken out and built again from
+# the placed loads with the case analysis lifted.
+proc tree_buffers {port} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [$block findNet $port]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            lappend found [$inst getName]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+foreach port {scan_en test_mode} {
+    set buffers [tree_buffers $port]
+    puts "scan: [llength $buffers] buffers taken out of the tree of $port"
+    if {[llength $buffers]} {
+        # remove_buffers strips every buffer when a name matches nothing, so the count is checked
+        set before [llength [[ord::get_db_block] getInsts]]
+        remove_buffers {*}$buffers
+        set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+        if {$removed != [llength $buffers]} {
+            error "remove_buffers took out $removed cells for [llength $buffers] buffers of $port"
+        }
+    }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach port {scan_en test_mode} {
+    puts "scan: [llength [tree_buffers $port]] buffers in the tree of $port"
+}
+move_off_partitions
+
 detailed_placement
 check_placement
 check_supplies 1

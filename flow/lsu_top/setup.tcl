@@ -94,7 +94,8 @@ proc move_off_partitions {} {
 }
 
 # x of the pin for every repeater in a chain from a partition's north or south pin, as far as the chain
-# stays between the strips and within 70 um of the pin's track
+# stays between the strips and within 70 um of the pin's track. A chain is a line of buffers and inverters
+# each with one load: a buffer that also drives other loads, such as one of the scan enable's tree, ends it.
 proc partition_tracks {block} {
     set dbu [$block getDbUnitsPerMicron]
     set edge [expr {$dbu / 2}]
@@ -119,12 +120,14 @@ proc partition_tracks {block} {
             set output [$pin isOutputSignal]
             for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
                 set next {}
+                set loads 0
                 foreach term [$net getITerms] {
                     if {$output ? [$term isInputSignal] : [$term isOutputSignal]} {
                         lappend next $term
                     }
+                    if {[$term isInputSignal]} { incr loads }
                 }
-                if {[llength $next] != 1} break
+                if {[llength $next] != 1 || [llength [$net getBTerms]] > 0 || (!$output && $loads != 1)} break
                 set repeater [[lindex $next 0] getInst]
                 if {![regexp {^(BUF|INV)} [[$repeater getMaster] getName]] || [$repeater getGroup] ne "NULL"
                     || [dict exists $tracks $repeater]} break

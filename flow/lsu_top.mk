@@ -21,15 +21,16 @@ TOP_INPUTS_floorplan := $(TOP_BUILD)/synth.v flow/lsu_top/floorplan.tcl $(TOP_SC
 TOP_INPUTS_pdn := $(TOP_BUILD)/floorplan.odb flow/lsu_top/pdn.tcl $(TOP_SCRIPTS) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 TOP_INPUTS_place := $(TOP_BUILD)/pdn.odb flow/lsu_top/place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 TOP_INPUTS_scan := $(TOP_BUILD)/place.odb flow/lsu_top/scan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
-TOP_INPUTS_clock := $(TOP_BUILD)/scan.odb flow/lsu_top/clock.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_clock := $(TOP_BUILD)/scan.odb flow/lsu_top/clock.tcl flow/lsu_top/test_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_INPUTS_route := $(TOP_BUILD)/clock.odb flow/lsu_top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_INPUTS_final := $(TOP_BUILD)/route.odb flow/lsu_top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_final := $(TOP_BUILD)/eco.odb flow/lsu_top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -38,6 +39,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-clock: $(TOP_BUILD)/clock.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -55,7 +57,8 @@ $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.odb
 $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -76,13 +79,19 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/scan.tcl,$(TOP_BUILD)/scan.log)
 	grep -E '^scan:' $(TOP_BUILD)/scan.log
 
-# clock trees, then setup and hold at both corners
+# clock trees, then setup and hold at both corners, then hold in the scan modes in a session of its own
 $(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/clock.tcl,$(TOP_BUILD)/clock.log)
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/test_hold.tcl,$(TOP_BUILD)/test_hold.log)
 
-# global and detailed routing on M1 to M7, with fill
+# global and detailed routing on M2 to M7, with fill
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/route.tcl,$(TOP_BUILD)/route.log)
+
+# timing repair on the routed wires
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/eco.tcl,$(TOP_BUILD)/eco.log)
+	grep -E '^eco:' $(TOP_BUILD)/eco.log
 
 # final layout, netlist and extracted timing
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum

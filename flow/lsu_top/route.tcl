@@ -26,7 +26,9 @@ filler_placement $fill_cells
 global_connect
 check_supplies 1
 
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+# Signal wires stay off M1 and reach the cell pins by vias from M2, as in the partition, where a router's M1
+# piece on a cell pin broke the kit's V0.M1.AUX.3 rule at the V0 below it.
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # The kit's technology file has no antenna rules and its library no diode, so this only confirms that nothing is found.
 check_antennas

@@ -1,0 +1,30 @@
+# Timing repair on the routed wires, as a step of its own between the detailed route and the final layout:
+# each round repairs on extracted parasitics, routes what changed and extracts again, and a round that
+# loses is taken back. The router's leftover markers are mended before and after.
+source flow/lsu_top/setup.tcl
+read_top_timing {slow fast}
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count 8
+
+set left [finish_route]
+puts "eco: $left router markers left before the repair"
+
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+# A few markers that the router could not mend would stop the extraction, and with it the repair; the
+# final stage extracts again and says whether the layout had faults.
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 -extract_args $extract_args -route_args $route_args
+
+set left [finish_route]
+puts "eco: $left router markers left after the repair"
+drt::check_drc -output_file $results/eco_drc.rpt
+check_placement -verbose
+global_connect
+check_supplies 1
+
+write_db $results/eco.odb

@@ -209,25 +209,27 @@ reason = "the RTL reader names the arbiter's fill-valid register after bit 2 of 
 [power.sources]
 VDD = [
     ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0],
-    ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 75.0, 25.0], ["M9", 75.0, 75.0],
-    ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0],
-    ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0],
-    ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0],
-    ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0],
-    ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0],
-    ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0],
-    ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0],
-    ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0],
+    ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 75.0, 25.0],
+    ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0],
+    ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0],
+    ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0],
+    ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0],
+    ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0],
+    ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0],
+    ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0],
+    ["M9", 225.0, 525.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0],
+    ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0], ["M9", 275.0, 525.0],
     ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
-    ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0],
-    ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0], ["M9", 375.0, 375.0],
-    ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0],
-    ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0], ["M9", 425.0, 375.0], ["M9", 425.0, 425.0], ["M9", 425.0, 475.0],
-    ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0], ["M9", 475.0, 175.0], ["M9", 525.0, 25.0], ["M9", 525.0, 75.0],
-    ["M9", 525.0, 125.0], ["M9", 525.0, 175.0], ["M9", 575.0, 25.0], ["M9", 575.0, 75.0], ["M9", 575.0, 125.0], ["M9", 575.0, 175.0],
-    ["M9", 625.0, 25.0], ["M9", 625.0, 75.0], ["M9", 625.0, 125.0], ["M9", 625.0, 175.0], ["M9", 675.0, 25.0], ["M9", 675.0, 75.0],
-    ["M9", 675.0, 125.0], ["M9", 675.0, 175.0], ["M9", 725.0, 25.0], ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0],
-    ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0], ["M9", 775.0, 175.0],
+    ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 325.0, 525.0], ["M9", 375.0, 25.0],
+    ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0],
+    ["M9", 375.0, 375.0], ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 375.0, 525.0], ["M9", 425.0, 25.0], ["M9", 425.0, 75.0],
+    ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0], ["M9", 425.0, 375.0],
+    ["M9", 425.0, 425.0], ["M9", 425.0, 475.0], ["M9", 425.0, 525.0], ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0],
+    ["M9", 475.0, 175.0], ["M9", 525.0, 25.0], ["M9", 525.0, 75.0], ["M9", 525.0, 125.0], ["M9", 525.0, 175.0], ["M9", 575.0, 25.0],
+    ["M9", 575.0, 75.0], ["M9", 575.0, 125.0], ["M9", 575.0, 175.0], ["M9", 625.0, 25.0], ["M9", 625.0, 75.0], ["M9", 625.0, 125.0],
+    ["M9", 625.0, 175.0], ["M9", 675.0, 25.0], ["M9", 675.0, 75.0], ["M9", 675.0, 125.0], ["M9", 675.0, 175.0], ["M9", 725.0, 25.0],
+    ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0], ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0],
+    ["M9", 775.0, 175.0],
 ]
 VSS = [
     ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0],

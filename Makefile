@@ -103,6 +103,6 @@ own-checks: handoff
 		--def $(TOP_BUILD)/final.def --lef $(TOP_BANK_LEF)
 	python3 checks/scan_paths.py --netlist $(BANK_BUILD)/final.v --chains 8
 	bash tests/checks/scan_paths_faults.sh
-	$(MAKE) bank-ir-shift
+	$(MAKE) bank-ir-shift top-ir-shift
 	$(MAKE) netsim netsim-faults
 	$(MAKE) cell-mix flat-timing clock-report TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef

@@ -142,6 +142,13 @@ top-early: $(TOP_BUILD)/place.odb
 top-clean:
 	rm -rf $(TOP_BUILD)
 
+# static drop in scan shift against the top's share, each partition drawing the power of its own shift
+# analysis, which make bank-ir-shift writes
+.PHONY: top-ir-shift
+top-ir-shift: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef
+	export $(TOP_STAGE_ENV) BANK_BUILD=$(BANK_BUILD); $(call pnr_stage,flow/lsu_top/ir_shift.tcl,$(TOP_BUILD)/ir_shift.log)
+	grep -E '^(shift power|bumps|ir_shift):' $(TOP_BUILD)/ir_shift.log
+
 # every check on the final layout of this build folder
 .PHONY: top-signoff
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds

@@ -843,6 +843,21 @@ and M9. M7 straps join the mesh to each partition's M6 straps, which are the
 partition's supply pins, and to the grid of the strips. Partitions use M1 to
 M6, the top routes signals up to M7, and M8 and M9 carry power only.
 
+=====  =====================================================================
+layer  top-level straps
+=====  =====================================================================
+M9     three 2 um straps of a rail 6 um apart under each column of bumps
+M8     a 2 um strap of each rail every 12.5 um
+M7     a 0.544 um strap of each rail every 20 um, over the partitions too
+M6     a 0.288 um strap of each rail every 10.8 um, in the strips and channels
+M5     a 0.12 um strap of each rail every 10.8 um, in the strips and channels
+M1/M2  rails along the rows
+=====  =====================================================================
+
+Straps on M8 and M9 may be at most 2 um wide, so the mesh widens them by
+repeating straps. The top's pins on M5 keep 0.25 um clear of the M5 straps,
+which reach the die's edge.
+
 The specification allows 3% of static drop on each rail at 1.25 times the power
 of the workload run. Because static drop is linear in current, this is 2.4% at
 the workload's power. The drops of the two levels add, and the budget is split
@@ -867,19 +882,31 @@ In scan shift each flip-flop changes state in each cycle of the 100 MHz
 clock, and the clock gates are open. At that clock the Liberty gives each SRAM
 about 0.41 mW, so the shift analysis (``make bank-ir-shift``) takes each SRAM
 at the specification's estimate or at its Liberty figure, whichever is higher.
-It fails when either rail drops more than the partition's share.
+It fails when either rail drops more than the partition's share. The top's
+shift analysis (``make top-ir-shift``) gives each partition the power of the
+partition's own shift analysis at its M6 pins, and feeds each bump as the M9
+straps under a 16 um pad. It judges the drop down to the partitions' pins and
+in the top's own cells against the top's share.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 The core clock enters on the west edge and reaches the eight partition clock
-pins through a balanced trunk in the channels. The clock pin of a partition is
-on its west edge, which faces the west strip in column 0 and a vertical channel
-in the other columns. The top's own registers are balanced against the
-partitions' inner insertion delay, taken from the partition's timing model, so
-that paths between the top and a partition see one clock arrival at both ends.
+pins and the top's registers through one tree of SLVT buffers. The clock pin of
+a partition is on its west edge, which faces the west strip in column 0 and a
+vertical channel in the other columns. The top's own registers are balanced
+against the partitions' inner insertion delay, taken from the partition's
+timing model, so that paths between the top and a partition see one clock
+arrival at both ends. The planned trunk in the channels, with equal arrival at
+the eight partition pins, is not built, and the tree builder's tree stands in its
+place.
+
 The ``ring_clk`` and ``tck`` trees stay in the west strip with the ring node
-and the TAP.
+and the TAP. Because ``clk`` and ``ring_clk`` come from one source in the scan
+modes, a chain of buffers behind the ``ring_clk`` port delays the ring's tree
+to the mean arrival of the core registers that exchange data with the ring.
+Functionally the two clocks stay asynchronous, and the ring's port budgets
+count from its tree's mean arrival.
 
 Implementation targets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -148,6 +148,7 @@ reason = "held while the ring request is high, and read by the core only after t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.read_data"]
+to = ["u_ring.response"]
 reason = "held while the core acknowledge is high, and read by the ring node only after the synchronized acknowledge"
 
 # BIST start and status through the TAP

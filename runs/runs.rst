@@ -25,5 +25,6 @@ top-3         306c132     placement  +13.3     0         -9.7, ideal  8,006     
 top-4A        e73dd2f     clock      -94       not read  met          55,359     \-     315,790         `top-4 <top-4.rst>`__
 top-4B        3b3d8b2     sign-off   not read  not read  not read     32,008     464k   315,790         `top-4 <top-4.rst>`__
 top-5         ce50fae     route      -331      not read  -91          4          3,079  315,790         `top-5 <top-5.rst>`__
-top-6         295925e     route      not read  not read  not read     5          108    324,548         `top-6 <top-6.rst>`__
+top-6         295925e     sign-off   -531      -64.8     -934         5          108    324,548         `top-6 <top-6.rst>`__
+top-7         3084d85     sign-off   -249      -15.7     met          2          70     324,548         `top-7 <top-7.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -10,9 +10,9 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-5](runs/lsu_top_route.png)
+![routed top, run top-7](runs/lsu_top_route.png)
 
-The routed top of run top-5: eight partitions in the L outline, with the
+The routed top of run top-7: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them. Its route is nearly closed but not clean.
 
@@ -21,42 +21,46 @@ strips and channels around them. Its route is nearly closed but not clean.
 The design is not signed off. The bank partition passed a whole sign-off
 run on its final layout (run bank-4, commit 920816f): every check passed but
 two pending rows that the run found stale and that were then removed. The
-top has been routed on that partition (run top-5, flow of commit ce50fae):
-the global route has 4 tracks of overflow, and the detailed route ended
-with 3,079 violations, 783 of them shorts, most of them in the south strip.
-The sign-off command's extraction reads that layout, and its logic checks
-pass, but its LVS, timing, electrical and IR checks miss. Its clock tree is
-still the tree builder's. The flow of commit 295925e raises the south strip
-to 36.72 um, and its route (run top-6) ends with 108 violations, 35 of them
-shorts, at the unit's pins; no sign-off check has been run on that layout,
-so the sign-off figures below are those of run top-5.
+top has had a whole sign-off run in every mode on the layout of run top-6
+(commit ea93c8d, 201 minutes): 17 checks pass, four more (sdc, constrained,
+exceptions, record) failed only on pending rows that it found stale, and
+nine stay open. Run top-7 (flow of commit 3084d85) then builds the top with
+its pins clear of the grid's straps, a heavier M8 and M9 mesh, the scan
+enable's tree built again, an SLVT clock tree, the ring's clock delayed to the
+core's for the scan modes, and a timing repair on the routed wires. Its route
+ends with 70 violations, 67 of them in one row channel where partition 0's
+line-beat repeaters crowd, and the sign-off checks run on it (all but DRC,
+record and the checks of the RTL, which the whole run on run top-6 covers)
+read the figures below.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.9 ps) | bank-4, whole run at 920816f |
-| core clock, top, after the clock tree (estimated wires, flat over both levels) | 0.909 ns | func, slow corner: setup -48.4 ps, hold +19.7 ps | top-5, ce50fae, `make flat-timing` |
-| core clock, top, routed, every mode and corner | 0.909 ns, no negative slack | setup -327.6 ps (SS), hold -39.2 ps (FF), shift hold -758.6 ps, on the sign-off command's extraction of a layout with 783 shorts | top-5, ce50fae |
-| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, bank-4 whole run |
-| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-4 whole run |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-5, `make netsim` |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | setup -248.9 ps (SS, 390 endpoints, line requests into partition 1), hold -36.9 ps (FF, 60 endpoints, arbiter queues) in every mode; the scan modes missed hold by 758.6 ps on run top-5 | top-7, 3084d85 |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -265.2 ps (SS), hold -20.7 ps (FF); shift and capture: hold -34.9 ps (SS) | top-7, `make flat-timing` |
+| throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, top-6 whole run |
+| hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, top-6 whole run |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-7, `make netsim` |
 | cells, partition | <= 56,000 | 50,814 synthesized | bank-4, whole run |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,316 synthesized | top-5, ce50fae |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,308 synthesized | top-6 whole run |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
-| channels between partitions | <= 10 um | 9.94 um | top-5, `checks/floorplan.py` |
-| SLVT share of cells | <= 28% | 6.0% bank, 6.6% top (routed netlists, fill and decap counted) | bank-4, top-5, `make cell-mix` |
+| channels between partitions | <= 10 um | 9.94 um | top-7, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 6.0% bank, 6.3% top (routed netlists, fill and decap counted) | bank-4, top-7, `make cell-mix` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-4 |
-| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-5, `make top-chains` |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-5, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-5, `make netsim` |
+| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-7, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-7, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-7, `make netsim` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bank-4 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | 857b365, `signoff --only mutants` |
+| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | top-6 whole run |
 | DRC, LVS, routing, bank | clean | pass | bank-4 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
-| static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4, c38892a |
+| static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4 |
 | clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
-| top: detailed-route violations | 0 | 3,079 (783 shorts); 108 (35 shorts) with the taller south strip | top-5, ce50fae; top-6, 295925e |
-| top: static IR drop, workload | <= 1.6% | 8.05% VDD, 6.66% VSS, worst in the south strip | top-5, ce50fae |
-| top: sign-off checks (all but DRC, goals, faults and record) | pass | lock, size, structure, design, placement, crossings, bench, grid, macros, equiv, rtl and coverage pass; gatesim passes since b6df0a7; lvs, slack, electrical, ir and mutants open | top-5, ce50fae |
+| top: detailed-route violations | 0 | 70 (44 shorts), 67 of them in the row channel above partition 2 | top-7, 3084d85 |
+| top: LVS | clean | 37 shorts between signal nets, none to a supply | top-7 |
+| top: static IR drop, workload | <= 1.6% | 3.24% VDD, 4.08% VSS, worst in the south strip (8.05% and 6.66% on run top-5) | top-7 |
+| top: static IR drop, scan shift | <= 1.6% | 0.94% VDD, 1.01% VSS (`make top-ir-shift`) | top-7 |
+| top: sign-off, whole run in every mode | pass | 17 pass; mutants, routing, IR, DRC, LVS, slack, clocks, electrical and levels open | top-6, whole run at ea93c8d |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -84,22 +88,25 @@ SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, the bank partition to a clean
 whole sign-off run with its chain definitions and its views for the top
 (one corner a session), the top's flow from synthesis to GDS with its chain
-definitions, the top's crossings, equivalence and gate-level checks, and
-the project's own checks: floorplan and scan structure, the scan path
-structure behind the functional false paths, netlist simulations of scan
-shift, BIST through the TAP and reset, flat timing, clock arrivals and the
-SLVT share, each shown to fail on a bad input.
+definitions and a timing repair on the routed wires, a whole sign-off run of
+the top in every mode (run top-6), the top's crossings, equivalence and
+gate-level checks, and the project's own checks: floorplan and scan
+structure, the scan path structure behind the functional false paths,
+netlist simulations of scan shift, BIST through the TAP and reset, flat
+timing, clock arrivals, the SLVT share and static IR in scan shift at both
+levels, each shown to fail on a bad input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-detailed route (108 violations at the unit's pins in run top-6, after 3,079
-in run top-5, most of them in a south strip then 26 um tall), and with it
-LVS, routing and DRC; the top's timing on routed wires (setup
--327.6 ps, hold -39.2 ps, shift hold -758.6 ps), slew at the scan enables,
-IR drop (8.05%) and flat timing on routed wires; the top's clock tree (the
-tree builder's, with the arbiter's gated branches and the south strip up to
-140 ps later than the rest and 12,300 hold buffers, not the planned trunk
-in the channels); the top's mutant figure (24 of 30); a whole sign-off run
-of the top on a clean layout and its record row.
+detailed route (70 violations on run top-7, 67 of them where partition 0's
+line-beat repeaters crowd one row channel), and with it LVS (37 shorts),
+routing and DRC; the top's timing on routed wires (setup -248.9 ps on the
+line requests into the upper partitions, hold -36.9 ps at the fast corner)
+and slew on wires left unbuffered over the partitions; the workload's IR
+drop at the top (3.24% and 4.08% against 1.6%, in the south strip); the
+top's clock tree (the tree builder's, with the registers on port paths up to
+300 ps from the mean, not the planned trunk in the channels); the top's
+mutant figure (24 of 30); and a whole sign-off run of the top on a clean
+layout.
 
 ## Building and testing
 
@@ -124,6 +131,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, then the own checks |
 | `make netsim` | scan shift, BIST through the TAP and reset on the netlists; `make netsim-faults` shows each failing |
 | `make flat-timing`, `make clock-report`, `make cell-mix` | flat timing over the hierarchy, clock arrivals at both levels, the SLVT share |
+| `make bank-ir-shift`, `make top-ir-shift` | static IR drop in scan shift at each level against its share |
 | `make bench` | every testbench run in Verilator |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make bench-pending8` | the workload at `PENDING` 8 |

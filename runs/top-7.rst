@@ -44,13 +44,17 @@ The route
 
 The detailed route ended with 110 violations, and the routed-wire stage
 brought them to 70. Of these, 67 lie in one spot, the row channel above
-partition 2 between x = 20 and 60 um. Partition 0's line-beat pins sit in a
-stretch of about 60 um of its north edge, and the flow moves the repeaters of
-those buses onto their pins' tracks, the first into the channel above the
-partition and the next into the channel above partition 2. 695 buffers stand
-in 30 um of that channel, and the router cannot reach all of their pins.
-Spreading these repeaters along the channel, or giving partition 0's buses a
-channel of their own, is the next step; neither was tried.
+partition 2 between x = 20 and 60 um. Each partition's 512 line-beat data
+pins sit in 102 um of its north edge (20 to 122 um from its west edge), so
+the buses of partitions 0 and 2 run north over the same stretch to the
+column's merge registers in the north strip. The flow moves the repeaters of
+partition 0's buses onto their pins' tracks, the second of each into the
+channel above partition 2, where partition 2's own first repeaters stand,
+and the repeaters that later repairs add over partition 2 are moved into the
+nearest open rows of the same channel. 695 buffers stand in 30 um of it, and
+the router cannot reach all of their pins. Spreading these repeaters along
+the channel, or merging each column's line-beats in the channels rather than
+in the north strip, is the next step; neither was tried.
 
 The routed-wire repair read setup -265.0 ps and hold -20.7 ps at its start.
 Each of its three rounds added buffers (6,938 in the first) that the router
@@ -73,10 +77,11 @@ hold                    -20.7 ps     arbiter queues, from the partitions' fetche
 slew                    1,058 ps     long wires left unbuffered over the partitions
 ======================  ===========  ==============================================
 
-After the tree the same paths read -44.3 ps: the routed wires cost the line
-request buses to the upper partitions about 220 ps. The slew misses are wires
-whose repeaters the flow keeps out of the partitions, so they run over a
-partition on M7 unbuffered.
+After the tree no path missed by more than 44.3 ps, so the routed wires cost
+the line request buses to the bottom row of partitions, farthest from the
+request stage, at least 200 ps. The slew misses are wires whose repeaters the
+flow keeps out of the partitions, so they run over a partition on M7
+unbuffered.
 
 Sign-off checks
 ---------------
@@ -105,8 +110,8 @@ not finished    clocks, sdc, constrained, exceptions and levels, when this was w
   (3.29 ns on run top-6). No pin is over its capacitance limit.
 - lvs: 37 shorts between signal nets, none to a supply.
 - ir: 3.24% on VDD and 4.08% on VSS against 1.6% (7.38% and 6.34% on run
-  top-6), worst in the upper half of the south strip under partitions 1 and
-  3, where the partitions' current and the strip's clock leaves meet.
+  top-6), worst in the upper half of the south strip, under partition 1 and at
+  the column channel east of it.
 - crossings: the first pass failed one item, because a chain of this
   stitching ends on ``u_ring.read_data`` and the read data's entry named no
   reader; with the entry naming the ring node's response it passes 19 of 19.
@@ -124,8 +129,11 @@ BIST through the TAP          pass, 9,857 core cycles (limit 40,000)
 reset, four-state             pass; ``req_ready`` rises 41 cycles after ``rst_n``
 SLVT share                    6.3% of all cells, 10.1% of logic cells (limit 28%)
 static IR in scan shift       0.935% VDD, 1.006% VSS (limit 1.6%)
+flat timing, func and bist    setup -265.2 ps (SS), hold -20.7 ps (FF)
+flat timing, scan modes       hold -34.9 ps (SS, ``scan_in[0]`` into the ring node)
+clock arrivals, slow corner   top's registers 806 to 990 ps, partitions' 777 to 834 ps
 ============================  ===========================================================
 
 The scan-shift IR analysis gives each partition 19.01 mW at its M6 pins, from
 the partition's own shift analysis, and 25.4 mW to the top's own cells; the
-worst point is a line-beat repeater in the row channel above partition 3.
+worst point is a repeater in the row channel above partition 3.

@@ -100,8 +100,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure: the top's
 detailed route (70 violations on run top-7, 67 of them where partition 0's
 line-beat repeaters crowd one row channel), and with it LVS (37 shorts),
 routing and DRC; the top's timing on routed wires (setup -248.9 ps on the
-line requests into the upper partitions, hold -36.9 ps at the fast corner)
-and slew on wires left unbuffered over the partitions; the workload's IR
+line requests into the bottom row of partitions, hold -36.9 ps at the fast
+corner) and slew on wires left unbuffered over the partitions; the workload's IR
 drop at the top (3.24% and 4.08% against 1.6%, in the south strip); the
 top's clock tree (the tree builder's, with the registers on port paths up to
 300 ps from the mean, not the planned trunk in the channels); the top's

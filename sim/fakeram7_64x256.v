@@ -1,3 +1,6 @@
+// enabled cycles over every instance, for the testbench's access checks
+longint unsigned fakeram7_64x256_enables = 0;
+
 module fakeram7_64x256 (
   clk,
   ce_in,
@@ -19,6 +22,7 @@ module fakeram7_64x256 (
   // read data follows the edge that samples the address and holds otherwise
   always @(posedge clk) begin
     if (ce_in) begin
+      fakeram7_64x256_enables = fakeram7_64x256_enables + 1;
       if (we_in)
         mem[addr_in] <= wd_in;
       else

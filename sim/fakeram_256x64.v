@@ -1,3 +1,6 @@
+// enabled cycles over every instance, for the testbench's access checks
+longint unsigned fakeram_256x64_enables = 0;
+
 module fakeram_256x64 (
   clk,
   ce_in,
@@ -19,6 +22,7 @@ module fakeram_256x64 (
   // read data follows the edge that samples the address and holds otherwise
   always @(posedge clk) begin
     if (ce_in) begin
+      fakeram_256x64_enables = fakeram_256x64_enables + 1;
       if (we_in)
         mem[addr_in] <= wd_in;
       else

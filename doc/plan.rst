@@ -458,7 +458,9 @@ SRAM access budget
 ~~~~~~~~~~~~~~~~~~
 
 All SRAMs are single-ported. A bank receives at most one line request per
-cycle, because only one exists in the unit, and at most one fill.
+cycle, because only one exists in the unit, and at most one fill. A macro is
+enabled only in a cycle in which the table below reads or writes it, so no
+macro of an idle unit is enabled.
 
 .. list-table::
    :header-rows: 1

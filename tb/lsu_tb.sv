@@ -352,14 +352,24 @@ module lsu_tb;
       fail($sformatf("CONTROL reads %08h after a flush", value));
   endtask
 
+  // macro accesses, counted by the SRAM models
+  function automatic longint unsigned macro_enables();
+    return fakeram7_64x28_enables + fakeram_256x64_enables + fakeram7_64x256_enables;
+  endfunction
+
+  // the two ring reads span a few hundred cycles of the idle unit, in which no macro may be enabled
   task automatic check_status_idle();
     bit [31:0] value;
+    longint unsigned enables;
+    enables = macro_enables();
     u_ring.read(REG_STATUS, value);
     if (value != 32'h9)
       fail($sformatf("STATUS reads %08h with the unit idle, expected 00000009", value));
     u_ring.read(REG_BEATS, value);
     if (value != 32'(beats_since_reset))
       fail($sformatf("BEATS reads %0d, %0d beats returned since reset", value, beats_since_reset));
+    if (macro_enables() != enables)
+      fail($sformatf("SRAM macros enabled in %0d macro cycles while the unit was idle", macro_enables() - enables));
   endtask
 
   // bring-up

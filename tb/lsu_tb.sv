@@ -1253,6 +1253,67 @@ module lsu_tb;
     check_status_idle();
   endtask
 
+  // BIST operations at the macros
+  // Every bank takes the command bus through the same registers, so the eight metadata macros see
+  // each operation in the same cycle, and every 64-word macro sees exactly those on addresses
+  // below 64, in that cycle too. The counts start from an idle unit and stop at the last operation.
+  localparam int MARCH_OPS = 2560;
+  bit bist_watching = 1'b0;
+  longint unsigned bist_base [3];
+  int bist_ops;
+  int bist_low_ops;
+
+  function automatic bit march_below_64(int op);
+    int element;
+    int step;
+    if (op < 256)
+      return op < 64;
+    if (op >= 2304)
+      return op - 2304 < 64;
+    element = 1 + (op - 256) / 512;
+    step = ((op - 256) % 512) / 2;
+    return ((element >= 3) ? 255 - step : step) < 64;
+  endfunction
+
+  task automatic watch_bist_start();
+    bist_base = '{fakeram_256x64_enables, fakeram7_64x28_enables, fakeram7_64x256_enables};
+    bist_ops = 0;
+    bist_low_ops = 0;
+    bist_watching = 1'b1;
+  endtask
+
+  task automatic watch_bist_end();
+    if (bist_watching)
+      fail($sformatf("the metadata macros saw %0d of the %0d BIST operations", bist_ops, MARCH_OPS));
+    bist_watching = 1'b0;
+  endtask
+
+  always @(negedge clk)
+    if (bist_watching) begin
+      longint unsigned meta;
+      longint unsigned tag;
+      longint unsigned line;
+      meta = fakeram_256x64_enables - bist_base[0];
+      tag = fakeram7_64x28_enables - bist_base[1];
+      line = fakeram7_64x256_enables - bist_base[2];
+      if (meta % 8 != 0 || meta / 8 > MARCH_OPS) begin
+        fail($sformatf("the eight metadata macros were enabled %0d times in a BIST run, not in step", meta));
+        bist_watching = 1'b0;
+      end else begin
+        while (bist_ops < int'(meta / 8)) begin
+          bist_low_ops += int'(march_below_64(bist_ops));
+          bist_ops++;
+        end
+        if (tag != 32 * bist_low_ops || line != 24 * bist_low_ops) begin
+          fail($sformatf("after BIST operation %0d the tag macros were enabled %0d times and the line buffers %0d, expected %0d and %0d",
+                         bist_ops, tag, line, 32 * bist_low_ops, 24 * bist_low_ops));
+          bist_watching = 1'b0;
+        end
+        if (bist_ops == MARCH_OPS)
+          bist_watching = 1'b0;
+      end
+    end
+
   // BIST status poll
   task automatic bist_poll(output bit [66:0] status, input int limit = 6);
     bit [127:0] out;
@@ -1469,6 +1530,7 @@ module lsu_tb;
     if (loads_done == 0)
       fail("no load returned");
     drained = cycle;
+    watch_bist_start();
     l1_latency_min = 30;
     l1_latency_max = 30;
     fetches = l1_meta_fetches[first];
@@ -1481,6 +1543,7 @@ module lsu_tb;
     while (cycle - drained < 2800)
       @(posedge clk);
     bist_poll(status);
+    watch_bist_end();
     if (status[2:0] != 3'b110 || status[66:3] != '0)
       fail($sformatf("BIST status %017h, expected pass", status));
     $display("BIST run through the TAP: %0d core cycles from the start of its scan to its result", cycle - started);
@@ -1501,6 +1564,7 @@ module lsu_tb;
       fail("a metadata hit after a BIST run fetched the region again");
 
     // TAP reset during a run
+    watch_bist_start();
     u_jtag.shift_ir(IR_BIST, captured);
     u_jtag.shift_dr(67, 128'h1, out);
     u_jtag.idle(6);
@@ -1512,6 +1576,7 @@ module lsu_tb;
     tap_reset_and_idcode();
     u_jtag.shift_ir(IR_BIST, captured);
     bist_poll(status);
+    watch_bist_end();
     if (status[2:0] != 3'b110 || status[66:3] != '0)
       fail($sformatf("BIST status %017h after a TAP reset during the run, expected pass", status));
     push_line({first, 4'd2});

@@ -19,6 +19,35 @@ module fakeram7_64x28 (
 
   reg [27:0] mem [0:63];
 
+  // testbench fault, off by default: +fault_macros lists parts of instance paths, separated by
+  // commas, and in each instance whose path contains one the cell at +fault_row and +fault_bit
+  // reads as 1
+  reg [$bits(wd_in)-1:0] fault_mask = 0;
+  integer fault_row = -1;
+
+  initial begin : fault_select
+    string path;
+    string list;
+    string item;
+    integer start;
+    integer bit_index;
+    path = $sformatf("%m");
+    if ($value$plusargs("fault_macros=%s", list) && $value$plusargs("fault_row=%d", fault_row) &&
+        $value$plusargs("fault_bit=%d", bit_index)) begin
+      start = 0;
+      for (integer i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          item = list.substr(start, i - 1);
+          start = i + 1;
+          for (integer k = 0; item.len() > 0 && k + item.len() <= path.len(); k++)
+            if (path.substr(k, k + item.len() - 1) == item && !fault_mask[bit_index]) begin
+              fault_mask[bit_index] = 1'b1;
+              $display("fault: bit %0d of row %0d reads as 1 in %s", bit_index, fault_row, path);
+            end
+        end
+    end
+  end
+
   // read data follows the edge that samples the address and holds otherwise
   always @(posedge clk) begin
     if (ce_in) begin
@@ -26,7 +55,7 @@ module fakeram7_64x28 (
       if (we_in)
         mem[addr_in] <= wd_in;
       else
-        rd_out <= mem[addr_in];
+        rd_out <= mem[addr_in] | ((addr_in == fault_row) ? fault_mask : 0);
     end
   end
 

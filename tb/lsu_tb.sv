@@ -1585,6 +1585,63 @@ module lsu_tb;
     check_scan_all_out(first);
   endtask
 
+  // BIST with stuck cells
+  // The SRAM models make one cell read as 1 in each macro that +fault_macros names, so the run must
+  // set those fail bits alone and clear pass. The one load before it stays off the faulty row.
+  task automatic test_bist_fault();
+    string names [8] = '{"u_meta_cache.g_way[0]", "u_meta_cache.g_way[1]", "u_meta_cache.g_way[2]",
+                         "u_meta_cache.g_way[3]", "u_meta_cache.u_data", "u_in_buffer",
+                         "u_out_buffer.u_low", "u_out_buffer.u_high"};
+    string list;
+    string item;
+    int start;
+    int row;
+    int found;
+    bit [63:0] expected;
+    region_t first;
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+
+    expected = '0;
+    if (!$value$plusargs("fault_macros=%s", list) || !$value$plusargs("fault_row=%d", row))
+      fail("the run names no faulty macro");
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        item = list.substr(start, i - 1);
+        start = i + 1;
+        found = -1;
+        foreach (names[m])
+          if (item.len() == 8 + names[m].len() && item.substr(0, 5) == "u_bank" && item[7] == "." &&
+              item[6] >= "0" && item[6] <= "7" && item.substr(8, item.len() - 1) == names[m])
+            found = 8 * (item[6] - "0") + m;
+        if (found < 0)
+          fail($sformatf("%s names no macro", item));
+        else
+          expected[found] = 1'b1;
+      end
+
+    first = DATA_BASE[47:11];
+    build_region(first, 1'b1, 1);
+    start_unit();
+    push_line({first, 4'd2});
+    wait_idle();
+
+    tap_reset_and_idcode();
+    watch_bist_start();
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    u_jtag.idle(80);
+    bist_poll(status);
+    watch_bist_end();
+    $display("BIST run with cells stuck at 1 in row %0d: status %017h", row, status);
+    if (status[66:3] != expected || status[2:0] != 3'b010)
+      fail($sformatf("BIST status %017h, expected fail bits %016h with done and without pass", status, expected));
+    wait_idle();
+    check_status_idle();
+  endtask
+
   // cold streams
   task automatic test_cold();
     region_t first;
@@ -1711,6 +1768,7 @@ module lsu_tb;
       "ring": test_ring();
       "tap": test_tap();
       "cold": test_cold();
+      "bist_fault": test_bist_fault();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
     endcase

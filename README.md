@@ -50,8 +50,8 @@ read the figures below.
 | scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-7, `make top-chains` |
 | scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-7, `make netsim` |
 | four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-7, `make netsim` |
-| mutants caught, bank | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bank-4 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | top-6 whole run |
+| mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at 3291f59 |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at 3291f59 |
 | DRC, LVS, routing, bank | clean | pass | bank-4 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
 | static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4 |
@@ -104,9 +104,8 @@ line requests into the bottom row of partitions, hold -36.9 ps at the fast
 corner) and slew on wires left unbuffered over the partitions; the workload's IR
 drop at the top (3.24% and 4.08% against 1.6%, in the south strip); the
 top's clock tree (the tree builder's, with the registers on port paths up to
-300 ps from the mean, not the planned trunk in the channels); the top's
-mutant figure (24 of 30); and a whole sign-off run of the top on a clean
-layout.
+300 ps from the mean, not the planned trunk in the channels); and a whole
+sign-off run of the top on a clean layout.
 
 ## Building and testing
 

@@ -62,3 +62,18 @@ DRC windows                                     60 of 300
 mutants                                         pass; survivors 10, 23, 90, 92
                                                 and 98 listed in the report
 =============================================  ===============================
+
+Whole run on a rebuilt machine
+------------------------------
+
+The build folder was lost with its machine, so both levels were built again
+from a clean checkout of commit b6e70e5 with ``make handoff``. The bank came
+out of synthesis, placement, the tree and routing with the same figures as
+before (final setup 0.0 ps and hold +2.3 ps in the flow's own report), and a
+whole ``signoff run signoff/lsu_bank.toml --record`` on it (76 minutes on 6
+cores) ended in SIGNOFF PASS, with 27 checks passed and the rest not
+applicable. It wrote the same fifteen figures to ``runs/signoff.csv`` as the
+run of commit 920816f, so that file is unchanged. Mutant survivors 10 and 23
+of that run were caught afterwards by the testbench's stuck-cell BIST run
+(``test=bist_fault``, commit 3291f59), in an ``--only`` run of the function
+checks: 30 of 30 and 17 of 20.

@@ -9,6 +9,10 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # $(PNR_RUN) flow/x.tcl; stops at the first Tcl error with exit status 1
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 
+# the router's and repairs' own steps, which the top's scripts source from PNR_HOOKS
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # $(EQUIV_RUN) TOP NETLIST WORKDIR RTL_FILES..; env EQUIV_HOLD (port=value ..), EQUIV_STAGES
 EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
 

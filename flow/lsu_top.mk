@@ -14,7 +14,7 @@ TOP_RTL := rtl/common/lsu_pkg.sv rtl/top/lsu_floorplan.sv \
 	$(filter-out rtl/common/lsu_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(filter-out rtl/top/lsu_floorplan.sv,$(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/lsu_top/*.sdc)
-TOP_SCRIPTS := flow/lsu_top/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_SCRIPTS := flow/lsu_top/setup.tcl $(wildcard flow/lib/*.tcl) $(PNR_HOOKS)
 
 TOP_INPUTS_synth := $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_SYNTH_BANK_LIB)
 TOP_INPUTS_floorplan := $(TOP_BUILD)/synth.v flow/lsu_top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB)

@@ -89,7 +89,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
 estimate_parasitics -placement
-repair_clock_tree -max_slew 45 -no_timing
+even_clock_tree 45
 estimate_parasitics -placement
 delay_clock_root ring_clk clk {u_ring.* u_regs.*} BUFx2_ASAP7_75t_SL
 

@@ -11,16 +11,15 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 
-set left [finish_route]
+set left [mend_route]
 puts "eco: $left router markers left before the repair"
 
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-# A few markers that the router could not mend would stop the extraction, and with it the repair; the
-# final stage extracts again and says whether the layout had faults.
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 -extract_args $extract_args -route_args $route_args
+# A few markers that the router could not mend would stop the extraction, and with it the repair, so
+# its extractions allow them; the final stage extracts again and says whether the layout had faults.
+repair_routed_wires 3 0 5 $platform/rcx_patterns.rules $route_args
 
-set left [finish_route]
+set left [mend_route]
 puts "eco: $left router markers left after the repair"
 drt::check_drc -output_file $results/eco_drc.rpt
 check_placement -verbose

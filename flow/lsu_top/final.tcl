@@ -17,7 +17,7 @@ write_db $results/final.odb
 file delete -force $results/final.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "extraction refused: $message"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+    extract_allowing_faults $platform/rcx_patterns.rules
     puts "extraction refused: parasitics extracted with the layout's faults allowed"
 }
 write_spef $results/final.spef

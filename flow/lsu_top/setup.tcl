@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 
 source flow/lib/libraries.tcl
 source flow/lib/checks.tcl
+source $::env(PNR_HOOKS)
 
 # kit, memories and the bank's abstract
 read_physical_libraries

@@ -17,6 +17,10 @@ puts "eco: $left router markers left before the repair"
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 # A few markers that the router could not mend would stop the extraction, and with it the repair, so
 # its extractions allow them; the final stage extracts again and says whether the layout had faults.
+# Hold goes first, in rounds of its own. On run top-7 each combined round put in some 7,000 setup buffers
+# that the router could not place clean, and the hold repair was undone with them. A setup aim far below
+# the worst slack leaves setup alone here.
+repair_routed_wires 2 -2000 10 $platform/rcx_patterns.rules $route_args
 repair_routed_wires 3 0 5 $platform/rcx_patterns.rules $route_args
 
 set left [mend_route]

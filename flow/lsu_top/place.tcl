@@ -189,6 +189,7 @@ foreach bank [$block getInsts] {
 }
 puts "line-beat repeaters moved onto their tracks: $moved"
 move_off_partitions
+strengthen_long_drivers 80
 
 # Repairs put a new buffer into the group of its driver, and legalization would then pull a repeater
 # of a long wire back into that fence, hundreds of microns off its wire. A new cell joins the fence

@@ -141,3 +141,35 @@ proc partition_tracks {block} {
     }
     return $tracks
 }
+
+# Moved onto its pin's track, a repeater of a partition's bus drives a partition's height of wire or more.
+# Design repair in the scan stage took 5,763 such nets as too close to their slew limit and buffered them
+# again (run top-7), and every new buffer went into the row channels beside the first. A buffer that drives
+# a net over min_length microns across is therefore made at least a BUFx6f of its own flavour.
+proc strengthen_long_drivers {min_length} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set reach [expr {$min_length * [$block getDbUnitsPerMicron]}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+        if {[$inst isFixed] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span < $reach} continue
+        $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_$flavour]
+        incr count
+    }
+    puts "buffers made stronger for nets over $min_length um: $count"
+}

@@ -189,6 +189,7 @@ foreach bank [$block getInsts] {
 }
 puts "line-beat repeaters moved onto their tracks: $moved"
 move_off_partitions
+merge_stacked_repeaters 10
 strengthen_long_drivers 80
 
 # Repairs put a new buffer into the group of its driver, and legalization would then pull a repeater

@@ -173,3 +173,41 @@ proc strengthen_long_drivers {min_length} {
     }
     puts "buffers made stronger for nets over $min_length um: $count"
 }
+
+# Moved straight off a partition, a repeater often lands beside the next one of its chain, and on the
+# placement of run top-8 3,250 such pairs stood within 10 um of each other after the tree, 105 of them in the
+# spot of the row channel above partition 2 where the route failed. The first buffer of each pair adds only
+# delay and a short jog through the crowded rows, so it is taken out. Hold, clock and fenced cells stay.
+proc merge_stacked_repeaters {reach} {
+    set block [ord::get_db_block]
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]
+            || [$inst getGroup] ne "NULL" || [regexp {^(hold|clkbuf|clkload|cts|split)|delay} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {$output eq "NULL" || $input eq "NULL" || [llength [$output getBTerms]] || [llength [$input getBTerms]]} continue
+        if {[$output getSigType] ne "SIGNAL"} continue
+        set loads {}
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} { lappend loads $term }
+        }
+        if {[llength $loads] != 1} continue
+        set next [[lindex $loads 0] getInst]
+        if {![regexp {^BUF} [[$next getMaster] getName]]} continue
+        lassign [$inst getLocation] x0 y0
+        lassign [$next getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} continue
+        lappend names [$inst getName]
+    }
+    if {[llength $names] == 0} return
+    # remove_buffers strips every buffer when a name matches nothing, so the count is checked
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$names
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed > [llength $names]} {
+        error "remove_buffers took out $removed cells for [llength $names] stacked repeaters"
+    }
+    puts "stacked repeaters taken out: $removed of [llength $names]"
+}

@@ -851,8 +851,8 @@ layer  top-level straps
 M9     three 2 um straps of a rail 6 um apart under each column of bumps
 M8     a 2 um strap of each rail every 12.5 um
 M7     a 0.544 um strap of each rail every 20 um, over the partitions too
-M6     a 0.288 um strap of each rail every 10.8 um, in the strips and channels
-M5     a 0.12 um strap of each rail every 10.8 um, in the strips and channels
+M6     a 0.576 um strap of each rail every 10.8 um, in the strips and channels
+M5     a 0.12 um strap of each rail every 5.4 um, in the strips and channels
 M1/M2  rails along the rows
 =====  =====================================================================
 

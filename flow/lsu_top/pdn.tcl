@@ -8,12 +8,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells in the strips, channels and notch border
+# On run top-7 the workload's drop peaked at 22.5 mV (3.2%) in the busy upper rows of the south strip, whose
+# rails fed cells up to 5.4 um from an M5 strap. Regridding that layout for the drop alone gave 12.0 mV with
+# M5 straps every 5.4 um, and 10.1 mV (1.44%) with M6 straps twice as wide as well.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
     -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.8 -offset 1.5
 
 # M7 straps run north over the partitions too, 20 um apart for each rail, about 7% of the M7 tracks
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 5.0

@@ -27,11 +27,11 @@ proc read_top_timing {corners} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The grid's M5 straps: a VDD and a VSS strap side by side every 10.8 um from the core's west edge.
+# The grid's M5 straps: a VDD and a VSS strap side by side every 5.4 um from the core's west edge.
 # They run to the die's north and south edges, so the floorplan keeps the unit's M5 pins clear of them.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m5_strap_offset 1.5
 
 # The top has only vertical tracks over the partitions, so a cell that a repair or the tree builder

@@ -12,7 +12,8 @@ set_thread_count 8
 # their layers and routed by slack, and after two rounds the detailed route had 16,000 to 18,000
 # violations, 11,000 of them shorts on M7; without them it had 11,400, 5,700 on M7. The timing of the
 # routed wires is read in the final stage.
-global_route -congestion_report_file $results/congestion.rpt -verbose
+# a small overflow is left to the detailed route, which reports what it cannot mend
+global_route -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
 write_guides $results/route.guide
 
 # fill goes in ahead of the detailed route, since decaps added later can break spacing to wires

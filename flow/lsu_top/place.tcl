@@ -39,28 +39,20 @@ for {set column 0} {$column < 2} {incr column} {
 lappend fences corner [list [list $border_x $border_y $notch_x [expr {$notch_y - $band}]]] \
     {^g_(merge\W+2\W+u_lbeat_stage\W+stage\W+1|group\W+2\W+u_lreq_stage)\W}
 
-# The first fill register of a column sits in the south band under its fill pins (55 to 188 um of the
-# bank's width), so the fills of the upper banks run straight up the column to their own registers.
-# The bottom row's own second registers share the band. The arbiter keeps its round-robin loop short in
-# the middle of the south strip.
+# Both fill registers of every bank sit in the south band under the column's fill pins (55 to 188 um of
+# the bank's width), so the fills of the upper banks run straight up the column on M7 to their pins.
+# Left free on run top-10, the second registers of the upper banks spread over the west strip and the
+# north leg, and the 264 wires of partition 4's ran sideways through the row channel above partition 2,
+# where global routing overflowed; fenced in the top rows of the channels under their banks (runs top-11A
+# and top-11B), they crowded out the channel's repeaters. The arbiter keeps its round-robin loop short
+# in the middle of the south strip.
 set fill_y0 [expr {$south_strip - $band}]
-foreach {group banks bottom x0 x1} [list \
-        0 {0 2 4} {0} [expr {$west_strip + 55.0}] [expr {$west_strip + 188.0}] \
-        1 {1 3 5} {1} [expr {$west_strip + $column_step + 55.0}] [expr {$west_strip + $column_step + 188.0}] \
-        2 {6 7} {6 7} [expr {$west_strip + 2 * $column_step + 55.0}] [expr {$die_width - 2.0}]] {
+foreach {group banks x0 x1} [list \
+        0 {0 2 4} [expr {$west_strip + 55.0}] [expr {$west_strip + 188.0}] \
+        1 {1 3 5} [expr {$west_strip + $column_step + 55.0}] [expr {$west_strip + $column_step + 188.0}] \
+        2 {6 7} [expr {$west_strip + 2 * $column_step + 55.0}] [expr {$die_width - 2.0}]] {
     lappend fences fills$group [list [list $x0 $fill_y0 $x1 $south_strip]] \
-        "^g_(group\\W+$group\\W+u_fill_stage|bank_port\\W+([join $banks |])\\W+u_fill_valid_stage\\W+stage\\W+1|bank_port\\W+([join $bottom |])\\W+u_(fill_bank_stage|fill_valid_stage\\W+stage\\W+2))\\W"
-}
-
-# The second fill register of a bank in the upper rows sits in the top rows of the channel under the
-# bank's fill pins. Left free on run top-10, the placer spread those of partition 4 over the west strip
-# and the north leg, and their 264 wires ran sideways through the row channel above partition 2, where
-# global routing overflowed. Rows stop 1 um short of a partition, so the box reaches 4.32 um below it.
-foreach bank {2 3 4 5} {
-    set x0 [expr {$west_strip + ($bank % 2) * $column_step}]
-    set y1 [expr {$south_strip + ($bank / 2) * $row_step}]
-    lappend fences bankfill$bank [list [list [expr {$x0 + 55.0}] [expr {$y1 - 4.32}] [expr {$x0 + 188.0}] $y1]] \
-        "^g_bank_port\\W+$bank\\W+u_(fill_bank_stage|fill_valid_stage\\W+stage\\W+2)\\W"
+        "^g_(group\\W+$group\\W+u_fill_stage|bank_port\\W+([join $banks |])\\W+u_(fill_bank_stage|fill_valid_stage))\\W"
 }
 
 # Synthesis keeps the unit's name on registers alone. The logic in front of a unit's registers
@@ -133,25 +125,14 @@ dict for {name count} $counts {
 }
 
 # The channels between partitions hold the partitions' pins and the wires that turn into them. The row
-# channels are kept free of logic in global placement, but for the fences of the banks' second fill
-# registers, and take the repeaters of the buses that leave the partitions' north edges. The column
-# channels take no cells beside the partitions: repeaters that later repairs legalized there pulled the
-# north leg's line-beats off their columns, across partitions that have no horizontal tracks. Their
-# blockages leave out the end caps, which stand 1 um from the partitions, and the crossings with the
-# row channels.
+# channels are kept free of logic in global placement and take the repeaters of the buses that leave the
+# partitions' north edges. The column channels take no cells beside the partitions: repeaters that later repairs
+# legalized there pulled the north leg's line-beats off their columns, across partitions that have no horizontal tracks. Their
+# blockages leave out the end caps, which stand 1 um from the partitions, and the crossings with the row channels.
 set leg_x1 [expr {$west_strip + $column_step + $bank_width}]
 for {set row 0} {$row < 2} {incr row} {
     set y0 [expr {$south_strip + $row * $row_step + $bank_height}]
-    set y1 [expr {$south_strip + ($row + 1) * $row_step}]
-    set fill_y [expr {$y1 - 4.32}]
-    create_blockage -region [list $west_strip $y0 $leg_x1 $fill_y] -soft
-    set x $west_strip
-    foreach column {0 1} {
-        set fill_x [expr {$west_strip + $column * $column_step}]
-        create_blockage -region [list $x $fill_y [expr {$fill_x + 55.0}] $y1] -soft
-        set x [expr {$fill_x + 188.0}]
-    }
-    create_blockage -region [list $x $fill_y $leg_x1 $y1] -soft
+    create_blockage -region [list $west_strip $y0 $leg_x1 [expr {$south_strip + ($row + 1) * $row_step}]] -soft
 }
 for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {$west_strip + $column * $column_step + $bank_width}]

@@ -19,9 +19,9 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // testbench fault, off by default: +fault_macros lists parts of instance paths, separated by
-  // commas, and in each instance whose path contains one the cell at +fault_row and +fault_bit
-  // reads as 1
+  // testbench fault, off by default: +fault_macros lists instance paths from a partition down,
+  // separated by commas, and in each instance that one names the cell at +fault_row and
+  // +fault_bit reads as 1
   reg [$bits(wd_in)-1:0] fault_mask = 0;
   integer fault_row = -1;
 
@@ -29,6 +29,9 @@ module fakeram7_64x256 (
     string path;
     string list;
     string item;
+    string head;
+    string tail;
+    integer below;
     integer start;
     integer bit_index;
     path = $sformatf("%m");
@@ -39,8 +42,21 @@ module fakeram7_64x256 (
         if (i == list.len() || list[i] == ",") begin
           item = list.substr(start, i - 1);
           start = i + 1;
-          for (integer k = 0; item.len() > 0 && k + item.len() <= path.len(); k++)
-            if (path.substr(k, k + item.len() - 1) == item && !fault_mask[bit_index]) begin
+          // the partition's name first, then the rest anywhere below it, since a flattened netlist
+          // may prefix the names inside the partition
+          head = item;
+          tail = "";
+          for (integer i = 0; i < item.len(); i++)
+            if (item[i] == "." && tail.len() == 0 && head == item) begin
+              head = item.substr(0, i - 1);
+              tail = item.substr(i + 1, item.len() - 1);
+            end
+          below = -1;
+          for (integer k = 0; head.len() > 0 && k + head.len() < path.len(); k++)
+            if (below < 0 && path.substr(k, k + head.len()) == {head, "."})
+              below = k + head.len() + 1;
+          for (integer k = below; below >= 0 && tail.len() > 0 && k + tail.len() <= path.len(); k++)
+            if (path.substr(k, k + tail.len() - 1) == tail && !fault_mask[bit_index]) begin
               fault_mask[bit_index] = 1'b1;
               $display("fault: bit %0d of row %0d reads as 1 in %s", bit_index, fault_row, path);
             end

@@ -27,4 +27,10 @@ top-4B        3b3d8b2     sign-off   not read  not read  not read     32,008    
 top-5         ce50fae     route      -331      not read  -91          4          3,079  315,790         `top-5 <top-5.rst>`__
 top-6         295925e     sign-off   -531      -64.8     -934         5          108    324,548         `top-6 <top-6.rst>`__
 top-7         3084d85     sign-off   -249      -15.7     met          2          70     324,548         `top-7 <top-7.rst>`__
+top-8         1f38369     route      -43.0     not read  -2.8         0          112    324,548         `top-8 <top-8.rst>`__
+top-9         2317436     clock      -78.5     -1.0      met          not read   \-     324,548         `top-8 <top-8.rst>`__
+top-10        eb87fab     clock      -92.0     -0.11     met          13         \-     324,548         `top-8 <top-8.rst>`__
+top-11A       8feede8     placement  -30.2     -0.03     not run      524        \-     324,548         `top-8 <top-8.rst>`__
+top-11B       8feede8+    placement  not read  not read  not run      703        \-     324,548         `top-8 <top-8.rst>`__
+top-11        5375382     final      -766.6    -133      +4.6         11         59     324,548         `top-8 <top-8.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

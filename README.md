@@ -19,24 +19,27 @@ strips and channels around them. Its route is nearly closed but not clean.
 ## Targets and results
 
 The design is not signed off. The bank partition passed a whole sign-off
-run on its final layout (run bank-4, commit 920816f): every check passed but
-two pending rows that the run found stale and that were then removed. The
-top has had a whole sign-off run in every mode on the layout of run top-6
-(commit ea93c8d, 201 minutes): 17 checks pass, four more (sdc, constrained,
-exceptions, record) failed only on pending rows that it found stale, and
-nine stay open. Run top-7 (flow of commit 3084d85) then builds the top with
-its pins clear of the grid's straps, a heavier M8 and M9 mesh, the scan
-enable's tree built again, an SLVT clock tree, the ring's clock delayed to the
-core's for the scan modes, and a timing repair on the routed wires. Its route
-ends with 70 violations, 67 of them in one row channel where partition 0's
-line-beat repeaters crowd, and the sign-off checks run on it (all but DRC,
-record and the checks of the RTL, which the whole run on run top-6 covers)
-read the figures below.
+run on its final layout (run bank-4, commit 920816f), and again after its
+machine was replaced and both levels were built anew from a clean checkout
+with the same figures (commit b6e70e5). The top has had a whole sign-off run
+in every mode on the layout of run top-6 (commit ea93c8d, 201 minutes): 17
+checks pass, four more (sdc, constrained, exceptions, record) failed only on
+pending rows that it found stale, and nine stay open. Run top-7 (flow of
+commit 3084d85) builds the top with its pins clear of the grid's straps, a
+heavier M8 and M9 mesh, an SLVT clock tree and a timing repair on the routed
+wires, and the sign-off checks run on it read the figures below marked
+top-7. Runs top-8 to top-11 (flow of commit 5375382) strengthen the drivers of
+long nets, take out stacked repeaters, keep every bank's fill registers in the
+south strip, repair hold first on the routed wires and halve the pitch of the
+M5 straps. Run top-11 meets setup and hold after the tree for the first time,
+but its route leaves 59 markers at the east end of the row channel above
+partition 3, and the router's mending there makes the fills into partition 5
+766.6 ps late ([runs/top-8.rst](runs/top-8.rst)).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.9 ps) | bank-4, whole run at 920816f |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | setup -248.9 ps (SS, 390 endpoints, line requests into partition 1), hold -36.9 ps (FF, 60 endpoints, arbiter queues) in every mode; the scan modes missed hold by 758.6 ps on run top-5 | top-7, 3084d85 |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | top-7: setup -248.9 ps (SS, 390 endpoints, line requests into partition 1), hold -36.9 ps (FF, 60 endpoints); top-11: setup -772.5 ps (SS, fills into partition 5 detoured by the router's mending), output setup -151.6 ps, hold -11.9 ps (FF), shift hold -22.0 ps | top-7 at 3084d85; top-11 at 5375382, `--only` at 499c9c5 |
 | core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -265.2 ps (SS), hold -20.7 ps (FF); shift and capture: hold -34.9 ps (SS) | top-7, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, top-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, top-6 whole run |
@@ -56,9 +59,9 @@ read the figures below.
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
 | static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4 |
 | clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
-| top: detailed-route violations | 0 | 70 (44 shorts), 67 of them in the row channel above partition 2 | top-7, 3084d85 |
-| top: LVS | clean | 37 shorts between signal nets, none to a supply | top-7 |
-| top: static IR drop, workload | <= 1.6% | 3.24% VDD, 4.08% VSS, worst in the south strip (8.05% and 6.66% on run top-5) | top-7 |
+| top: detailed-route violations | 0 | top-7: 70 (44 shorts), 67 of them in the row channel above partition 2; top-11: 59 (36 shorts), 58 of them at the east end of the row channels above partitions 3 and 1 | top-7, top-11 |
+| top: LVS | clean | 37 shorts (top-7), 33 shorts (top-11) between signal nets, none to a supply | top-7, top-11 |
+| top: static IR drop, workload | <= 1.6% | top-7: 3.24% VDD, 4.08% VSS in the south strip; top-11, with M5 straps every 5.4 um: 2.41% VDD, 3.00% VSS at a cluster of clock buffers in the fill band | top-7, top-11 |
 | top: static IR drop, scan shift | <= 1.6% | 0.94% VDD, 1.01% VSS (`make top-ir-shift`) | top-7 |
 | top: sign-off, whole run in every mode | pass | 17 pass; mutants, routing, IR, DRC, LVS, slack, clocks, electrical and levels open | top-6, whole run at ea93c8d |
 
@@ -97,15 +100,17 @@ timing, clock arrivals, the SLVT share and static IR in scan shift at both
 levels, each shown to fail on a bad input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-detailed route (70 violations on run top-7, 67 of them where partition 0's
-line-beat repeaters crowd one row channel), and with it LVS (37 shorts),
-routing and DRC; the top's timing on routed wires (setup -248.9 ps on the
-line requests into the bottom row of partitions, hold -36.9 ps at the fast
-corner) and slew on wires left unbuffered over the partitions; the workload's IR
-drop at the top (3.24% and 4.08% against 1.6%, in the south strip); the
-top's clock tree (the tree builder's, with the registers on port paths up to
-300 ps from the mean, not the planned trunk in the channels); and a whole
-sign-off run of the top on a clean layout.
+detailed route (59 markers on run top-11 at the east end of the row channels
+above partitions 3 and 1, where the repairs leave column 1's broadcast and
+fill repeaters in the notch border), and with it LVS (33 shorts), routing
+and DRC; the top's timing on routed wires (on run top-11 setup -772.5 ps on
+the fills into partition 5 that the router's mending detoured, output setup
+-151.6 ps on `ret_data`, hold -11.9 ps) and slew; the workload's IR drop at
+the top (2.41% and 3.00% against 1.6% on run top-11); the top's clock tree
+(the tree builder's, with the registers on port paths up to 300 ps from the
+mean, not the planned trunk in the channels); and a whole sign-off run of
+the top on a clean layout. The mutant figures now meet their limits at both
+levels (top 26 of 30, bank 30 of 30, `--only` runs at commit 3291f59).
 
 ## Building and testing
 

@@ -77,3 +77,11 @@ run of commit 920816f, so that file is unchanged. Mutant survivors 10 and 23
 of that run were caught afterwards by the testbench's stuck-cell BIST run
 (``test=bist_fault``, commit 3291f59), in an ``--only`` run of the function
 checks: 30 of 30 and 17 of 20.
+
+A third whole run, of commit 499c9c5 (84 minutes on 4 cores), covers
+the testbench's new checks on this layout. Its first try, of commit 008f330,
+failed only in the gate-level runs of ``test=bist_fault``: the sign-off
+command flattens the partition netlist and prefixes the names inside it, so
+the SRAM models planted no fault. With the models matching the partition's
+name and then a path below it, the run ended in SIGNOFF PASS with 27 checks
+passed, the mutants at 30 of 30 and 17 of 20, and the same fifteen figures.

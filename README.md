@@ -21,7 +21,8 @@ strips and channels around them. Its route is nearly closed but not clean.
 The design is not signed off. The bank partition passed a whole sign-off
 run on its final layout (run bank-4, commit 920816f), and again after its
 machine was replaced and both levels were built anew from a clean checkout
-with the same figures (commit b6e70e5). The top has had a whole sign-off run
+with the same figures (commit b6e70e5), and with the testbench's new checks
+(commit 499c9c5). The top has had a whole sign-off run
 in every mode on the layout of run top-6 (commit ea93c8d, 201 minutes): 17
 checks pass, four more (sdc, constrained, exceptions, record) failed only on
 pending rows that it found stale, and nine stay open. Run top-7 (flow of
@@ -53,7 +54,7 @@ partition 3, and the router's mending there makes the fills into partition 5
 | scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-7, `make top-chains` |
 | scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-7, `make netsim` |
 | four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-7, `make netsim` |
-| mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at 3291f59 |
+| mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-4, whole run at 499c9c5 |
 | mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at 3291f59 |
 | DRC, LVS, routing, bank | clean | pass | bank-4 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |

@@ -106,6 +106,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
 move_off_partitions
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -5,9 +5,14 @@ source flow/lsu_top/setup.tcl
 read_top_timing {slow fast}
 read_db $results/route.odb
 set ::clock_tree_built 1
+source $platform/setRC.tcl
+
+# The port budgets count from the register nearest the tree's mean arrival, which the constraints pick when
+# they are read. Read ahead of any parasitics, they picked one about 130 ps late on the layout of run top-11,
+# where this stage had padded ret_data[221] with 7 more hold buffers, so the wires are extracted first.
+extract_allowing_faults $platform/rcx_patterns.rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 

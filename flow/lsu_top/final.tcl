@@ -2,8 +2,6 @@ source flow/lsu_top/setup.tcl
 read_top_timing {slow fast}
 read_db $results/eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # the router's patches go with extraction, so the layout is written first
@@ -24,6 +22,10 @@ write_spef $results/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results/final.spef
 }
+
+# the port budgets' reference register is chosen on the extracted wires
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -226,6 +226,7 @@ foreach port {scan_en test_mode} {
     puts "scan: [llength [tree_buffers $port]] buffers in the tree of $port"
 }
 move_off_partitions
+join_fences
 merge_stacked_repeaters 10
 strengthen_long_drivers 80
 

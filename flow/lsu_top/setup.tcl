@@ -55,6 +55,9 @@ proc move_off_partitions {} {
     }
     set top [[$block getCoreArea] yMax]
     set tracks [partition_tracks $block]
+    dict for {inst x} [column_bus_tracks $block] {
+        if {![dict exists $tracks $inst]} { dict set tracks $inst $x }
+    }
 
     set moved 0
     foreach inst [$block getInsts] {
@@ -140,6 +143,123 @@ proc partition_tracks {block} {
         }
     }
     return $tracks
+}
+
+# x of the track for every repeater of a bus bit that runs along a column of partitions. A bit is the set of
+# nets that buffers and inverters join, and it is taken when all of its partition pins lie on the north or south
+# edges of partitions in a column, within 1 um of one x. That holds for a line request that reaches every bank
+# of the column, and for a fill that climbs past the lower banks. Left where the repairs put them on run top-11,
+# 720 such repeaters stood in the open rows of the notch border beside partitions 3 and 5, their wires turned
+# sideways through the east end of the row channels, and they drove 69 of the 75 nets at the route's markers.
+proc column_bus_tracks {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set edge [expr {$dbu / 2}]
+    set reach [expr {200 * $dbu}]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
+    }
+    set bottom {}
+    set top {}
+    set columned [dict create]
+    foreach partition $partitions {
+        set box [$partition getBBox]
+        if {$bottom eq "" || [$box yMin] < $bottom} { set bottom [$box yMin] }
+        if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+        foreach other $partitions {
+            set other_box [$other getBBox]
+            if {$other ne $partition && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                dict set columned $partition 1
+            }
+        }
+    }
+
+    set tracks [dict create]
+    set seen [dict create]
+    foreach partition [dict keys $columned] {
+        foreach pin [$partition getITerms] {
+            set start [$pin getNet]
+            if {$start eq "NULL" || [dict exists $seen $start] || [$start getSigType] ne "SIGNAL"} continue
+            set nets [list $start]
+            dict set seen $start 1
+            set repeaters {}
+            set xs {}
+            set taken 1
+            for {set next 0} {$next < [llength $nets] && $taken} {incr next} {
+                set net [lindex $nets $next]
+                if {[llength [$net getBTerms]]} {
+                    set taken 0
+                    break
+                }
+                foreach term [$net getITerms] {
+                    set inst [$term getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock]} {
+                        lassign [$term getAvgXY] found x y
+                        set box [$inst getBBox]
+                        if {!$found || ![dict exists $columned $inst]
+                            || ($y < [$box yMax] - $edge && $y > [$box yMin] + $edge)} {
+                            set taken 0
+                            break
+                        }
+                        lappend xs $x
+                        continue
+                    }
+                    if {![regexp {^(BUF|INV)} [$master getName]] || [$inst getGroup] ne "NULL" || [$inst isFixed]
+                        || [lsearch -exact $repeaters $inst] >= 0} continue
+                    lappend repeaters $inst
+                    foreach other [$inst getITerms] {
+                        set other_net [$other getNet]
+                        if {$other_net eq "NULL" || [dict exists $seen $other_net] || [$other_net getSigType] ne "SIGNAL"} continue
+                        dict set seen $other_net 1
+                        lappend nets $other_net
+                    }
+                }
+                if {[llength $repeaters] > 64} { set taken 0 }
+            }
+            if {!$taken || ![llength $xs] || ![llength $repeaters]} continue
+            set low [tcl::mathfunc::min {*}$xs]
+            set high [tcl::mathfunc::max {*}$xs]
+            if {$high - $low > $dbu} continue
+            set track [expr {($low + $high) / 2}]
+            foreach repeater $repeaters {
+                lassign [$repeater getLocation] x y
+                if {$y >= $bottom && $y <= $top && abs($x - $track) <= $reach} {
+                    dict set tracks $repeater $track
+                }
+            }
+        }
+    }
+    return $tracks
+}
+
+# Clock, hold and repair buffers join no fence, and legalization pushed those that the tree builder and the repairs
+# put among a fence's registers out to its ends: on run top-11, 152 leaf buffers (mostly BUFx16f) stood in two strips
+# 3.7 um wide at the ends of the fence of column 1's fill registers, where the static drop was worst. A cell that stands in a fence joins it.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {![llength $groups]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "cells joined to the fence that they stand in: $joined"
 }
 
 # Moved onto its pin's track, a repeater of a partition's bus drives a partition's height of wire or more.

@@ -5,11 +5,12 @@ source flow/lsu_top/setup.tcl
 read_top_timing {slow fast}
 read_db $results/clock_func.odb
 set ::clock_tree_built 1
-read_sdc constraints/lsu_top/shift.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+read_sdc constraints/lsu_top/shift.sdc
+set_propagated_clock [all_clocks]
 
 # Here test_mode opens the clock gates, clk and ring_clk are timed together, and the resets are released
 # on the tester's clock, so removal at the synchronizers is checked too.
@@ -19,6 +20,7 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 repair_timing -hold -hold_margin 10
 
 move_off_partitions
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

@@ -88,6 +88,43 @@ proc delay_clock_root {port target_clock target_patterns cell} {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+
+# The tree builder legalizes its buffers outside every fence, and on run top-12 it left 143 leaf buffers of
+# column 1's fill registers in two strips 3.7 um wide at the ends of their fence, where the static drop was
+# worst. A clock buffer whose loads all lie in one fence goes to their centre and joins that fence.
+set block [ord::get_db_block]
+set fenced 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match clkbuf* [$inst getName]]} continue
+        set group ""
+        set xs {}
+        set ys {}
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach load [[$term getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_group [[$load getInst] getGroup]
+                if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+                    set group NULL
+                    break
+                }
+                set group $load_group
+                lassign [[$load getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$group eq "" || $group eq "NULL"} continue
+        $inst setLocation [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+            [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "clock buffers moved into their loads' fences: $fenced"
+detailed_placement
+
 estimate_parasitics -placement
 even_clock_tree 45
 estimate_parasitics -placement
@@ -103,7 +140,8 @@ report_clock_latency -digits 1
 
 # setup at the slow corner, hold at both
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# The default cap of 20% stopped hold repair at 15,815 buffers on run top-12, 83 ps short
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 move_off_partitions
 join_fences

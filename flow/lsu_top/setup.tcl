@@ -145,16 +145,18 @@ proc partition_tracks {block} {
     return $tracks
 }
 
-# x of the track for every repeater of a bus bit that runs along a column of partitions. A bit is the set of
+# x of the track for every repeater of a bus bit that runs along a column of partitions, however far the
+# repairs left it from there. A bit is the set of
 # nets that buffers and inverters join, and it is taken when all of its partition pins lie on the north or south
 # edges of partitions in a column, within 1 um of one x. That holds for a line request that reaches every bank
 # of the column, and for a fill that climbs past the lower banks. Left where the repairs put them on run top-11,
 # 720 such repeaters stood in the open rows of the notch border beside partitions 3 and 5, their wires turned
 # sideways through the east end of the row channels, and they drove 69 of the 75 nets at the route's markers.
+# Within 200 um of the track on run top-12, the route closed, but the fetches of partition 4 still went by the
+# notch border, 240 um east of their pins, and were 337 ps late.
 proc column_bus_tracks {block} {
     set dbu [$block getDbUnitsPerMicron]
     set edge [expr {$dbu / 2}]
-    set reach [expr {200 * $dbu}]
     set partitions {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
@@ -224,7 +226,7 @@ proc column_bus_tracks {block} {
             set track [expr {($low + $high) / 2}]
             foreach repeater $repeaters {
                 lassign [$repeater getLocation] x y
-                if {$y >= $bottom && $y <= $top && abs($x - $track) <= $reach} {
+                if {$y >= $bottom && $y <= $top} {
                     dict set tracks $repeater $track
                 }
             }

@@ -85,44 +85,21 @@ proc delay_clock_root {port target_clock target_patterns cell} {
 # by BUFx12, -132.4 ps and 15,178), so clusters of 24 stay and the tree is evened out after it is built
 # (-39.8 ps and 10,459 hold cells, registers 612 to 627 ps from the port at the typical corner from the
 # 10th to the 90th percentile).
+# The tree builder legalizes its buffers outside every exclusive fence, and on run top-12 it left 143 leaf
+# buffers of column 1's fill registers in two strips 3.7 um wide at the ends of their fence. Moved back among
+# their registers afterwards (run top-13), they left the tree 90 ps longer. The fences are therefore inclusive
+# while the tree is built, and each buffer that it puts in a fence joins that fence.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    $region setRegionType INCLUSIVE
+}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
-
-# The tree builder legalizes its buffers outside every fence, and on run top-12 it left 143 leaf buffers of
-# column 1's fill registers in two strips 3.7 um wide at the ends of their fence, where the static drop was
-# worst. A clock buffer whose loads all lie in one fence goes to their centre and joins that fence.
-set block [ord::get_db_block]
-set fenced 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match clkbuf* [$inst getName]]} continue
-        set group ""
-        set xs {}
-        set ys {}
-        foreach term [$inst getITerms] {
-            if {![$term isOutputSignal]} continue
-            foreach load [[$term getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                set load_group [[$load getInst] getGroup]
-                if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
-                    set group NULL
-                    break
-                }
-                set group $load_group
-                lassign [[$load getInst] getLocation] x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {$group eq "" || $group eq "NULL"} continue
-        $inst setLocation [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
-            [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-        $group addInst $inst
-        incr fenced
-    }
+join_fences
+foreach region [$block getRegions] {
+    $region setRegionType EXCLUSIVE
 }
-puts "clock buffers moved into their loads' fences: $fenced"
 detailed_placement
 
 estimate_parasitics -placement
@@ -140,6 +117,12 @@ report_clock_latency -digits 1
 
 # setup at the slow corner, hold at both
 repair_timing -setup -setup_margin 10
+
+# Setup repair here sizes cells down for area (14,736 on run top-12). On run top-13 it turned four of the five
+# BUFx6f repeaters of a line request into group 2 into BUFx2 and BUFx3, and on the routed wires 147 such ends
+# then missed setup by up to 235 ps, so the drivers of long nets are made strong again.
+strengthen_long_drivers 80
+
 # The default cap of 20% stopped hold repair at 15,815 buffers on run top-12, 83 ps short
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 

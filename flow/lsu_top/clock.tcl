@@ -85,21 +85,9 @@ proc delay_clock_root {port target_clock target_patterns cell} {
 # by BUFx12, -132.4 ps and 15,178), so clusters of 24 stay and the tree is evened out after it is built
 # (-39.8 ps and 10,459 hold cells, registers 612 to 627 ps from the port at the typical corner from the
 # 10th to the 90th percentile).
-# The tree builder legalizes its buffers outside every exclusive fence, and on run top-12 it left 143 leaf
-# buffers of column 1's fill registers in two strips 3.7 um wide at the ends of their fence. Moved back among
-# their registers afterwards (run top-13), they left the tree 90 ps longer. The fences are therefore inclusive
-# while the tree is built, and each buffer that it puts in a fence joins that fence.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-    $region setRegionType INCLUSIVE
-}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
-join_fences
-foreach region [$block getRegions] {
-    $region setRegionType EXCLUSIVE
-}
 detailed_placement
 
 estimate_parasitics -placement

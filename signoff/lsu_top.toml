@@ -1,4 +1,4 @@
-include = "signoff/lsu_top.limits.toml"
+include = ["signoff/lsu_top.limits.toml", "signoff/lsu_top.bumps.toml"]
 design = "design.json"
 
 # the whole unit is read flat, eight partitions with it, so every tool gets three times its time
@@ -206,51 +206,3 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 registers = ["u_arb.fill_valid", "g_bank_port*.u_fill_valid_stage.*"]
 reason = "the RTL reader names the arbiter's fill-valid register after bit 2 of the one-bit stage array, which the netlists give to the last wire register, so these 24 registers rest on the random runs instead of a pairing by name"
 
-# bump feed points, 50 um apart for each rail on the M9 straps, VSS offset by 25 um in both directions
-[power.sources]
-VDD = [
-    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0],
-    ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 75.0, 25.0],
-    ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0],
-    ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0],
-    ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0],
-    ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0],
-    ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0],
-    ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0],
-    ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0],
-    ["M9", 225.0, 525.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0],
-    ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0], ["M9", 275.0, 525.0],
-    ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
-    ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 325.0, 525.0], ["M9", 375.0, 25.0],
-    ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0],
-    ["M9", 375.0, 375.0], ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 375.0, 525.0], ["M9", 425.0, 25.0], ["M9", 425.0, 75.0],
-    ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0], ["M9", 425.0, 375.0],
-    ["M9", 425.0, 425.0], ["M9", 425.0, 475.0], ["M9", 425.0, 525.0], ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0],
-    ["M9", 475.0, 175.0], ["M9", 525.0, 25.0], ["M9", 525.0, 75.0], ["M9", 525.0, 125.0], ["M9", 525.0, 175.0], ["M9", 575.0, 25.0],
-    ["M9", 575.0, 75.0], ["M9", 575.0, 125.0], ["M9", 575.0, 175.0], ["M9", 625.0, 25.0], ["M9", 625.0, 75.0], ["M9", 625.0, 125.0],
-    ["M9", 625.0, 175.0], ["M9", 675.0, 25.0], ["M9", 675.0, 75.0], ["M9", 675.0, 125.0], ["M9", 675.0, 175.0], ["M9", 725.0, 25.0],
-    ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0], ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0],
-    ["M9", 775.0, 175.0],
-]
-VSS = [
-    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0],
-    ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 100.0, 50.0], ["M9", 100.0, 100.0],
-    ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0],
-    ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0],
-    ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0],
-    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0],
-    ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 250.0, 50.0], ["M9", 250.0, 100.0],
-    ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0], ["M9", 250.0, 350.0], ["M9", 250.0, 400.0],
-    ["M9", 250.0, 450.0], ["M9", 250.0, 500.0], ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0],
-    ["M9", 300.0, 250.0], ["M9", 300.0, 300.0], ["M9", 300.0, 350.0], ["M9", 300.0, 400.0], ["M9", 300.0, 450.0], ["M9", 300.0, 500.0],
-    ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
-    ["M9", 350.0, 350.0], ["M9", 350.0, 400.0], ["M9", 350.0, 450.0], ["M9", 350.0, 500.0], ["M9", 400.0, 50.0], ["M9", 400.0, 100.0],
-    ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0], ["M9", 400.0, 300.0], ["M9", 400.0, 350.0], ["M9", 400.0, 400.0],
-    ["M9", 400.0, 450.0], ["M9", 400.0, 500.0], ["M9", 450.0, 50.0], ["M9", 450.0, 100.0], ["M9", 450.0, 150.0], ["M9", 450.0, 200.0],
-    ["M9", 450.0, 250.0], ["M9", 450.0, 300.0], ["M9", 450.0, 350.0], ["M9", 450.0, 400.0], ["M9", 450.0, 450.0], ["M9", 450.0, 500.0],
-    ["M9", 500.0, 50.0], ["M9", 500.0, 100.0], ["M9", 500.0, 150.0], ["M9", 500.0, 200.0], ["M9", 550.0, 50.0], ["M9", 550.0, 100.0],
-    ["M9", 550.0, 150.0], ["M9", 550.0, 200.0], ["M9", 600.0, 50.0], ["M9", 600.0, 100.0], ["M9", 600.0, 150.0], ["M9", 600.0, 200.0],
-    ["M9", 650.0, 50.0], ["M9", 650.0, 100.0], ["M9", 650.0, 150.0], ["M9", 650.0, 200.0], ["M9", 700.0, 50.0], ["M9", 700.0, 100.0],
-    ["M9", 700.0, 150.0], ["M9", 700.0, 200.0], ["M9", 750.0, 50.0], ["M9", 750.0, 100.0], ["M9", 750.0, 150.0], ["M9", 750.0, 200.0],
-    ["M9", 800.0, 50.0], ["M9", 800.0, 100.0], ["M9", 800.0, 150.0], ["M9", 800.0, 200.0],
-]

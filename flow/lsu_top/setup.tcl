@@ -235,9 +235,10 @@ proc column_bus_tracks {block} {
     return $tracks
 }
 
-# Clock, hold and repair buffers join no fence, and legalization pushed those that the tree builder and the repairs
-# put among a fence's registers out to its ends: on run top-11, 152 leaf buffers (mostly BUFx16f) stood in two strips
-# 3.7 um wide at the ends of the fence of column 1's fill registers, where the static drop was worst. A cell that stands in a fence joins it.
+# Cells that the repairs add join no fence, and legalization would push those that stand among a fence's cells out
+# to its ends, so a cell that stands in a fence joins it (188 after the scan stage's design repair on run top-15).
+# The tree builder legalizes its own buffers: on run top-11, 152 leaf buffers stood in two strips 3.7 um wide at the
+# ends of the fence of column 1's fill registers, and they stand there still.
 proc join_fences {} {
     set block [ord::get_db_block]
     set boxes {}

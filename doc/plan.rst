@@ -785,8 +785,11 @@ Bus routing
 ~~~~~~~~~~~
 
 The top routes signals over the partitions on M7 alone, north and south, and
-routes east and west only in the strips, the channels and the notch border. A
-line-beat bus is 546 wires (valid, half, 512 data, 16 mask and 16 status bits).
+routes east and west only in the strips, the channels and the notch border.
+Every repeater of a bit whose partition pins lie on one track of a column of
+partitions stands on that track, in the channel or strip nearest to where the
+repairs put it, so the bit runs straight up or down the column and turns only
+in the strips. A line-beat bus is 546 wires (valid, half, 512 data, 16 mask and 16 status bits).
 The line request broadcast is 233 wires of line address, mask and word
 indexes, with a valid for each bank and the flush pulse. Each bank adds four
 single wires for credit, reset done, ready and pull. The track counts use the
@@ -840,8 +843,11 @@ banks beside the arbiter.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Bumps for each rail lie on a 50 um pitch over the whole L and feed a mesh on M8
-and M9. M7 straps join the mesh to each partition's M6 straps, which are the
+Bumps for each rail lie on a 50 um pitch over the whole L, VDD from (25, 25) um
+and VSS from (50, 50) um, and feed a mesh on M8 and M9. Each bump is a 16 um pad
+over the three M9 straps of its rail, and the IR analyses feed it there: the
+sign-off configuration lists the points 4 um apart on those straps under each
+pad (``signoff/lsu_top.bumps.toml``, written by ``signoff/bumps.py``). M7 straps join the mesh to each partition's M6 straps, which are the
 partition's supply pins, and to the grid of the strips. Partitions use M1 to
 M6, the top routes signals up to M7, and M8 and M9 carry power only.
 

@@ -33,4 +33,10 @@ top-10        eb87fab     clock      -92.0     -0.11     met          13        
 top-11A       8feede8     placement  -30.2     -0.03     not run      524        \-     324,548         `top-8 <top-8.rst>`__
 top-11B       8feede8+    placement  not read  not read  not run      703        \-     324,548         `top-8 <top-8.rst>`__
 top-11        5375382     final      -766.6    -133      +4.6         11         59     324,548         `top-8 <top-8.rst>`__
+top-12        7e25eba     sign-off   -381.0    -53.9     -0.5         4          0      324,548         `top-12 <top-12.rst>`__
+top-13        a468885     final      -235.2    -30.9     -2.3         0          0      324,548         `top-12 <top-12.rst>`__
+top-14        a468885+    final      -231.7    -30.1     -15.7        0          0      324,548         `top-12 <top-12.rst>`__
+top-15        225cb5c     sign-off   -170.3    -9.1      -28.8        0          0      324,548         `top-12 <top-12.rst>`__
+top-16        225cb5c+    clock      stopped   \-        \-           \-         \-     324,548         `top-12 <top-12.rst>`__
+top-17        225cb5c+    final      -174.2    -9.1      -46.3        0          0      324,548         `top-12 <top-12.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

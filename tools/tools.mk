@@ -21,6 +21,12 @@ EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
 pnr_stage = $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|keeps nothing|names nothing)' $(2)
 
+# $(call extract_stage,DEF,SPEF,LEFS,LOG): parasitics of a routed DEF by OpenROAD's extractor, the one that the
+# sign-off reads; laypnr's own extraction read the top's fast-corner hold 33.8 ps apart from it (README.rst)
+EXTRACT_RUN = openroad -exit -no_splash -threads 1
+extract_stage = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" $(EXTRACT_RUN) flow/extract.tcl > $(4) 2>&1 \
+	|| { tail -n 30 $(4); exit 1; }; grep -q '^extract: wrote' $(4) || { tail -n 30 $(4); exit 1; }
+
 # $(call synth_stage,LOG): a synthesis run, with the environment above
 synth_stage = $(SYNTH_RUN) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 

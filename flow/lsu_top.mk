@@ -24,13 +24,19 @@ TOP_INPUTS_scan := $(TOP_BUILD)/place.odb flow/lsu_top/scan.tcl $(TOP_SCRIPTS) $
 TOP_INPUTS_clock := $(TOP_BUILD)/scan.odb flow/lsu_top/clock.tcl flow/lsu_top/test_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_INPUTS_route := $(TOP_BUILD)/clock.odb flow/lsu_top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_INPUTS_final := $(TOP_BUILD)/eco.odb flow/lsu_top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_repair1 := $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_repair2 := $(TOP_BUILD)/repair1.odb $(TOP_BUILD)/repair1.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS_repair3 := $(TOP_BUILD)/repair2.odb $(TOP_BUILD)/repair2.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_repair1 := REPAIR_IN=eco REPAIR_OUT=repair1
+TOP_STAGE_EXTRA_repair2 := REPAIR_IN=repair1 REPAIR_OUT=repair2
+TOP_STAGE_EXTRA_repair3 := REPAIR_IN=repair2 REPAIR_OUT=repair3 REPAIR_SETUP_MARGIN=10
+TOP_INPUTS_final := $(TOP_BUILD)/repair3.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -40,6 +46,7 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-clock: $(TOP_BUILD)/clock.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-repair: $(TOP_BUILD)/repair3.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -48,7 +55,7 @@ top-gds: $(TOP_BUILD)/final.gds
 # A stage's output therefore depends on its own sum alone, which in turn waits for the stage before.
 $(TOP_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(TOP_INPUTS_$*); echo '$(TOP_STAGE_ENV)'; } > $@.next
+	@{ sha256sum $(TOP_INPUTS_$*); echo '$(TOP_STAGE_ENV)$(if $(TOP_STAGE_EXTRA_$*), $(TOP_STAGE_EXTRA_$*))'; } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v
@@ -58,7 +65,10 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/repair1.sum: $(TOP_BUILD)/eco.spef
+$(TOP_BUILD)/repair2.sum: $(TOP_BUILD)/repair1.spef
+$(TOP_BUILD)/repair3.sum: $(TOP_BUILD)/repair2.spef
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/repair3.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -93,10 +103,37 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/eco.tcl,$(TOP_BUILD)/eco.log)
 	grep -E '^eco:' $(TOP_BUILD)/eco.log
 
-# final layout, netlist and extracted timing
+$(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.odb flow/write_def.tcl
+	export $(TOP_STAGE_ENV) LAYOUT_DB=$< LAYOUT_DEF=$@; $(call pnr_stage,flow/write_def.tcl,$(TOP_BUILD)/eco_def.log)
+
+# parasitics of a repaired layout as the sign-off extracts them
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.def flow/extract.tcl
+	export $(TOP_STAGE_ENV); $(call extract_stage,$<,$@,$(TOP_BANK_LEF),$(TOP_BUILD)/$*_extract.log)
+
+# three rounds of repair on those parasitics: hold, setup by sizing, and the route of what changed; the
+# last aims setup 10 ps clear
+$(TOP_BUILD)/repair1.odb: $(TOP_BUILD)/repair1.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair1); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair1.log)
+	grep -E '^repair:' $(TOP_BUILD)/repair1.log
+
+$(TOP_BUILD)/repair2.odb: $(TOP_BUILD)/repair2.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair2); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair2.log)
+	grep -E '^repair:' $(TOP_BUILD)/repair2.log
+
+$(TOP_BUILD)/repair3.odb: $(TOP_BUILD)/repair3.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair3); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair3.log)
+	grep -E '^repair:' $(TOP_BUILD)/repair3.log
+
+$(TOP_BUILD)/repair1.def: $(TOP_BUILD)/repair1.odb ;
+$(TOP_BUILD)/repair2.def: $(TOP_BUILD)/repair2.odb ;
+$(TOP_BUILD)/repair3.def: $(TOP_BUILD)/repair3.odb ;
+
+# final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
-	grep -E '^(worst slack|tns|extraction refused)' $(TOP_BUILD)/final.log
+	export $(TOP_STAGE_ENV); $(call extract_stage,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef,$(TOP_BANK_LEF),$(TOP_BUILD)/final_extract.log)
+	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/report.tcl,$(TOP_BUILD)/report.log)
+	grep -E '^(worst slack|tns)' $(TOP_BUILD)/report.log
 
 $(TOP_BUILD)/final.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def ;
 

@@ -1,0 +1,81 @@
+# A round of repair on the parasitics of the sign-off's extractor (flow/extract.tcl), between the repair on
+# the router's own extraction and the final layout: hold, then setup by sizing and threshold swaps alone, then
+# one route of what changed. env REPAIR_IN and REPAIR_OUT name the layouts before and after.
+# On the layout of run top-15 the router's extraction read hold at the fast corner 5.0 ps clear and this one
+# 28.8 ps short (862 line-beat ends of partition 5, whose merge registers the tree clocks about 70 ps after
+# column 0's), and setup at the slow corner -155.8 ps against -170.3 ps.
+source flow/lsu_top/setup.tcl
+read_top_timing {slow fast}
+set in $::env(REPAIR_IN)
+set out $::env(REPAIR_OUT)
+read_db $results/$in.odb
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count 8
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/$in.spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc report_slacks {when} {
+    foreach corner {slow fast} {
+        puts "repair: $when, corner $corner"
+        report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+    }
+    report_tns -digits 1
+    report_tns -min -digits 1
+}
+report_slacks "before"
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+
+# The fences have done their work in placement, and here they would keep hold cells off the registers that
+# need them: with the fences in place the repair found no room for more in column 1's line-beat fence (83%
+# full) and stopped 14.6 ps short on the layout of run top-15. The fillers go too, and come back after the route.
+set block [ord::get_db_block]
+set lifted 0
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr lifted
+}
+puts "repair: $lifted fences lifted"
+remove_fillers
+follow_edits
+
+# Hold a little clear of zero, as this extraction reads what the sign-off reads; setup without new buffers,
+# whose wires the route could not place near their loads. The last round aims setup clear by
+# REPAIR_SETUP_MARGIN: the route of what a round changes moves the long line-beat paths into column 1's merge
+# registers by several picoseconds (a third round aimed at zero went from -3.6 to -10.0 ps on run top-18).
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0}]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 30
+repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
+report_slacks "after the repairs, changed nets estimated"
+
+set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
+puts "repair: route $result"
+set left [mend_route]
+puts "repair: $left router markers left"
+
+# fill as in the route stage
+set fill_cells {}
+foreach flavour $threshold_flavours {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_supplies 1
+drt::check_drc -output_file $results/${out}_drc.rpt
+check_placement -verbose
+
+write_db $results/$out.odb
+write_def $results/$out.def

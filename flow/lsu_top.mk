@@ -24,13 +24,22 @@ TOP_INPUTS_scan := $(TOP_BUILD)/place.odb flow/lsu_top/scan.tcl $(TOP_SCRIPTS) $
 TOP_INPUTS_clock := $(TOP_BUILD)/scan.odb flow/lsu_top/clock.tcl flow/lsu_top/test_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_INPUTS_route := $(TOP_BUILD)/clock.odb flow/lsu_top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_INPUTS_repair1 := $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_INPUTS_repair2 := $(TOP_BUILD)/repair1.odb $(TOP_BUILD)/repair1.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_INPUTS_repair3 := $(TOP_BUILD)/repair2.odb $(TOP_BUILD)/repair2.spef flow/lsu_top/repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
-TOP_STAGE_EXTRA_repair1 := REPAIR_IN=eco REPAIR_OUT=repair1
-TOP_STAGE_EXTRA_repair2 := REPAIR_IN=repair1 REPAIR_OUT=repair2
-TOP_STAGE_EXTRA_repair3 := REPAIR_IN=repair2 REPAIR_OUT=repair3 REPAIR_SETUP_MARGIN=10
-TOP_INPUTS_final := $(TOP_BUILD)/repair3.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+# Rounds of repair on the extracted parasitics, each a stage of its own on the layout of the round before.
+# The route of what a round changes moves the long line-beat paths into column 1's merge registers by
+# several picoseconds: on run top-18 a third round aimed at zero read -3.6 ps before it and -10.0 after, and
+# aimed 10 ps clear it left one end at -16.0 ps, which the rounds after it take up with few changes.
+TOP_REPAIR_ROUNDS := 1 2 3 4 5
+TOP_REPAIR_MARGIN_3 := 10
+top_repair_in = $(if $(filter 1,$(1)),eco,repair$(word $(1),0 1 2 3 4 5 6 7 8))
+define top_repair_round
+TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))
+endef
+$(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_round,$(round))))
+TOP_REPAIR_LAST := repair$(lastword $(TOP_REPAIR_ROUNDS))
+
+TOP_STAGE_EXTRA_final := REPAIR_LAST=$(TOP_REPAIR_LAST)
+TOP_INPUTS_final := $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
@@ -46,7 +55,7 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-clock: $(TOP_BUILD)/clock.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-repair: $(TOP_BUILD)/repair3.odb
+top-repair: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -65,10 +74,7 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/repair1.sum: $(TOP_BUILD)/eco.spef
-$(TOP_BUILD)/repair2.sum: $(TOP_BUILD)/repair1.spef
-$(TOP_BUILD)/repair3.sum: $(TOP_BUILD)/repair2.spef
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/repair3.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -110,27 +116,20 @@ $(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.odb flow/write_def.tcl
 $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.def flow/extract.tcl
 	export $(TOP_STAGE_ENV); $(call extract_stage,$<,$@,$(TOP_BANK_LEF),$(TOP_BUILD)/$*_extract.log)
 
-# three rounds of repair on those parasitics: hold, setup by sizing, and the route of what changed; the
-# last aims setup 10 ps clear
-$(TOP_BUILD)/repair1.odb: $(TOP_BUILD)/repair1.sum
-	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair1); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair1.log)
-	grep -E '^repair:' $(TOP_BUILD)/repair1.log
+# rounds of repair on those parasitics (TOP_REPAIR_ROUNDS): hold, setup by sizing, and the route of what changed
+define top_repair_rules
+$$(TOP_BUILD)/repair$(1).sum: $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef
+$$(TOP_BUILD)/repair$(1).odb: $$(TOP_BUILD)/repair$(1).sum
+	export $$(TOP_STAGE_ENV) $$(TOP_STAGE_EXTRA_repair$(1)); $$(call pnr_stage,flow/lsu_top/repair.tcl,$$(TOP_BUILD)/repair$(1).log)
+	grep -E '^repair:' $$(TOP_BUILD)/repair$(1).log
+$$(TOP_BUILD)/repair$(1).def: $$(TOP_BUILD)/repair$(1).odb ;
+endef
+$(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_rules,$(round))))
 
-$(TOP_BUILD)/repair2.odb: $(TOP_BUILD)/repair2.sum
-	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair2); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair2.log)
-	grep -E '^repair:' $(TOP_BUILD)/repair2.log
-
-$(TOP_BUILD)/repair3.odb: $(TOP_BUILD)/repair3.sum
-	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_repair3); $(call pnr_stage,flow/lsu_top/repair.tcl,$(TOP_BUILD)/repair3.log)
-	grep -E '^repair:' $(TOP_BUILD)/repair3.log
-
-$(TOP_BUILD)/repair1.def: $(TOP_BUILD)/repair1.odb ;
-$(TOP_BUILD)/repair2.def: $(TOP_BUILD)/repair2.odb ;
-$(TOP_BUILD)/repair3.def: $(TOP_BUILD)/repair3.odb ;
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum
-	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_final); $(call pnr_stage,flow/lsu_top/final.tcl,$(TOP_BUILD)/final.log)
 	export $(TOP_STAGE_ENV); $(call extract_stage,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef,$(TOP_BANK_LEF),$(TOP_BUILD)/final_extract.log)
 	export $(TOP_STAGE_ENV); $(call pnr_stage,flow/lsu_top/report.tcl,$(TOP_BUILD)/report.log)
 	grep -E '^(worst slack|tns)' $(TOP_BUILD)/report.log

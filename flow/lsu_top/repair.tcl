@@ -51,9 +51,8 @@ remove_fillers
 follow_edits
 
 # Hold a little clear of zero, as this extraction reads what the sign-off reads; setup without new buffers,
-# whose wires the route could not place near their loads. The last round aims setup clear by
-# REPAIR_SETUP_MARGIN: the route of what a round changes moves the long line-beat paths into column 1's merge
-# registers by several picoseconds (a third round aimed at zero went from -3.6 to -10.0 ps on run top-18).
+# whose wires the route could not place near their loads. A round may aim setup clear by REPAIR_SETUP_MARGIN
+# (the rounds' schedule is in flow/lsu_top.mk).
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0}]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 30
 repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}

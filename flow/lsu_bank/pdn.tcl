@@ -22,10 +22,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # that cross it.
 define_pdn_grid -name tag -macro -cells fakeram7_64x28 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.096 -pitch 1.35 -offset 1.0
-# One row of cuts: the macros' supply bars on M4 are 96 nm tall, and two rows filled them with a via whose
-# M4 was 96 nm tall too, an even multiple of the layer's minimum width (M4.W.3). The top's whole sign-off run
-# on run top-15 found 751 such markers, all on the tag macros of its partitions.
-add_pdn_connect -grid tag -layers {M4 M5} -max_rows 1
+# The macros' supply bars on M4 are 96 nm tall, and the via rule for wide straps filled them with a via
+# whose M4 was 96 nm tall too, an even multiple of the layer's minimum width (M4.W.3): the top's whole
+# sign-off runs on runs top-15 and top-18 found 751 and 641 such markers, all on the tag macros of its
+# partitions. With that rule barred the tag straps land on the bars with three-cut vias whose M4 is 24 nm.
+add_pdn_connect -grid tag -layers {M4 M5} -dont_use_vias {M5_M4widePWR.*}
 add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen

@@ -114,7 +114,10 @@ drop of 1.3% there. The tag straps are 0.216 um wide, a VDD and VSS pair
 so the pins are still reached on M4 from the west. Each crosses all
 eight M4 bars of its rail, and the M6 strap of its rail that passes over
 the macro feeds it. They take up about half of the M5 tracks over the
-tag column, where signal wires need about 8% of them.
+tag column, where signal wires need about 8% of them. A strap lands on a
+bar with a via of three cuts whose M4 is 24 nm tall: the bars are 96 nm
+tall, an even multiple of M4's minimum width, and a via as tall as the bar
+breaks rule M4.W.3 where the macro itself is an empty cell in the GDS.
 
 The drop is analysed from the M6 supply pins, each held at the typical
 corner's 0.7 V, to every cell and SRAM, against the partition's share.
@@ -125,7 +128,7 @@ estimates.
 =========================  ==========  ==========  ==============================
 case                       VDD         VSS         worst place
 =========================  ==========  ==========  ==============================
-workload, 1.1 GHz          0.39%       0.38%       the tag macros
+workload, 1.1 GHz          0.46%       0.45%       the tag macros
 scan shift, 100 MHz        0.20%       0.14%       the north-west corner's rows
 =========================  ==========  ==========  ==============================
 

@@ -15,6 +15,7 @@ bank-1        fc4e4c6     placement  +6.6      0         +19 (ideal)  not run   
 bank-2        c056413     placement  +55.7     0         not run      not run    \-     27,201          `bank-2 <bank-2.rst>`__
 bank-3        3dc8474     sign-off   met       0         met          1          0      27,201          `bank-3 <bank-3.rst>`__
 bank-4        c38892a     sign-off   met       0         met          not read   0      27,201          `bank-4 <bank-4.rst>`__
+bank-5        5c684a7     sign-off   met       0         met          not read   0      27,201          `top-18 <top-18.rst>`__
 top-1A        475033d     placement  -1,273    -1,270    not run      1,326,500  \-     315,790         `top-1 <top-1.rst>`__
 top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589  \-     315,790         `top-1 <top-1.rst>`__
 top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__
@@ -39,4 +40,5 @@ top-14        a468885+    final      -231.7    -30.1     -15.7        0         
 top-15        225cb5c     sign-off   -170.3    -9.1      -28.8        0          0      324,548         `top-12 <top-12.rst>`__
 top-16        225cb5c+    clock      stopped   \-        \-           \-         \-     324,548         `top-12 <top-12.rst>`__
 top-17        225cb5c+    final      -174.2    -9.1      -46.3        0          0      324,548         `top-12 <top-12.rst>`__
+top-18        1cd5bd2     sign-off   +1.0      0         +4.1         0          0      324,548         `top-18 <top-18.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -10,58 +10,56 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-15](runs/lsu_top_route.png)
+![routed top, run top-18](runs/lsu_top_route.png)
 
-The routed top of run top-15: eight partitions in the L outline, with the
+The routed top of run top-18: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them. Its route is clean.
 
 ## Targets and results
 
-The design is not signed off. The bank partition passed a whole sign-off
-run on its final layout (run bank-4, commit 920816f), and again after its
-machine was replaced and both levels were built anew from a clean checkout
-with the same figures (commit b6e70e5), and with the testbench's new checks
-(commit 499c9c5). The top's route closed on run top-12, which puts the
-repeaters of the column buses onto their pins' tracks, and a whole sign-off
-run on that layout (commit 7e25eba) passed 22 checks, and LVS and routing
-failed only on their pending rows, which it found stale. Run top-15, whose flow is that of commit 225cb5c and which
-`make top-gds` builds again with the same figures, keeps the route clean,
-cuts the setup miss to a fifth and feeds each bump as a pad in the IR
-analysis ([runs/top-12.rst](runs/top-12.rst)). A whole sign-off run on the
-layout of run top-15 (48 minutes at 14 cores) ends SIGNOFF OPEN: 24 checks
-pass, among them LVS, routing, gate-level simulation, equivalence, crossings
-and the mutants, and everything that fails (slack, electrical, clocks, IR and
-DRC) stands in the pending list.
+The design is not signed off. The bank partition passes whole sign-off runs
+(run bank-4, commit 920816f; run bank-5, commit 5c684a7, whose only change
+is the vias on the tag macros' supply bars). The top's route closed on run
+top-12, and run top-18 (flow of commit 1cd5bd2, [runs/top-18.rst](runs/top-18.rst))
+closes its timing: after the router's own repair, five rounds repair hold and
+setup on the parasitics of the extractor that the sign-off uses and route
+what changed. A whole sign-off run on the final layout of run top-18 (50
+minutes at 12 cores) ends SIGNOFF OPEN: 26 checks pass, among them slack (all
+90 timing items, every mode and corner), DRC, LVS, routing, levels, power,
+gate-level simulation, equivalence, crossings and the mutants, and IR,
+clocks (port skew and clock slew) and electrical (slew) stay open, each in
+the pending list.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.9 ps) | bank-4, whole run at 920816f |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | top-15: setup -170.3 ps (SS, 290 endpoints, 9.1 ns), hold -28.8 ps (FF, 862 endpoints, line-beats of partition 5 into their merge registers); top-12: setup -381.0 ps (SS, 1,130 endpoints), hold -0.5 ps (FF, 1 endpoint) | top-15 at 225cb5c; top-12 whole run at 7e25eba |
-| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -155.8 ps (SS), hold -51.7 ps (FF, L1 fill inputs); shift and capture: hold -32.9 ps (SS), -51.7 ps (FF) | top-15, `make flat-timing` |
+| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.9 ps) | bank-4, whole run at 920816f; bank-5, whole run at 5c684a7 |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 timing items; setup +1.0 ps, hold +4.1 ps); top-15 before the rounds of repair: setup -170.3 ps, hold -28.8 ps | top-18, whole run at 1cd5bd2 |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -52.6 ps (SS, ret_data outputs), hold -61.1 ps (FF, L1 fill inputs); shift and capture: hold -13.0 ps (SS), -61.1 ps (FF) | top-18, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 | testbench `test=workload`, top-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, top-6 whole run |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-15, `make netsim` |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-18, `make netsim` |
 | cells, partition | <= 56,000 | 50,814 synthesized | bank-4, whole run |
 | cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,308 synthesized | top-6 whole run |
 | utilization, partition | 52% | 53.5% synthesized, 60.2% placed | bank-2, c056413 |
-| channels between partitions | <= 10 um | 9.94 um | top-15, `checks/floorplan.py` |
-| SLVT share of cells | <= 28% | 6.0% bank, 9.3% top (routed netlists, fill and decap counted) | bank-4, top-15, `make cell-mix` |
+| channels between partitions | <= 10 um | 9.94 um | top-18, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 6.0% bank, 8.5% top (routed netlists, fill and decap counted; 6.6% and 11.7% of logic cells alone) | bank-5, top-18, `make cell-mix` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a lockup latch at each input | bank-4 |
-| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-15, `make top-chains` |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-4, top-15, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-4, top-15, `make netsim` |
+| scan chains, top | balanced within 5% | 8 chains of 17,263 to 17,272; top segments 1,903 or 1,904 | top-18, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-5, top-18, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels (routed netlists) | bank-5, top-18, `make netsim` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-4, whole run at 499c9c5 |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | top-12 whole run at 7e25eba |
-| DRC, LVS, routing, bank | clean | pass | bank-4 whole run |
-| static IR drop, bank, workload | <= 0.8% | 0.39% VDD, 0.38% VSS | bank-4, c38892a |
-| static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4 |
-| clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, c38892a |
-| top: detailed-route violations | 0 | 0 (sign-off `routing` passes) | top-12 whole run, top-15 |
-| top: LVS | clean | pass | top-12 whole run, top-15 |
-| top: static IR drop, workload | <= 1.6% | 1.90% VDD, 2.59% VSS with each bump fed as a 16 um pad and the partitions at 32.24 mW each, at a cluster of clock buffers in the fill band | top-15 |
-| top: static IR drop, scan shift | <= 1.6% | 0.44% VDD, 0.53% VSS (`make top-ir-shift`) | top-15 |
-| top: sign-off, whole run in every mode | pass | SIGNOFF OPEN: 24 pass; slack, electrical, clocks, IR and DRC open | top-15 whole run (flow of 225cb5c, sign-off configuration of 23b351b) |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | top-12 whole run at 7e25eba; top-18 whole run passes `mutants` |
+| DRC, LVS, routing, bank | clean | pass | bank-4 and bank-5 whole runs |
+| static IR drop, bank, workload | <= 0.8% | 0.455% VDD, 0.447% VSS, at a tag macro (0.39% and 0.38% on bank-4) | bank-5 whole run |
+| static IR drop, bank, scan shift | <= 0.8% | 0.20% VDD, 0.14% VSS (`make bank-ir-shift`) | bank-4, bank-5 |
+| clock slew at registers, bank, TT | <= 60 ps | 30.3 ps worst | bank-4, bank-5 whole runs |
+| top: detailed-route violations | 0 | 0 (sign-off `routing` passes) | top-12, top-15 and top-18 whole runs |
+| top: LVS | clean | pass | top-12, top-15 and top-18 whole runs |
+| top: DRC | no marker that the deck judges | none in the 886 of 4,428 windows checked (751 M4.W.3 on top-15, all on the partitions' tag macros) | top-18, second whole run |
+| top: static IR drop, workload | <= 1.6% | 1.92% VDD, 2.61% VSS with each bump fed as a 16 um pad and the partitions at 32.24 mW each, at a cluster of clock buffers in the fill band | top-18, second whole run |
+| top: static IR drop, scan shift | <= 1.6% | 0.44% VDD, 0.52% VSS (`make top-ir-shift`) | top-18 |
+| top: sign-off, whole run in every mode | pass | SIGNOFF OPEN: 26 pass; electrical, clocks and IR open | top-18, second whole run (flow of 1cd5bd2, bank of 5c684a7) |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -89,25 +87,30 @@ SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, the bank partition to a clean
 whole sign-off run with its chain definitions and its views for the top
 (one corner a session), the top's flow from synthesis to GDS with its chain
-definitions, a clean route and a timing repair on the routed wires, LVS and
-routing of the top, whole sign-off runs of the top in every mode (runs top-6,
-top-12 and top-15), the top's crossings, equivalence and
+definitions, a clean route, the top's timing in every mode and corner on
+the sign-off's extraction (rounds of repair on that extraction after the
+route), LVS, routing and DRC of the top in the windows that the sign-off
+checks, whole sign-off runs of the top in every mode (runs top-6, top-12,
+top-15 and top-18), the top's crossings, equivalence and
 gate-level checks, and the project's own checks: floorplan and scan
 structure, the scan path structure behind the functional false paths,
 netlist simulations of scan shift, BIST through the TAP and reset, flat
 timing, clock arrivals, the SLVT share and static IR in scan shift at both
 levels, each shown to fail on a bad input.
 
-Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-timing on routed wires (on run top-15 setup -170.3 ps at the slow corner and
-hold -28.8 ps at the fast corner, where the flow's own extraction reads the
-worst hold end 5.1 ps clear), flat timing over both levels, slew (998 pins
-over 0.32 ns), the clock tree (the tree builder's, not the planned trunk in
-the channels, with the request stage's port registers up to 68 ps early and
-clock pins up to 103 ps of slew at the typical corner), the workload's IR
-drop at the top (1.90% and 2.59% against 1.6%), and 585 M4 width markers in
-the DRC windows that were checked. The mutant figures meet their limits at
-both levels (top 26 of 30 in the whole run on run top-12, bank 30 of 30).
+Open, each in [signoff/pending](signoff/pending) with its figure (run
+top-18): flat timing over both levels (setup -52.6 ps at the ret_data
+outputs and hold -61.1 ps at the L1 fill inputs, where the port budgets
+count from a register chosen among both levels' registers; the sign-off
+times the top on the partition's views and meets both), slew (857 pins
+over 0.32 ns, up to 0.86 ns, on bus wires that the router detours around
+the full M7 tracks over partition 5), the clock tree (the tree builder's,
+not the planned trunk in the channels, with the request stage's port
+registers up to 66 ps early and clock pins up to 104 ps of slew at the
+typical corner), and the workload's IR drop at the top (1.92% and 2.61%
+against 1.6%, at the leaf clock buffers at the west end of column 1's fill
+fence). The mutant figures meet their limits at both levels (top 26 of 30
+in the whole run on run top-12, bank 30 of 30).
 
 ## Building and testing
 

@@ -4,11 +4,11 @@ top-18: repair on the sign-off's extraction, and the tag macros' vias
 Run top-18 is the flow of commit 1cd5bd2 in ``build/lsu_top``. Its stages
 up to the routed-wire repair are those of run top-15 and came out the same
 (setup -170.3 ps and hold -28.8 ps on the sign-off's extraction before the
-first new round); the rounds of repair after them are new. The whole
-sign-off run on it merged the partitions' GDS of commit e3635e5, and the DRC
-and LVS checks ran again on the GDS of run bank-5 (commit 5c684a7), whose
-LEF and Liberty views are the same byte for byte, so the top's stages did
-not change.
+first new round); the rounds of repair after them are new. The first whole
+sign-off run on it merged the partitions' GDS of commit e3635e5; the DRC and
+LVS checks, and then a second whole run, ran on the GDS with run bank-5
+(commit 5c684a7), whose LEF and Liberty views are the same byte for byte,
+so the top's stages did not change.
 
 Two extractions
 ---------------

@@ -20,3 +20,11 @@ proc repair_routed_wires {rounds setup_margin hold_margin rules route_args} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules -allow_connection_faults] -route_args $route_args
 }
+
+# the instances of the registers (and ports) that the given ports reach, or that reach them, through logic
+proc registers_from_ports {ports} {
+    return [get_fanout -from $ports -endpoints_only -only_cells]
+}
+proc registers_to_ports {ports} {
+    return [get_fanin -to $ports -startpoints_only -only_cells]
+}

@@ -89,6 +89,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
 detailed_placement
+clock_buffers_into_fences
+detailed_placement
 
 estimate_parasitics -placement
 even_clock_tree 45

@@ -334,3 +334,53 @@ proc merge_stacked_repeaters {reach} {
     }
     puts "stacked repeaters taken out: $removed of [llength $names]"
 }
+
+# A tree builder legalizes its buffers clear of the fences, since a fence is closed to cells outside its group.
+# On run top-18 the leaf buffers of the south strip's registers stood in the 20 um gap west of column 1's fill
+# fence (leaf nets up to 77 um across, clock pins up to 103.6 ps of slew at the typical corner), and they
+# were the workload's worst drop (18.3 mV on VSS at 273.6, 29.2 um). A clock buffer whose loads stand mostly in one
+# fence therefore joins that fence at its loads' centre.
+proc clock_buffers_into_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK"} continue
+        set counts [dict create]
+        set loads 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set load [$term getInst]
+            lassign [$term getAvgXY] found x y
+            if {!$found} continue
+            incr loads
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set group [$load getGroup]
+            if {$group ne "NULL"} { dict incr counts [$group getName] }
+        }
+        if {$loads == 0} continue
+        set home ""
+        dict for {name count} $counts {
+            if {2 * $count > $loads} { set home $name }
+        }
+        if {$home eq ""} continue
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            if {[$group getName] eq $home} continue
+            $group removeInst $inst
+        }
+        [$block findGroup $home] addInst $inst
+        set x [expr {round($sum_x / $loads - [$master getWidth] / 2)}]
+        set y [expr {round($sum_y / $loads - [$master getHeight] / 2)}]
+        $inst setLocation $x $y
+        incr joined
+    }
+    puts "clock buffers moved into the fence of their loads: $joined"
+}

@@ -30,10 +30,15 @@ TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(T
 # aimed 10 ps clear it left one end at -16.0 ps, which the rounds after it take up with few changes.
 TOP_REPAIR_ROUNDS := 1 2 3 4 5
 TOP_REPAIR_MARGIN_3 := 10
+# The first rounds also bring the port registers within 35 ps of the clock's mean arrival, 10 ps inside the
+# sign-off's limit (flow/lsu_top/setup.tcl).
+TOP_REPAIR_BALANCE_1 := 35
+TOP_REPAIR_BALANCE_2 := 35
+TOP_REPAIR_BALANCE_3 := 35
 top_repair_in = $(if $(filter 1,$(1)),eco,repair$(word $(1),0 1 2 3 4 5 6 7 8))
 define top_repair_round
 TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)
-TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))
+TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))$(if $(TOP_REPAIR_BALANCE_$(1)), REPAIR_BALANCE=$(TOP_REPAIR_BALANCE_$(1)))
 endef
 $(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_round,$(round))))
 TOP_REPAIR_LAST := repair$(lastword $(TOP_REPAIR_ROUNDS))

@@ -50,6 +50,14 @@ puts "repair: $lifted fences lifted"
 remove_fillers
 follow_edits
 
+# A round may also bring the port registers within REPAIR_BALANCE ps of the clock's mean arrival
+# (flow/lsu_top/setup.tcl); the buffers stand where the hold repair then finds them.
+if {[info exists ::env(REPAIR_BALANCE)]} {
+    set changes [balance_port_registers clk [get_ports -filter "direction == input" {req_* l1_*}] \
+        [get_ports -filter "direction == output" {req_* ret_* l1_*}] $::env(REPAIR_BALANCE) 18 BUFx4_ASAP7_75t_SL]
+    if {$changes} { detailed_placement }
+}
+
 # Hold a little clear of zero, as this extraction reads what the sign-off reads; setup without new buffers,
 # whose wires the route could not place near their loads. A round may aim setup clear by REPAIR_SETUP_MARGIN
 # (the rounds' schedule is in flow/lsu_top.mk).

@@ -384,3 +384,145 @@ proc clock_buffers_into_fences {} {
     }
     puts "clock buffers moved into the fence of their loads: $joined"
 }
+
+# Clock arrival of each register of a clock at one corner, as the port budgets count it: midway between the
+# early and the late arrival of the rising edge (the core's clocks rise at 0), macros and the cells that drive
+# clock nets (gates and dividers) left out. {name {pin arrival in ps}}
+proc register_clock_arrivals {clock corner} {
+    set found [dict create]
+    set pattern [format {\(%s \^\) r ([-0-9.e]+):([-0-9.e]+)} $clock]
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set gate 0
+        foreach term [[sta::sta_to_db_inst $cell] getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set gate 1 }
+        }
+        if {$gate} continue
+        sta::with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+        if {![regexp -- $pattern $text -> early late]} {
+            error "no arrival of $clock at [get_full_name $pin] at the corner $corner"
+        }
+        dict set found [get_full_name $pin] [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    if {![dict size $found]} { error "$clock reaches no register" }
+    return $found
+}
+
+# names of the registers on the paths from and to the clock's ports
+proc port_registers {inputs outputs} {
+    set names [dict create]
+    foreach cell [registers_from_ports $inputs] {
+        dict set names [get_full_name $cell] 1
+    }
+    foreach cell [registers_to_ports $outputs] {
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}
+
+# The sign-off holds the registers on port paths within 5% of the period of the clock's mean arrival at its
+# registers (45.5 ps). On the routed wires of run top-18 at the slow corner the request stage's input registers
+# stood 44 to 66 ps before the mean and the arbiter's L1 registers up to 60 ps before it, where the tree's
+# estimates before the route had read them 16 to 35 ps later. So after the route, on the extracted wires, the
+# port registers of each leaf that stand more than limit ps before the mean get a chain of buffers of their own
+# at their centre, one for every step ps by which the earliest of them misses (at least one). Each buffer takes
+# as much from the paths that these registers start, so no more is added than the limit asks. With the leaf
+# buffers in the fences (run top-19) a few of the arbiter's port registers stood up to 55 ps late; a port
+# register more than limit ps after the mean moves to the nearest leaf within 40 um whose registers stand
+# 10 ps inside the limit on average.
+proc balance_port_registers {clock inputs outputs limit step cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ports [port_registers $inputs $outputs]
+    set arrivals [register_clock_arrivals $clock slow]
+    set sum 0.0
+    dict for {name entry} $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set early [dict create]
+    set late {}
+    set leaf_sum [dict create]
+    set leaf_count [dict create]
+    set lowest 1e9
+    set highest -1e9
+    set count 0
+    dict for {name entry} $arrivals {
+        lassign $entry pin arrival
+        set offset [expr {$arrival - $mean}]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict incr leaf_count $net
+        dict set leaf_sum $net [expr {([dict exists $leaf_sum $net] ? [dict get $leaf_sum $net] : 0.0) + $offset}]
+        if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+        incr count
+        set lowest [expr {min($lowest, $offset)}]
+        set highest [expr {max($highest, $offset)}]
+        if {$offset < -$limit} {
+            dict lappend early $net [list $pin $offset]
+        } elseif {$offset > $limit} {
+            lappend late [list $pin $offset]
+        }
+    }
+
+    # leaves for the late registers: driven by a buffer, under 32 registers, 10 ps inside the limit on average
+    set targets {}
+    dict for {net sinks} $leaf_count {
+        if {abs([dict get $leaf_sum $net] / $sinks) > $limit - 10.0 || $sinks >= 32} continue
+        set db_net [$block findNet $net]
+        if {$db_net eq "NULL"} continue
+        set driver ""
+        foreach term [$db_net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] found x y
+        lappend targets [list $db_net $x $y]
+    }
+    set moved 0
+    foreach entry $late {
+        lassign $entry pin offset
+        set term [sta::sta_to_db_pin $pin]
+        lassign [$term getAvgXY] found x y
+        set best ""
+        set best_distance [expr {40.0 * $dbu}]
+        foreach target $targets {
+            lassign $target db_net tx ty
+            set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+            if {$distance < $best_distance} {
+                set best $db_net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $term disconnect
+        $term connect $best
+        incr moved
+    }
+
+    set added 0
+    set delayed 0
+    dict for {net entries} $early {
+        set sum_x 0.0
+        set sum_y 0.0
+        set first 0.0
+        set pins {}
+        foreach entry $entries {
+            lassign $entry pin offset
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set first [expr {min($first, $offset)}]
+            lappend pins $pin
+        }
+        set size [llength $pins]
+        set buffers [expr {max(1, int(ceil((-$limit - $first) / $step)))}]
+        set location [list [expr {$sum_x / $size / $dbu}] [expr {$sum_y / $size / $dbu}]]
+        for {set i 0} {$i < $buffers} {incr i} {
+            insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name port_delay
+            incr added
+        }
+        incr delayed $size
+    }
+    puts [format "port registers of %s: %d, %.1f to %.1f ps from the mean of %d registers (%.1f ps); %d early ones on %d leaves delayed by %d buffers, %d of %d late ones moved to another leaf" \
+        $clock $count $lowest $highest [dict size $arrivals] $mean $delayed [dict size $early] $added $moved [llength $late]]
+    return [expr {$added + $moved}]
+}

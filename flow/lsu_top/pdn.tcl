@@ -1,6 +1,7 @@
 source flow/lsu_top/setup.tcl
 read_top_timing slow
 read_db $results/floorplan.odb
+source $results/outline.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -18,8 +19,13 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
     -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.8 -offset 1.5
 
-# M7 straps run north over the partitions too, 20 um apart for each rail, about 7% of the M7 tracks
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 5.0
+# M7 straps run north over the partitions too, 20 um apart for each rail, about 7% of the M7 tracks. They
+# stand in VSS and VDD pairs, and a pair crosses the middle of each partition, where the static analysis
+# takes in the partition's current: on run top-18, whose VDD strap passed 0.3 um from the middle and whose
+# VSS strap 10 um from it, the partitions' nodes read 6.6 mV of drop on VDD and 14.8 mV on VSS.
+set partition_middle [expr {$west_strip + $bank_width / 2}]
+set pair_offset [expr {fmod($partition_middle - 0.4, 20.0)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 20.0 -offset $pair_offset
 
 # Mesh under the bumps, 50 um apart for each rail, VDD at 25 um from the origin and VSS 25 um after it.
 # M8 and M9 carry nothing else, and at 0.4 ohm a square single 1.6 um straps (run top-5) dropped 2 to 8% of

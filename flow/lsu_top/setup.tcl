@@ -421,6 +421,30 @@ proc port_registers {inputs outputs} {
     return $names
 }
 
+# The clock net that a leaf hangs from behind buffers and inverters (a clock gate's output, or the port's
+# net), and whether an odd number of inverters stands between: a register may only move between leaves that
+# give the same two answers, or it would take another gate's clock or the other edge.
+proc clock_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^INV} [$master getName]]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^BUF} [$master getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [list [$net getName] $inverted]
+}
+
 # The sign-off holds the registers on port paths within 5% of the period of the clock's mean arrival at its
 # registers (45.5 ps). On the routed wires of run top-18 at the slow corner the request stage's input registers
 # stood 44 to 66 ps before the mean and the arbiter's L1 registers up to 60 ps before it, where the tree's
@@ -430,7 +454,8 @@ proc port_registers {inputs outputs} {
 # as much from the paths that these registers start, so no more is added than the limit asks. With the leaf
 # buffers in the fences (run top-19) a few of the arbiter's port registers stood up to 55 ps late; a port
 # register more than limit ps after the mean moves to the nearest leaf within 40 um whose registers stand
-# 10 ps inside the limit on average.
+# 10 ps inside the limit on average, behind the same clock gate and edge (a first trial let fill registers
+# move onto the leaf of a gated queue clock, and the workload failed on that netlist).
 proc balance_port_registers {clock inputs outputs limit step cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -475,17 +500,19 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         }
         if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
         lassign [$driver getAvgXY] found x y
-        lappend targets [list $db_net $x $y]
+        lappend targets [list $db_net $x $y [clock_source $db_net]]
     }
     set moved 0
     foreach entry $late {
         lassign $entry pin offset
         set term [sta::sta_to_db_pin $pin]
         lassign [$term getAvgXY] found x y
+        set source [clock_source [$term getNet]]
         set best ""
         set best_distance [expr {40.0 * $dbu}]
         foreach target $targets {
-            lassign $target db_net tx ty
+            lassign $target db_net tx ty target_source
+            if {$target_source ne $source} continue
             set distance [expr {abs($tx - $x) + abs($ty - $y)}]
             if {$distance < $best_distance} {
                 set best $db_net

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Writes signoff/lsu_top.bumps.toml, the supply feed points of the top's IR analysis.
 #
-# Each rail has a bump every 50 um over the L, VDD from (25, 25) um and VSS from (50, 50) um, and each bump
-# is a 16 um pad over the three M9 straps of its rail (6 um apart, see flow/lsu_top/pdn.tcl). The analysis
-# takes the points on those straps under the pad, 4 um apart, wherever the straps run.
+# Each rail has a bump every 50 um over the L, VDD from (25, 25) um and VSS from (50, 25) um, so that the
+# rows of both rails alternate along x, and each bump is a 16 um pad over the three M9 straps of its rail
+# (6 um apart, see flow/lsu_top/pdn.tcl). The analysis takes the points on those straps under the pad, 4 um
+# apart, wherever the straps run. With VSS from (50, 50) um (run top-18) the VSS row nearest the south strip
+# lay 13 um north of it, and the strip read up to 18.3 mV on VSS against 13.4 mV on VDD.
 import sys
 
 DIE_WIDTH = 810.432
@@ -30,11 +32,11 @@ def on_strap(x, y):
     return x + 1.0 < NOTCH_X or y <= NOTCH_STRAP_HIGH
 
 
-def points(start):
+def points(start_x, start_y):
     found = []
-    x = start
+    x = start_x
     while x < DIE_WIDTH:
-        y = start
+        y = start_y
         while y < DIE_HEIGHT:
             if inside(x, y):
                 for dx in STRAPS:
@@ -52,9 +54,9 @@ def main():
         "# a 16 um pad for each bump, fed at points 4 um apart on the three M9 straps under it",
         "[power.sources]",
     ]
-    for net, start in (("VDD", 25.0), ("VSS", 50.0)):
+    for net, start_x, start_y in (("VDD", 25.0, 25.0), ("VSS", 50.0, 25.0)):
         lines.append(f"{net} = [")
-        for x, y in points(start):
+        for x, y in points(start_x, start_y):
             lines.append(f'    ["M9", {x:.1f}, {y:.1f}],')
         lines.append("]")
     text = "\n".join(lines) + "\n"

@@ -105,4 +105,4 @@ own-checks: handoff
 	bash tests/checks/scan_paths_faults.sh
 	$(MAKE) bank-ir-shift top-ir-shift
 	$(MAKE) netsim netsim-faults
-	$(MAKE) cell-mix flat-timing clock-report TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef
+	$(MAKE) cell-mix clock-report flat-timing TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef

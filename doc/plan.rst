@@ -844,7 +844,8 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Bumps for each rail lie on a 50 um pitch over the whole L, VDD from (25, 25) um
-and VSS from (50, 50) um, and feed a mesh on M8 and M9. Each bump is a 16 um pad
+and VSS from (50, 25) um, so that rows of both rails alternate along x, and feed
+a mesh on M8 and M9. Each bump is a 16 um pad
 over the three M9 straps of its rail, and the IR analyses feed it there: the
 sign-off configuration lists the points 4 um apart on those straps under each
 pad (``signoff/lsu_top.bumps.toml``, written by ``signoff/bumps.py``). M7 straps join the mesh to each partition's M6 straps, which are the
@@ -856,7 +857,8 @@ layer  top-level straps
 =====  =====================================================================
 M9     three 2 um straps of a rail 6 um apart under each column of bumps
 M8     a 2 um strap of each rail every 12.5 um
-M7     a 0.544 um strap of each rail every 20 um, over the partitions too
+M7     a 0.544 um strap of each rail every 20 um, over the partitions too, in
+       VSS and VDD pairs 0.256 um apart, one pair across each partition's middle
 M6     a 0.576 um strap of each rail every 10.8 um, in the strips and channels
 M5     a 0.12 um strap of each rail every 5.4 um, in the strips and channels
 M1/M2  rails along the rows

@@ -41,4 +41,5 @@ top-15        225cb5c     sign-off   -170.3    -9.1      -28.8        0         
 top-16        225cb5c+    clock      stopped   \-        \-           \-         \-     324,548         `top-12 <top-12.rst>`__
 top-17        225cb5c+    final      -174.2    -9.1      -46.3        0          0      324,548         `top-12 <top-12.rst>`__
 top-18        1cd5bd2     sign-off   +1.0      0         +4.1         0          0      324,548         `top-18 <top-18.rst>`__
+top-19        69196d6     sign-off   +8.7      0         +1.7         0          0      324,548         `top-19 <top-19.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -212,7 +212,7 @@ Not done
 - DRC checks 886 of the top's 4,428 windows and 60 of the bank's 300 in each
   run; the others were not checked.
 - The slew misses and the workload's drop at the fill buses' drivers are
-  open (pending). No trial of this session changed them; the next steps
+  open (pending). The trial layouts above did not close them; the next steps
   read from the paths are a route for the wires from the upper row channel
   to the north strip that does not detour (the widest miss, net42119, takes
   383 um of wire for 150 um of span), repeaters for partition 4's fetch

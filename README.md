@@ -31,7 +31,8 @@ timing items; setup +8.7 ps, hold +1.7 ps), DRC, LVS, routing, levels,
 power, gate-level simulation, equivalence, crossings and the mutants, and
 leaves IR and electrical (slew) open on their pending rows. Its clocks
 check met every item (port skew and clock slew) and failed only on the
-pending row of run top-18, which no longer held; that row is removed. The
+pending row of run top-18, which no longer held; that row is removed, and
+an `--only clocks` run with the new pending list passes 44 of 44. The
 figures below come from commit 69196d6 and the runs named in each row.
 
 | target | limit | measured | run, commit |

@@ -531,6 +531,58 @@ BIST run started and read through the TAP               ``+test=tap``          8
                                                                                cycles
 ======================================================  =====================  ======================
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The top's mutant check catches 26 of 30 mutants and 19 of 20 in control
+logic (run top-19, and an ``--only mutants`` run at commit b4b72c3). Its five
+survivors change no output of ``lsu_top`` under any input sequence that keeps
+to the interface, and no test at the top can catch them. The logic that masks
+each one is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 3
+     - Bank 0's miss queue starts a direct load without ``feed_ready``,
+       ``feed_rows != 0`` and ``!feed_arrived``.
+     - A data fill answers a fetch issued for that entry and sector, and a
+       fetch needs an entry that is looked up, is no out-buffer hit, holds
+       its metadata word and costs sectors. L1 answers every request once and
+       answers nothing from before a reset, and the sector's arrival bit is
+       set only by its fill. The three terms are therefore true whenever the
+       fill matches the fed entry and sector.
+   * - 6
+     - Bank 7's slot stage stores every line-beat with its half bit
+       inverted.
+     - The bank's ``lbeat_half`` reaches only an assertion in the crossbar,
+       which fills its accumulators by the half held in its own schedule.
+       The line-beat's mask and words are selected by the pending flag
+       itself and stay right.
+   * - 12
+     - The BIST controller toggles ``bist_en`` in every cycle of the
+       16-cycle tail instead of holding it, and still clears it at the end.
+     - No BIST operation is issued in the tail, and the last read's compare
+       samples ``bist_en`` in the cycle of the read. Every macro stays
+       disabled whichever port is selected, because the unit is empty and
+       its functional SRAM ports are idle.
+   * - 20
+     - Bank 5's fill unit sets bit 28 of its held metadata word in every
+       cycle without a metadata fill.
+     - The miss queue and the metadata cache read the word only while
+       ``fill_meta`` is high. That is the cycle after the word was loaded,
+       before the bit can be set.
+   * - 102
+     - The arbiter's ``idle`` ignores its fetch queues.
+     - A fetch waits in a queue only for an entry of a load whose last beat
+       has not returned, and the register block's load count is not zero
+       while such a load is in the unit. Both readers of ``idle``, STATUS.idle and the drain of a flush
+       or BIST run, also need that count at zero.
+
 Sizes and margins
 -----------------
 

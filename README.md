@@ -117,9 +117,10 @@ channel to the north strip that the router takes round), the clock tree
 workload's IR drop at the top (1.923% and 2.30% against 1.6%, at the fill
 buses' drivers at the top of the south strip). The mutant figures meet
 their limits at both levels (top 26 of 30 and 19 of 20 in the whole run on
-run top-19, bank 30 of 30); the top's five survivors (a miss queue's direct
+run top-19, bank 30 of 30). The top's five survivors (a miss queue's direct
 load, a slot's pending flag, the BIST enable's wait, a fill metadata bit,
-the arbiter's idle) have no better test yet.
+the arbiter's idle) change no output under the interface's rules, as the
+specification's section on mutant survivors shows.
 
 ## Building and testing
 

@@ -535,10 +535,12 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The top's mutant check catches 26 of 30 mutants and 19 of 20 in control
-logic (run top-19, and an ``--only mutants`` run at commit b4b72c3). Its five
-survivors change no output of ``lsu_top`` under any input sequence that keeps
-to the interface, and no test at the top can catch them. The logic that masks
-each one is given below.
+logic (run top-19, and an ``--only mutants`` run at commit b4b72c3). Each of
+its five survivors was traced through the RTL to logic that masks it under
+every input sequence that keeps to the interface, so no test at the top was
+added for them. In a copy of the RTL with counters added (not kept), all
+eleven bench runs passed and never met the unmasked case of survivors 3, 12
+and 102. The masking logic of each one is given below.
 
 .. list-table::
    :header-rows: 1

@@ -119,8 +119,9 @@ buses' drivers at the top of the south strip). The mutant figures meet
 their limits at both levels (top 26 of 30 and 19 of 20 in the whole run on
 run top-19, bank 30 of 30). The top's five survivors (a miss queue's direct
 load, a slot's pending flag, the BIST enable's wait, a fill metadata bit,
-the arbiter's idle) change no output under the interface's rules, as the
-specification's section on mutant survivors shows.
+the arbiter's idle) were traced through the RTL to logic that masks them
+under the interface's rules (the specification's section on mutant
+survivors), so no test was added for them.
 
 ## Building and testing
 

@@ -12,6 +12,42 @@ set_thread_count 8
 # their layers and routed by slack, and after two rounds the detailed route had 16,000 to 18,000
 # violations, 11,000 of them shorts on M7; without them it had 11,400, 5,700 on M7. The timing of the
 # routed wires is read in the final stage.
+# Long nets get a length limit of 1.2 times their span and 10 um, which the router meets first. Without
+# it, on run top-19, wires from the upper row channel to the north strip went round through a column
+# channel for want of vias into M7 there (net42119: 383 um of wire for 150 um of span, 0.74 ns of slew),
+# and 570 pins missed the slew limit on the routed wires; with it, 168.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limits [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span < 80.0} continue
+    dict lappend limits [expr {int(ceil(($span * 1.2 + 10.0) / 5.0)) * 5}] [$net getName]
+}
+set limited 0
+dict for {length names} $limits {
+    set nets [get_nets -quiet $names]
+    incr limited [llength $nets]
+    set_net_routing -max_length $length $nets
+}
+puts "route: $limited long nets limited in length"
+
 # a small overflow is left to the detailed route, which reports what it cannot mend
 global_route -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
 write_guides $results/route.guide

@@ -61,6 +61,31 @@ if {[info exists ::env(REPAIR_BALANCE)]} {
 # Hold a little clear of zero, as this extraction reads what the sign-off reads; setup without new buffers,
 # whose wires the route could not place near their loads. A round may aim setup clear by REPAIR_SETUP_MARGIN
 # (the rounds' schedule is in flow/lsu_top.mk).
+# A round may first mend the slew limit on the nets that break it at the slow corner, and on those alone,
+# keeping REPAIR_SLEW percent of the limit in hand. A design repair over the whole top also sharpens
+# some 5,000 nets over the partitions, and the route of that many changes fails and is taken back.
+if {[info exists ::env(REPAIR_SLEW)]} {
+    set limit_report $results/${out}_slew_before.rpt
+    report_check_types -max_slew -violators -corner slow -digits 1 > $limit_report
+    set file [open $limit_report]
+    set breaking {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {$net ne ""} { dict set breaking [get_full_name $net] 1 }
+        }
+    }
+    close $file
+    set held {}
+    foreach net [get_nets *] {
+        if {![dict exists $breaking [get_full_name $net]]} { lappend held $net }
+    }
+    set_dont_touch $held
+    repair_design -slew_margin $::env(REPAIR_SLEW)
+    unset_dont_touch $held
+    puts "repair: [dict size $breaking] nets over the slew limit repaired"
+}
+
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0}]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 30
 repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}

@@ -1,16 +1,12 @@
 # Nets over the slew limit at the slow corner, with their driver, span and routed length.
-# env PROBE_DB (a routed .odb), PROBE_SPEF (its parasitics, or "extract" for the router's own extraction),
+# env PROBE_DB (a routed .odb), PROBE_SPEF (its parasitics from flow/extract.tcl),
 # PROBE_OUT (the report and the table are written to PROBE_OUT.rpt and PROBE_OUT.tsv)
 source flow/lsu_top/setup.tcl
 read_top_timing slow
 read_db $::env(PROBE_DB)
 set ::clock_tree_built 1
 source $platform/setRC.tcl
-if {$::env(PROBE_SPEF) eq "extract"} {
-    extract_for_timing $platform/rcx_patterns.rules
-} else {
-    read_spef $::env(PROBE_SPEF)
-}
+read_spef $::env(PROBE_SPEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_thread_count 8

@@ -28,8 +28,3 @@ proc registers_from_ports {ports} {
 proc registers_to_ports {ports} {
     return [get_fanin -to $ports -startpoints_only -only_cells]
 }
-
-# extraction as above that timing and power read at once
-proc extract_for_timing {rules} {
-    extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
-}

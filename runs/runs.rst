@@ -42,4 +42,5 @@ top-16        225cb5c+    clock      stopped   \-        \-           \-        
 top-17        225cb5c+    final      -174.2    -9.1      -46.3        0          0      324,548         `top-12 <top-12.rst>`__
 top-18        1cd5bd2     sign-off   +1.0      0         +4.1         0          0      324,548         `top-18 <top-18.rst>`__
 top-19        69196d6     sign-off   +8.7      0         +1.7         0          0      324,548         `top-19 <top-19.rst>`__
+top-20        5a8121e     sign-off   +10.0     0         +5.0         1          0      324,548         `top-20 <top-20.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -894,6 +894,11 @@ buses apart at 81%, so the merge is margin rather than a condition of routing.
 The south strip carries the fill broadcast and the fetch buses of up to six
 banks beside the arbiter.
 
+Each signal net with a span of 80 um or more is routed within 1.2 times its
+span plus 10 um. Without that limit the router took wires from the upper row
+channel to the north strip round through a column channel, with more than
+twice their span, although M7 over the partition between had room.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -902,19 +902,20 @@ twice their span, although M7 over the partition between had room.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Bumps for each rail lie on a 50 um pitch over the whole L, VDD from (25, 25) um
-and VSS from (50, 25) um, so that rows of both rails alternate along x, and feed
-a mesh on M8 and M9. Each bump is a 16 um pad
-over the three M9 straps of its rail, and the IR analyses feed it there: the
-sign-off configuration lists the points 4 um apart on those straps under each
-pad (``signoff/lsu_top.bumps.toml``, written by ``signoff/bumps.py``). M7 straps join the mesh to each partition's M6 straps, which are the
+The bumps lie on one array of 50 um pitch over the whole L, from (25, 25) um,
+with VDD and VSS alternating along both rows and columns, 127 bumps in all
+(64 VDD, 63 VSS). They feed a mesh on M8 and M9. Each bump is a 16 um pad over
+the six M9 straps of its column and joins the three of its own rail, and the IR
+analyses feed it there: the sign-off configuration lists the points 4 um apart
+on those three straps under each pad (``signoff/lsu_top.bumps.toml``, written
+by ``signoff/bumps.py``). M7 straps join the mesh to each partition's M6 straps, which are the
 partition's supply pins, and to the grid of the strips. Partitions use M1 to
 M6, the top routes signals up to M7, and M8 and M9 carry power only.
 
 =====  =====================================================================
 layer  top-level straps
 =====  =====================================================================
-M9     three 2 um straps of a rail 6 um apart under each column of bumps
+M9     six 2 um straps 3 um apart under each column of bumps, the rails alternating
 M8     a 2 um strap of each rail every 12.5 um
 M7     a 0.544 um strap of each rail every 20 um, over the partitions too, in
        VSS and VDD pairs 0.256 um apart, one pair across each partition's middle

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # Writes signoff/lsu_top.bumps.toml, the supply feed points of the top's IR analysis.
 #
-# Each rail has a bump every 50 um over the L, VDD from (25, 25) um and VSS from (50, 25) um, so that the
-# rows of both rails alternate along x, and each bump is a 16 um pad over the three M9 straps of its rail
-# (6 um apart, see flow/lsu_top/pdn.tcl). The analysis takes the points on those straps under the pad, 4 um
-# apart, wherever the straps run. With VSS from (50, 50) um (run top-18) the VSS row nearest the south strip
-# lay 13 um north of it, and the strip read up to 18.3 mV on VSS against 13.4 mV on VDD.
+# The bumps stand on one 50 um array over the L from (25, 25) um, VDD and VSS alternating along rows and
+# columns. Each bump is a 16 um pad over the six M9 straps of its column, three of each rail 6 um apart
+# (see flow/lsu_top/pdn.tcl), and joins those of its own rail. The analysis takes the points on those
+# three straps under the pad, 4 um apart, wherever the straps run.
 import sys
 
 DIE_WIDTH = 810.432
@@ -13,7 +12,8 @@ DIE_HEIGHT = 537.3
 NOTCH_X = 455.436
 NOTCH_Y = 224.91
 PITCH = 50.0
-STRAPS = (-6.0, 0.0, 6.0)
+START = 25.0
+STRAPS = {"VDD": (-7.5, -1.5, 4.5), "VSS": (-4.5, 1.5, 7.5)}
 ALONG = (-8.0, -4.0, 0.0, 4.0, 8.0)
 STRAP_LOW = 12.0
 STRAP_HIGH = 529.0
@@ -32,19 +32,22 @@ def on_strap(x, y):
     return x + 1.0 < NOTCH_X or y <= NOTCH_STRAP_HIGH
 
 
-def points(start_x, start_y):
+def points(net):
     found = []
-    x = start_x
-    while x < DIE_WIDTH:
-        y = start_y
-        while y < DIE_HEIGHT:
-            if inside(x, y):
-                for dx in STRAPS:
+    column = 0
+    while START + column * PITCH < DIE_WIDTH:
+        x = START + column * PITCH
+        row = 0
+        while START + row * PITCH < DIE_HEIGHT:
+            y = START + row * PITCH
+            rail = "VDD" if (column + row) % 2 == 0 else "VSS"
+            if rail == net and inside(x, y):
+                for dx in STRAPS[net]:
                     for dy in ALONG:
                         if on_strap(x + dx, y + dy):
                             found.append((x + dx, y + dy))
-            y += PITCH
-        x += PITCH
+            row += 1
+        column += 1
     return found
 
 
@@ -54,9 +57,9 @@ def main():
         "# a 16 um pad for each bump, fed at points 4 um apart on the three M9 straps under it",
         "[power.sources]",
     ]
-    for net, start_x, start_y in (("VDD", 25.0, 25.0), ("VSS", 50.0, 25.0)):
+    for net in ("VDD", "VSS"):
         lines.append(f"{net} = [")
-        for x, y in points(start_x, start_y):
+        for x, y in points(net):
             lines.append(f'    ["M9", {x:.1f}, {y:.1f}],')
         lines.append("]")
     text = "\n".join(lines) + "\n"

@@ -89,9 +89,9 @@ if {!$found} {
 set_layer_rc -layer M8 -resistance 8.44656E-03
 set_layer_rc -layer M9 -resistance 8.89465E-03
 
-# Bumps 50 um apart for each rail, VDD from (25, 25) um and VSS from (50, 25) um, wherever the centre
-# falls inside the L (as signoff/bumps.py). Each feeds the M9 straps under a 16 um pad, held at the typical
-# corner's 0.7 V.
+# Bumps on one 50 um array from (25, 25) um, VDD and VSS alternating along rows and columns, wherever the
+# centre falls inside the L (as signoff/bumps.py). Each feeds the M9 straps under a 16 um pad, held at the
+# typical corner's 0.7 V.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -102,11 +102,17 @@ set bump_size 16.0
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set over {}
-foreach {net start_x start_y volts} [list VDD 25.0 25.0 $supply VSS 50.0 25.0 0.0] {
+foreach {net parity volts} [list VDD 0 $supply VSS 1 0.0] {
     set file [open $results/ir_shift_$net.bumps w]
     set bumps 0
-    for {set x $start_x} {$x * $dbu < [$die xMax]} {set x [expr {$x + $pitch}]} {
-        for {set y $start_y} {$y * $dbu < [$die yMax]} {set y [expr {$y + $pitch}]} {
+    for {set column 0} {(25.0 + $column * $pitch) * $dbu < [$die xMax]} {incr column} {
+        for {set row 0} {(25.0 + $row * $pitch) * $dbu < [$die yMax]} {incr row} {
+            if {($column + $row) % 2 != $parity} {
+                continue
+            }
+            set x [expr {25.0 + $column * $pitch}]
+            set y [expr {25.0 + $row * $pitch}]
+
             # inside when a line to the east crosses the outline's north-south edges an odd number of times
             set inside 0
             foreach a $outline b [concat [lrange $outline 1 end] [lrange $outline 0 0]] {

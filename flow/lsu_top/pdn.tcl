@@ -27,15 +27,16 @@ set partition_middle [expr {$west_strip + $bank_width / 2}]
 set pair_offset [expr {fmod($partition_middle - 0.4, 20.0)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 20.0 -offset $pair_offset
 
-# Mesh under the bumps, 50 um apart for each rail, VDD at 25 um from the origin and VSS 25 um after it.
-# M8 and M9 carry nothing else, and at 0.4 ohm a square single 1.6 um straps (run top-5) dropped 2 to 8% of
-# the supply between the bumps and the strips. Straps may be at most 2 um wide there, so M8 has a 2 um strap
-# of each rail every 12.5 um, and M9 three 2 um straps of a rail 6 um apart (6 um of metal) under each
-# column of bumps.
+# Mesh under the bumps. The bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating along
+# both rows and columns, so each column of bumps holds both rails. M8 and M9 carry nothing else, and at
+# 0.4 ohm a square single 1.6 um straps (run top-5) dropped 2 to 8% of the supply between the bumps and the
+# strips. Straps may be at most 2 um wide there, so M8 has a 2 um strap of each rail every 12.5 um, and M9
+# six 2 um straps 3 um apart under each column, the rails alternating, of which a bump's pad joins the three
+# of its own rail.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
-foreach {net centre} {VDD 25.0 VSS 50.0} {
-    foreach shift {-6.0 0.0 6.0} {
-        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$centre + $shift}] -nets $net
+foreach {net shifts} {VDD {-7.5 -1.5 4.5} VSS {-4.5 1.5 7.5}} {
+    foreach shift $shifts {
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {25.0 + $shift}] -nets $net
     }
 }
 

@@ -24,7 +24,7 @@ BENCH_RUNS = \
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module lsu_tb -j 2
 
-.PHONY: bench bench-pending8
+.PHONY: bench bench-pending8 bench-latency
 
 $(BENCH_DIR)/default/Vlsu_tb: $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/default
@@ -54,3 +54,20 @@ bench: $(BENCH_DIR)/default/Vlsu_tb
 bench-pending8: $(BENCH_DIR)/pending8/Vlsu_tb
 	$(BENCH_DIR)/pending8/Vlsu_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/pending8.log 2>&1; \
 	grep '^FIGURE halflines_per_kcycle\|BENCH' $(BENCH_DIR)/pending8.log
+
+# workload at code 2 and fixed in-order L1 latencies, one run at a time
+BENCH_LATENCIES ?= $(shell seq 8 64)
+
+bench-latency: $(BENCH_DIR)/default/Vlsu_tb
+	@mkdir -p $(BENCH_DIR)/latency; \
+	failed=0; \
+	for latency in $(BENCH_LATENCIES); do \
+	  log=$(BENCH_DIR)/latency/l1_latency_$$latency.log; \
+	  $(BENCH_DIR)/default/Vlsu_tb +test=workload +line_code=2 +l1_latency=$$latency \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    result=pass; else result=FAIL; failed=1; fi; \
+	  printf 'l1_latency %-3s %-4s %s\n' $$latency $$result "$$(grep -h '^FIGURE halflines' $$log)"; \
+	done; \
+	exit $$failed

@@ -132,7 +132,9 @@ module lsu_l1_responder
         check_request(l1_req_addr, l1_req_id);
         pending.push_back('{address: l1_req_addr, id: l1_req_id, region: meta_region(l1_req_addr, l1_req_id),
                             due: cycle + $urandom_range(l1_latency_max, l1_latency_min)});
-        if (pending.size() > CREDITS)
+        if (l1_early_credits)
+          owed++;
+        else if (pending.size() > CREDITS)
           fail($sformatf("%0d l1 requests outstanding", pending.size()));
         l1_seen_since_reset = 1'b1;
       end
@@ -160,7 +162,8 @@ module lsu_l1_responder
         l1_rsp_id <= pending[pick].id;
         l1_rsp_data <= memory.read_sector(pending[pick].address);
         pending.delete(pick);
-        owed++;
+        if (!l1_early_credits)
+          owed++;
       end else if (l1_stale_responses && forgotten.size() > 0 && loads_accepted == accepted_at_reset) begin
         // stale answers, to be ignored
         l1_rsp_valid <= 1'b1;

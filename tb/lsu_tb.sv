@@ -412,11 +412,25 @@ module lsu_tb;
     int start_beats;
     int window_beats;
     bit [1023:0] offset;
+    int mode;
+    int latency;
+    int code;
+
+    // latency sweep, in cycles from a request at the L1 port to its response there
+    // the responder drives a response in the cycle after its due edge, hence the one less
+    if ($value$plusargs("l1_latency=%d", latency)) begin
+      l1_latency_min = latency - 1;
+      l1_latency_max = latency - 1;
+      l1_early_credits = 1'b1;
+    end
+    mode = 0;
+    if ($value$plusargs("line_code=%d", code))
+      mode = 10 + code;
 
     first = DATA_BASE[47:11];
     regions = 160;
     for (int r = 0; r < regions; r++)
-      build_region(first + region_t'(r), 1'b1, 0);
+      build_region(first + region_t'(r), 1'b1, mode);
     start_unit();
 
     // warm the metadata

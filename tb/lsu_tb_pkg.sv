@@ -35,6 +35,7 @@ package lsu_tb_pkg;
   int l1_latency_min = 30;
   int l1_latency_max = 30;
   bit l1_in_order = 1'b1;
+  bit l1_early_credits;
   bit l1_hold_credits;
   bit l1_random_hold;
   bit l1_stale_responses;

@@ -152,10 +152,15 @@ M3 are files in ``tests/cases`` and run in ``+test=codes``.
        limit, a region's sectors arrive during its bank's turn, and the
        single-port in-buffer must take their writes while it is read.
      - serious
-     - The schedule queue holds 64 loads, so below 64 cycles of L1 latency a
-       region's sectors have arrived before its turn.
+     - The schedule queue holds 64 loads, which places a line request 122
+       cycles ahead of its first pull. Counting the request, lookup, fetch
+       and fill pipeline and the sharing of the L1 port between neighbouring
+       regions, a region's last sector is written before its turn reads the
+       in-buffer at L1 latencies up to 55 cycles. The workload at code 2 then
+       gives 1,000 half-lines per 1,000 cycles, and 992 at 56 cycles, 984 at
+       57, 977 at 58 and 969 from 59 to 64.
      - ``+test=workload``, with the assertion of one access per cycle on
-       every SRAM
+       every SRAM, and ``make bench-latency``
    * - C1
      - With pulls allowed out of load order, two accumulators cannot cover
        the cycles from a pull to the arrival of its line-beat, so pulls for

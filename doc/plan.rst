@@ -413,11 +413,11 @@ better and the stream's metadata is cached. At 2:1 a line costs two sectors and
 returns two beats, and the L1 port delivers one response per cycle. A bank
 accepts a response in each cycle. When L1 returns sectors in request order for
 the entry being fed, they go straight into the decompressor, and the in-buffer
-is not used. The peak needs an L1 latency below ``L1_CREDITS`` cycles, to keep
-the arbiter from running out of credits, and within the coverage of the
-schedule queues below. It also needs enough pending entries in each bank to
-cover the L1 latency of a region's lines, which sets ``PENDING`` under `Sizes
-and margins`_. A contiguous stream moves to another bank after each region, so
+is not used. The peak needs an L1 latency of at most 55 cycles, which the
+schedule queues below cover. That is below ``L1_CREDITS`` cycles, so credits
+that return with the responses do not limit it. The peak also needs enough
+pending entries in each bank to cover the L1 latency of a region's lines, which
+sets ``PENDING`` under `Sizes and margins`_. A contiguous stream moves to another bank after each region, so
 the banks overlap their fetches. A stream held in one bank stays well below the
 peak.
 
@@ -441,18 +441,51 @@ bank and for wire registers added on the ready or pull path.
 Schedule queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
-At the peak a load of two beats leaves the load queue every two cycles. A full
-queue of 64 loads therefore places a load's line requests about 128 cycles
-ahead of its turn. Its fetches go out in load order at the rate of the return
-and keep that distance. The last load of a region follows its first by about 30
-cycles, so with an L1 latency below 64 cycles all sectors of a region have
-arrived at least 34 cycles before the first line-beat of the region is pulled.
-During its turn a bank then reads the in-buffer or takes sectors straight from
-the fill path, and does not need a read and a write of the in-buffer in one
-cycle. With 32 loads the distance is about 64 cycles, and at L1 latencies above
-about 34 cycles a region's last sectors arrive during its turn, when the
-in-buffer must take writes and reads together and the bank falls below the
-peak. The line queue holds 64 line requests, one for each load of one line.
+At the peak a load of two beats leaves the load queue every two cycles, so a
+full queue of 64 loads holds a load about 128 cycles ahead of its first pull.
+The line request of a load that takes the place of one just pulled is
+registered five cycles after that load's last pull (load pop register,
+``req_ready``, input register, lane stage and line request register). A line
+request therefore leaves the request stage 122 cycles before its first pull.
+
+A region's 16 line requests leave over 30 cycles. A line request reaches the
+bank's fetch register six cycles after it leaves the request stage (wire stage,
+bank port register, tag macros, data macro, the entry's code register and the
+fetch register) and the L1 port three cycles later (arbiter queue, pick
+register, request register). The 32 sector requests of a region alternate at the L1 port with
+those of the neighbouring regions, so the last one leaves about 68 cycles after
+the region's first line request. A response is written to the in-buffer four
+cycles after it is at the L1 port (arbiter response register, two fill stages
+and the bank's port register).
+
+When the turn of a region begins, its first four lines wait in the line-beat
+queue, and the decompressor reads the in-buffer from about five cycles after
+the first pull. Counted from the first pull, the last sector of the region is
+written at -122 + 68 + L + 4 = L - 50 cycles, where L is the L1 latency. The
+write is therefore clear of the turn's reads at latencies up to 55 cycles.
+Above that it takes the in-buffer's port in a cycle in which the decompressor
+needs a read, the pull that follows is a cycle late, and so are the line
+requests of the loads 64 places behind. Every 128 cycles of return then lose
+one cycle for each cycle of latency above 55, up to 59. The latency here is
+counted from the cycle of a request at the L1 port to the cycle of its
+response there. The workload at code 2, with L1 answering in order at a fixed
+latency and returning each credit in the cycle after its request (``make
+bench-latency``), gives the following figures.
+
+=================  ==========================
+L1 latency         ``halflines_per_kcycle``
+=================  ==========================
+8 to 55            1,000
+56                 992
+57                 984
+58                 977
+59 to 64           969
+=================  ==========================
+
+A queue of 32 loads would halve the lead, and a region's last sectors would
+then arrive during its turn, when the in-buffer must take writes and reads
+together. The line queue holds 64 line requests, one for each load of one
+line.
 
 SRAM access budget
 ~~~~~~~~~~~~~~~~~~

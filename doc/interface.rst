@@ -51,8 +51,8 @@ Metadata word
 ~~~~~~~~~~~~~
 
 One 64-bit metadata word covers one region of 16 lines. It is stored at
-byte address ``META_BASE + A[47:11] * 8``, where ``META_BASE`` is a
-register (``META_BASE[2:0]`` reads as zero).
+byte address ``META_BASE + A[47:11] * 8``, taken modulo ``2**48``, where
+``META_BASE`` is a register (``META_BASE[2:0]`` reads as zero).
 
 =============  ===========================================================
 bits           meaning
@@ -147,8 +147,9 @@ cycle. ``req_ready`` does not depend on ``req_valid`` in the same cycle.
 It is low while the core reset or its stretch is in progress, until every
 partition reports that its reset has ended, while ``CONTROL.enable`` is 0,
 while a flush or a BIST run is under way (including its drain), and while
-the schedule queue (64 loads) or the request stage is full. Tags need not
-be unique.
+the schedule queue (64 loads) or the request stage is full. An offered
+load may be withdrawn or changed in any cycle before it is accepted. Tags
+need not be unique.
 
 Return port
 ~~~~~~~~~~~
@@ -219,14 +220,16 @@ write request, 2 read response and 3 write acknowledge.
 
 A packet that is not a request addressed to ``RING_NODE`` leaves on
 ``ring_out`` one cycle after it arrived, unchanged. A request addressed to
-this node is taken off the ring, and its response (kind 2 with the read
-data, or kind 3 with the written data) leaves in the first cycle in which
-no packet is forwarded. The response carries ``RING_NODE`` in its node
-field. While one request is being served, a second
-request to this node is forwarded unchanged, so that it comes back to its
-sender, which sends it again. A register access crosses into the core
-domain by a request and acknowledge handshake with two-stage
-synchronizers on both sides.
+this node is taken off the ring, and its response (kind 2 with the read data,
+or kind 3 with the written data) leaves in the first cycle in which no packet
+is forwarded. The response carries ``RING_NODE`` in its node field and the
+request's address. A write acknowledge carries the data of the request as
+sent, not the register's value after the write. While one request is being
+served, a second request to this node is forwarded unchanged, so that it comes
+back to its sender, which sends it again. A request for this node that arrives
+up to three ring cycles after the previous response leaves may be taken or
+forwarded. A register access crosses into the core domain by a request and
+acknowledge handshake with two-stage synchronizers on both sides.
 
 Registers
 ~~~~~~~~~
@@ -252,11 +255,11 @@ metadata, so a new base needs a flush. STATUS.idle is 1 when no load is in
 the unit, no L1 request is outstanding and no flush or BIST run is under
 way.
 
-A flush lowers ``req_ready``, waits until the unit is idle, clears the
-valid bits of every bank's metadata cache and out-buffer, and raises
-``req_ready`` again. Loads accepted before the flush return normally. A
-flush waits while a BIST run is past its drain, and a BIST run does not
-start its drain until a flush has ended.
+A flush lowers ``req_ready``, waits until the unit is idle, clears the valid
+bits of every bank's metadata cache and out-buffer, and raises ``req_ready``
+again. Loads accepted before the flush return normally. A flush written while
+one is under way is merged with it. A flush waits while a BIST run is past its
+drain, and a BIST run does not start its drain until a flush has ended.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -287,22 +290,23 @@ code        name     data register
 ==========  =======  ======================================================
 
 The BIST register captures ``{fail[63:0], pass, done, busy}`` (bit 0 is
-``busy``). On Update-DR, a 1 in bit 0 starts a run unless one is under way.
-Fail bit ``8b + m`` is macro ``m`` of bank ``b``: 0 to 3 the tag macros of
-ways 0 to 3, 4 the metadata data macro, 5 the in-buffer, 6 and 7 the two
-out-buffer macros. ``done`` and ``pass`` are cleared when a run starts.
-``pass`` is 1 when ``done`` is 1 and no fail bit is set.
+``busy``). ``busy``, like STATUS bit 2, is 1 from the start of a run, its
+drain included, until ``done`` is set. On Update-DR, a 1 in bit 0 starts a run
+unless one is under way. Fail bit ``8b + m`` is macro ``m`` of bank ``b``: 0
+to 3 the tag macros of ways 0 to 3, 4 the metadata data macro, 5 the
+in-buffer, 6 and 7 the two out-buffer macros. ``done`` and ``pass`` are
+cleared when a run starts. ``pass`` is 1 when ``done`` is 1 and no fail bit is
+set.
 
-A run lowers ``req_ready``, waits until the unit is idle, and runs March
-C- (w0, up r0w1, up r1w0, down r0w1, down r1w0, r0) over addresses 0 to
-255 on all 64 macros at once. A macro of 64 words takes part only for
-addresses below 64. The background is all zeros or all ones. The run
-takes 2,560 operations and a tail of 16 core cycles after the drain. It
-then lowers ``bist_en``, and a flush follows eight cycles later, which
-clears every valid bit and raises ``req_ready``. The BIST controller runs
-on ``clk``. The start crosses from ``tck`` as a level, ``busy`` and
-``done`` cross back through synchronizers, and the fail bits are captured
-once ``done`` is seen.
+A run lowers ``req_ready``, waits until the unit is idle, and runs March C-
+(w0, up r0w1, up r1w0, down r0w1, down r1w0, r0) over addresses 0 to 255 on
+all 64 macros at once. A macro of 64 words takes part only for addresses below
+64. The background is all zeros or all ones. After the drain the run takes
+2,560 operations, one a core cycle, and a tail of 16 core cycles. It then
+lowers ``bist_en``, and a flush follows eight cycles later, which clears every
+valid bit and raises ``req_ready``. The BIST controller runs on ``clk``. The
+start crosses from ``tck`` as a level, ``busy`` and ``done`` cross back
+through synchronizers, and the fail bits are captured once ``done`` is seen.
 
 Test ports
 ~~~~~~~~~~
@@ -313,35 +317,37 @@ port               dir    width   description
 ``test_mode``      in     1       held high in the scan modes, low otherwise
 ``scan_en``        in     1       shift enable of every scan flip-flop
 ``scan_in``        in     8       chain inputs
-``scan_out``       out    8       chain outputs, tied low until chains are stitched
+``scan_out``       out    8       chain outputs (in the RTL, 0 unless SCANCFG is
+                                  ``ff``, when they follow ``scan_in``)
 =================  =====  ======  =============================================
 
 Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core reset
-  ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the
-  first edge after ``rst_n`` asserts. A load offered in the cycle in which
-  ``rst_n`` falls is not accepted, whatever ``req_ready`` shows. The reset
-  is stretched inside the unit to 32 cycles, longer than the deepest
-  pipeline, and reaches the top's registers and every partition so that
-  all of them are in reset together. Every queue, credit count,
-  ready count, cache valid bit and out-buffer valid bit is cleared, and
-  outstanding loads and L1 requests are dropped. ``req_ready`` stays low,
-  and the arbiter issues nothing, until every partition reports that its
-  reset has ended. The L1 partner is reset by the same ``rst_n`` and
-  returns nothing for requests issued before the reset. Register values
-  return to their reset values, so ``META_BASE`` must be written again
-  before the first load. A ring access whose handshake was under way is
-  carried out once after the reset ends. A BIST run under way is
-  abandoned, and ``done`` stays clear.
+  ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the first
+  edge after ``rst_n`` asserts. A load offered in the cycle in which ``rst_n``
+  falls is not accepted, whatever ``req_ready`` shows. The reset is stretched
+  inside the unit to 32 cycles from its synchronized release, longer than the
+  deepest pipeline, and reaches the top's registers and every partition so
+  that all of them are in reset together. Every queue, credit count, ready
+  count, cache valid bit and out-buffer valid bit is cleared, and outstanding
+  loads and L1 requests are dropped. ``req_ready`` stays low, and the arbiter
+  issues nothing, until every partition reports that its reset has ended.
+  ``req_ready`` first rises 41 cycles after ``rst_n`` is released, whatever
+  the length of the pulse. The L1 partner is reset by the same ``rst_n`` and
+  returns nothing for requests issued before the reset. Register values return
+  to their reset values, so ``META_BASE`` must be written again before the
+  first load. A ring access that meets a core reset is carried out before the
+  reset, which then clears a written value, or once after the reset ends, or
+  both. A BIST run under way is abandoned, and ``done`` stays clear.
 
 Ring reset
-  The ring node and the ring side of the handshake return to idle. The
-  core side returns to idle when it sees the request fall, so a register
-  write is carried out once or not at all, and its response may be lost.
-  Packets that arrive while the ring reset is asserted are dropped, not
-  forwarded. Core traffic is not affected.
+  The ring node and the ring side of the handshake return to idle. The core
+  side returns to idle when it sees the request fall, so a register write is
+  carried out once or not at all, and its response may be lost. Packets that
+  arrive while the ring reset is asserted, or in the first two ring cycles
+  after its release, are dropped, not forwarded. Core traffic is not affected.
 
 TAP reset
   ``trst_n`` resets the TAP asynchronously, because the TAP is not on a

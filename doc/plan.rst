@@ -237,13 +237,16 @@ last flag marks.
 Lookups take the oldest entry that has not been looked up. The line is first
 compared with every out-buffer line. Out-buffer hits skip the metadata lookup,
 need no metadata word and fetch nothing. Every out-buffer miss takes an
-out-buffer line at its lookup. The line's address is written then and its valid
-bit stays clear until the line is written, so a request for a line that an
-older entry will produce is a hit on that line. Lines are produced in entry
+out-buffer line at its lookup. The line's address is written then and its
+valid bit stays clear until the line is written, so a request for a line that
+an older entry will produce is a hit on that line. Lines are produced in entry
 order, and the younger entry therefore reads the line after the older one has
 written it. The line taken is the next one in round-robin order that no
-allocated entry holds. The replacement search runs in a cycle without a lookup,
-and a lookup that misses waits while no line is ready for it.
+allocated entry holds. It is chosen ahead, when the previous choice is used,
+among the lines that no entry holds at that moment, and a hit on the chosen
+line also moves the choice on to the next. The replacement search runs in a
+cycle without a lookup, and a lookup that misses waits while no line is ready
+for it.
 
 An out-buffer miss then looks up the metadata cache. A metadata miss compares
 its region with every waiting entry. It joins the entry that owns a fetch for
@@ -720,9 +723,9 @@ Core reset
   until all eight ``lreq_rst_done`` are high. The L1 partner is reset by the
   same ``rst_n`` and drops its outstanding requests. The registers return to
   their reset values, and ``META_BASE`` must be written again before loads are
-  sent. The core side of the ring handshake is reset, sees the ring side's
-  request again afterwards and carries it out. A BIST run in progress ends
-  without setting ``done``.
+  sent. The core side of the ring handshake is reset, and a request whose
+  acknowledge has not reached the ring side is carried out after the reset. A
+  BIST run in progress ends without setting ``done``.
 
 Ring reset
   The ring node and the ring side of the handshake return to idle. The core

@@ -90,9 +90,14 @@ module lsu_tb;
     end
   end
 
+  // the jtag driver may hold tck at either level
   initial begin
     #7.3;
-    forever #20 tck = ~tck;
+    forever begin
+      #20;
+      wait (!(tck_held && tck == tck_held_level));
+      tck = ~tck;
+    end
   end
 
   always @(posedge clk)
@@ -1089,6 +1094,55 @@ module lsu_tb;
     push_traffic(first, 16, 40);
     wait_idle();
     check_status_idle();
+    check_bist_start_reset(first);
+  endtask
+
+  // A core reset one tck and 20 core cycles after the update that starts a BIST run meets the start
+  // while it still crosses between the two domains. The run must be abandoned, and the scan of the
+  // next start reads the register as the reset left it.
+  task automatic check_bist_start_reset(region_t first);
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+    longint released;
+    longint started;
+
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    @(posedge tck);
+    wait_cycles(20);
+    if (req_ready !== 1'b0)
+      fail("req_ready high one tck after a BIST start");
+    core_reset(4);
+    released = cycle;
+    while (req_ready !== 1'b1 && cycle - released < 4000)
+      @(posedge clk);
+    $display("core reset during a BIST start: req_ready rose %0d cycles after the release", cycle - released);
+    if (cycle - released > 100)
+      fail($sformatf("req_ready rose %0d cycles after a core reset during a BIST start, expected 100 or fewer",
+                     cycle - released));
+
+    // a later start
+    u_jtag.idle(4);
+    u_jtag.shift_dr(67, 128'h1, out);
+    if (out[2:0] != 3'b000)
+      fail($sformatf("BIST register %017h after a core reset during a start, expected busy, done and pass clear",
+                     out[66:0]));
+    started = cycle;
+    while (req_ready === 1'b1 && cycle - started < 200)
+      @(posedge clk);
+    if (req_ready === 1'b1)
+      fail("a BIST start after a core reset was not taken");
+    u_jtag.idle(60);
+    bist_poll(status, 2);
+    if (status != 67'h6)
+      fail($sformatf("BIST status %017h of the start after a core reset, expected pass", status));
+
+    set_meta_base(META_BASE);
+    push_traffic(first, 16, 20);
+    wait_idle();
+    check_status_idle();
   endtask
 
   // register ring
@@ -1472,6 +1526,7 @@ module lsu_tb;
     first = DATA_BASE[47:11];
     for (int r = 0; r < 16; r++)
       build_region(first + region_t'(r), 1'b1, 1);
+    cycle_limit = 80000;
     start_unit();
 
     // IDCODE after a TAP reset
@@ -1582,7 +1637,85 @@ module lsu_tb;
     push_line({first, 4'd2});
     wait_idle();
     check_status_idle();
+    check_bist_tck_stopped();
     check_scan_all_out(first);
+  endtask
+
+  // IEEE 1149.1 lets tck stop, and the TAP must keep its state. A start acts from the falling edge of
+  // tck in Update-DR, and a run that begins and ends while tck is stopped, low or high, must still
+  // read done and pass afterwards and leave the register ready for the next start.
+  task automatic check_bist_tck_stopped();
+    bit [127:0] out;
+    bit [3:0] captured;
+    longint held;
+
+    u_jtag.shift_ir(IR_BIST, captured);
+
+    // tck held low in Update-DR
+    fork
+      u_jtag.shift_dr(67, 128'h1, out, 400 * period_ns);
+      begin
+        wait (tck_held && tck === 1'b0);
+        held = cycle;
+        if (req_ready !== 1'b1)
+          fail("req_ready low before the falling edge of tck in Update-DR");
+        while (tck_held && req_ready === 1'b1)
+          @(posedge clk);
+        if (req_ready === 1'b1)
+          fail("no BIST run started while tck was held low after its falling edge in Update-DR");
+        else
+          $display("BIST start with tck held low in Update-DR: req_ready fell %0d cycles after the falling edge",
+                   cycle - held);
+      end
+    join
+
+    // tck stopped high during the run
+    // The read shifts three bits, and its update puts fail[0], clear after a passing run, into the start bit.
+    wait_cycles(20);
+    bist_run_tck_stopped(1'b1);
+    u_jtag.shift_dr(3, '0, out);
+    if (out[2:0] != 3'b110)
+      fail($sformatf("BIST register bits 2:0 read %03b on the first read after tck was stopped high, expected 110",
+                     out[2:0]));
+
+    // a TAP reset keeps the outcomes of the two stops apart
+    @(posedge tck);
+    trst_n <= 1'b0;
+    @(posedge tck);
+    trst_n <= 1'b1;
+    repeat (2) @(posedge tck);
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+
+    // tck stopped low during the run
+    u_jtag.shift_dr(67, 128'h1, out);
+    wait_cycles(20);
+    bist_run_tck_stopped(1'b0);
+    u_jtag.shift_dr(67, '0, out);
+    if (out[66:0] != 67'h6)
+      fail($sformatf("BIST register %017h on the first read after tck was stopped low, expected pass",
+                     out[66:0]));
+  endtask
+
+  // A run takes about 2,630 core cycles, so it ends inside the stop of 3,300.
+  task automatic bist_run_tck_stopped(bit level);
+    bit [31:0] value;
+    if (req_ready !== 1'b0)
+      fail($sformatf("no BIST run under way when tck was stopped at %0d", level));
+    fork
+      u_jtag.stop_tck(level, 3300 * period_ns);
+      begin
+        wait (tck_held && tck === level);
+        wait_cycles(2900);
+        if (req_ready !== 1'b1)
+          fail($sformatf("req_ready still low 2,900 cycles into a stop of tck at %0d", level));
+        u_ring.read(REG_STATUS, value);
+        if (value != 32'h9)
+          fail($sformatf("STATUS reads %08h at the end of a BIST run with tck stopped at %0d, expected 00000009",
+                         value, level));
+      end
+    join
+    u_jtag.idle(4);
   endtask
 
   // BIST with stuck cells

@@ -48,6 +48,10 @@ package lsu_tb_pkg;
   int l1_meta_fetches [region_t];
   bit l1_seen_since_reset;
 
+  // tck generator, stopped while tck_held and tck equals tck_held_level
+  bit tck_held;
+  bit tck_held_level;
+
   // errors
   int errors;
   int error_limit = 20;

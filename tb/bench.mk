@@ -17,6 +17,7 @@ BENCH_RUNS = \
 	+test=core_reset \
 	+test=ring \
 	+test=tap \
+	+test=credits_held \
 	+test=cold \
 	+test=bist_fault+fault_row=45+fault_bit=17+fault_macros=u_bank2.u_meta_cache.g_way[2],u_bank4.u_meta_cache.u_data,u_bank5.u_in_buffer,u_bank6.u_out_buffer.u_low,u_bank7.u_out_buffer.u_high \
 	+test=random+seed=1 \

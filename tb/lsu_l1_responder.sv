@@ -183,7 +183,9 @@ module lsu_l1_responder
       end else begin
         hold_cycles = 0;
       end
-      if (owed > 0 && !l1_hold_credits && hold_cycles == 0) begin
+      // In credit_when_empty a credit goes back only while the unit holds none, so the partner
+      // keeps all but one once the traffic stops.
+      if (owed > 0 && !l1_hold_credits && hold_cycles == 0 && !(l1_credit_when_empty && credits > 0)) begin
         l1_req_credit <= 1'b1;
         owed--;
         credits++;

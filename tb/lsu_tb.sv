@@ -297,7 +297,7 @@ module lsu_tb;
     wait_loads(limit);
     start = cycle;
 
-    // STATUS.idle also waits for every L1 credit, which the responder may still be withholding
+    // every withheld L1 credit back, so that the next step starts with all of them
     while ((l1_outstanding > 0 || l1_credits_owed > 0) && cycle - start < limit)
       @(posedge clk);
     if (l1_outstanding > 0)
@@ -1775,6 +1775,84 @@ module lsu_tb;
     check_status_idle();
   endtask
 
+  // L1 partner that keeps its credits
+  // The partner answers every request after five cycles and returns a credit only while the unit
+  // holds none, so it keeps all but one once the traffic stops. Credits held by the partner are
+  // neither a load nor an outstanding request, so the unit must read idle and let a flush and a BIST
+  // run drain. The credits come back at the end.
+  task automatic test_credits_held();
+    region_t first;
+    int lines;
+    bit [1023:0] offset;
+    bit [31:0] value;
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+    longint start;
+
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 16; r++)
+      build_region(first + region_t'(r), 1'b1, 1);
+    start_unit();
+    l1_latency_min = 5;
+    l1_latency_max = 5;
+    l1_credit_when_empty = 1'b1;
+
+    // forty loads of one to four lines
+    for (int i = 0; i < 40; i++) begin
+      lines = 1 + random_below(4);
+      for (int lane = 0; lane < 32; lane++)
+        offset[32*lane +: 32] = 32'(128 * (lane * lines / 32) + 4 * lane);
+      push({first, 11'd0} + addr_t'(128 * random_below(253)), offset, '1);
+    end
+    wait_loads();
+    start = cycle;
+    while (l1_outstanding > 0 && cycle - start < 1000)
+      @(posedge clk);
+    wait_cycles(300);
+    $display("credits held by the L1 partner after the traffic: %0d", l1_credits_owed);
+    if (l1_credits_owed != lsu_pkg::L1_CREDITS - 1)
+      fail($sformatf("the L1 partner holds %0d credits after the traffic, expected %0d", l1_credits_owed,
+                     lsu_pkg::L1_CREDITS - 1));
+
+    // idle
+    u_ring.read(REG_STATUS, value);
+    if (value != 32'h9)
+      fail($sformatf("STATUS reads %08h with %0d credits held by the L1 partner, expected 00000009", value,
+                     l1_credits_owed));
+
+    // flush
+    u_ring.write(REG_CONTROL, 32'h3);
+    start = cycle;
+    do
+      u_ring.read(REG_CONTROL, value);
+    while (value[1] && cycle - start < 5000);
+    if (value != 32'h1)
+      fail($sformatf("CONTROL reads %08h %0d cycles after a flush with credits held by the L1 partner", value,
+                     cycle - start));
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 100)
+      @(posedge clk);
+    if (req_ready !== 1'b1)
+      fail("req_ready low after a flush with credits held by the L1 partner");
+
+    // BIST run
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    u_jtag.idle(60);
+    bist_poll(status, 2);
+    if (status != 67'h6)
+      fail($sformatf("BIST status %017h with credits held by the L1 partner, expected pass", status));
+
+    // credits back
+    l1_credit_when_empty = 1'b0;
+    wait_idle();
+    push_traffic(first, 16, 20);
+    wait_idle();
+    check_status_idle();
+  endtask
+
   // cold streams
   task automatic test_cold();
     region_t first;
@@ -1900,6 +1978,7 @@ module lsu_tb;
       "core_reset": test_core_reset();
       "ring": test_ring();
       "tap": test_tap();
+      "credits_held": test_credits_held();
       "cold": test_cold();
       "bist_fault": test_bist_fault();
       "random": test_random();

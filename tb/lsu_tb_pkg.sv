@@ -36,6 +36,7 @@ package lsu_tb_pkg;
   int l1_latency_max = 30;
   bit l1_in_order = 1'b1;
   bit l1_hold_credits;
+  bit l1_credit_when_empty;
   bit l1_random_hold;
   bit l1_stale_responses;
   bit l1_hold_data;

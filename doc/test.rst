@@ -213,6 +213,43 @@ afterwards. A core reset abandons the run, and ``done`` stays 0. The run
 overwrites every macro, and the unit clears its cache and out-buffer
 valid bits after it.
 
+Testbench runs
+--------------
+
+The RTL testbench drives the TAP at 25 MHz and can hold ``tck`` at either
+level for a set time. The runs below cover the TAP, the BIST start and the
+drain that a BIST run waits for. Times are in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - checks
+   * - ``+test=tap``
+     - IDCODE, BYPASS, SCANCFG and the scan bypass, a run started while
+       loads are pending, and a TAP reset during a run. A start with ``tck``
+       held low for 400 cycles after its falling edge in Update-DR must lower
+       ``req_ready`` during the hold. Runs during which ``tck`` is stopped
+       high, and after a TAP reset low, for 3,300 cycles from 20 cycles after
+       the update must end during the stop with STATUS at 0x9, and the first
+       read after ``tck`` runs again must show ``done`` and ``pass``.
+   * - ``+test=bist_fault``
+     - a run with one cell stuck at 1 in each of five macros, which sets
+       their fail bits alone and clears ``pass``
+   * - ``+test=core_reset``
+     - besides the core resets in traffic, a core reset of 4 cycles one
+       ``tck`` cycle and 20 cycles after the update that starts a run.
+       ``req_ready`` must rise within 100 cycles of the release, the scan of
+       the next start must read ``busy``, ``done`` and ``pass`` as 0, and that
+       start must run and pass.
+   * - ``+test=credits_held``
+     - an L1 partner that answers every request after 5 cycles and returns a
+       credit only while the unit holds none, so that it keeps 63 after 40
+       loads. STATUS must then read 0x9, a flush must end within 5,000 cycles
+       with ``req_ready`` high, and a BIST run must pass. The credits are
+       returned at the end.
+
 Netlist simulations
 -------------------
 

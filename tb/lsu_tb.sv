@@ -90,9 +90,14 @@ module lsu_tb;
     end
   end
 
+  // the jtag driver may hold tck at either level
   initial begin
     #7.3;
-    forever #20 tck = ~tck;
+    forever begin
+      #20;
+      wait (!(tck_held && tck == tck_held_level));
+      tck = ~tck;
+    end
   end
 
   always @(posedge clk)
@@ -292,7 +297,7 @@ module lsu_tb;
     wait_loads(limit);
     start = cycle;
 
-    // STATUS.idle also waits for every L1 credit, which the responder may still be withholding
+    // every withheld L1 credit back, so that the next step starts with all of them
     while ((l1_outstanding > 0 || l1_credits_owed > 0) && cycle - start < limit)
       @(posedge clk);
     if (l1_outstanding > 0)
@@ -1103,6 +1108,55 @@ module lsu_tb;
     push_traffic(first, 16, 40);
     wait_idle();
     check_status_idle();
+    check_bist_start_reset(first);
+  endtask
+
+  // A core reset one tck and 20 core cycles after the update that starts a BIST run meets the start
+  // while it still crosses between the two domains. The run must be abandoned, and the scan of the
+  // next start reads the register as the reset left it.
+  task automatic check_bist_start_reset(region_t first);
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+    longint released;
+    longint started;
+
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    @(posedge tck);
+    wait_cycles(20);
+    if (req_ready !== 1'b0)
+      fail("req_ready high one tck after a BIST start");
+    core_reset(4);
+    released = cycle;
+    while (req_ready !== 1'b1 && cycle - released < 4000)
+      @(posedge clk);
+    $display("core reset during a BIST start: req_ready rose %0d cycles after the release", cycle - released);
+    if (cycle - released > 100)
+      fail($sformatf("req_ready rose %0d cycles after a core reset during a BIST start, expected 100 or fewer",
+                     cycle - released));
+
+    // a later start
+    u_jtag.idle(4);
+    u_jtag.shift_dr(67, 128'h1, out);
+    if (out[2:0] != 3'b000)
+      fail($sformatf("BIST register %017h after a core reset during a start, expected busy, done and pass clear",
+                     out[66:0]));
+    started = cycle;
+    while (req_ready === 1'b1 && cycle - started < 200)
+      @(posedge clk);
+    if (req_ready === 1'b1)
+      fail("a BIST start after a core reset was not taken");
+    u_jtag.idle(60);
+    bist_poll(status, 2);
+    if (status != 67'h6)
+      fail($sformatf("BIST status %017h of the start after a core reset, expected pass", status));
+
+    set_meta_base(META_BASE);
+    push_traffic(first, 16, 20);
+    wait_idle();
+    check_status_idle();
   endtask
 
   // register ring
@@ -1486,6 +1540,7 @@ module lsu_tb;
     first = DATA_BASE[47:11];
     for (int r = 0; r < 16; r++)
       build_region(first + region_t'(r), 1'b1, 1);
+    cycle_limit = 80000;
     start_unit();
 
     // IDCODE after a TAP reset
@@ -1596,7 +1651,85 @@ module lsu_tb;
     push_line({first, 4'd2});
     wait_idle();
     check_status_idle();
+    check_bist_tck_stopped();
     check_scan_all_out(first);
+  endtask
+
+  // IEEE 1149.1 lets tck stop, and the TAP must keep its state. A start acts from the falling edge of
+  // tck in Update-DR, and a run that begins and ends while tck is stopped, low or high, must still
+  // read done and pass afterwards and leave the register ready for the next start.
+  task automatic check_bist_tck_stopped();
+    bit [127:0] out;
+    bit [3:0] captured;
+    longint held;
+
+    u_jtag.shift_ir(IR_BIST, captured);
+
+    // tck held low in Update-DR
+    fork
+      u_jtag.shift_dr(67, 128'h1, out, 400 * period_ns);
+      begin
+        wait (tck_held && tck === 1'b0);
+        held = cycle;
+        if (req_ready !== 1'b1)
+          fail("req_ready low before the falling edge of tck in Update-DR");
+        while (tck_held && req_ready === 1'b1)
+          @(posedge clk);
+        if (req_ready === 1'b1)
+          fail("no BIST run started while tck was held low after its falling edge in Update-DR");
+        else
+          $display("BIST start with tck held low in Update-DR: req_ready fell %0d cycles after the falling edge",
+                   cycle - held);
+      end
+    join
+
+    // tck stopped high during the run
+    // The read shifts three bits, and its update puts fail[0], clear after a passing run, into the start bit.
+    wait_cycles(20);
+    bist_run_tck_stopped(1'b1);
+    u_jtag.shift_dr(3, '0, out);
+    if (out[2:0] != 3'b110)
+      fail($sformatf("BIST register bits 2:0 read %03b on the first read after tck was stopped high, expected 110",
+                     out[2:0]));
+
+    // a TAP reset keeps the outcomes of the two stops apart
+    @(posedge tck);
+    trst_n <= 1'b0;
+    @(posedge tck);
+    trst_n <= 1'b1;
+    repeat (2) @(posedge tck);
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+
+    // tck stopped low during the run
+    u_jtag.shift_dr(67, 128'h1, out);
+    wait_cycles(20);
+    bist_run_tck_stopped(1'b0);
+    u_jtag.shift_dr(67, '0, out);
+    if (out[66:0] != 67'h6)
+      fail($sformatf("BIST register %017h on the first read after tck was stopped low, expected pass",
+                     out[66:0]));
+  endtask
+
+  // A run takes about 2,630 core cycles, so it ends inside the stop of 3,300.
+  task automatic bist_run_tck_stopped(bit level);
+    bit [31:0] value;
+    if (req_ready !== 1'b0)
+      fail($sformatf("no BIST run under way when tck was stopped at %0d", level));
+    fork
+      u_jtag.stop_tck(level, 3300 * period_ns);
+      begin
+        wait (tck_held && tck === level);
+        wait_cycles(2900);
+        if (req_ready !== 1'b1)
+          fail($sformatf("req_ready still low 2,900 cycles into a stop of tck at %0d", level));
+        u_ring.read(REG_STATUS, value);
+        if (value != 32'h9)
+          fail($sformatf("STATUS reads %08h at the end of a BIST run with tck stopped at %0d, expected 00000009",
+                         value, level));
+      end
+    join
+    u_jtag.idle(4);
   endtask
 
   // BIST with stuck cells
@@ -1652,6 +1785,84 @@ module lsu_tb;
     $display("BIST run with cells stuck at 1 in row %0d: status %017h", row, status);
     if (status[66:3] != expected || status[2:0] != 3'b010)
       fail($sformatf("BIST status %017h, expected fail bits %016h with done and without pass", status, expected));
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // L1 partner that keeps its credits
+  // The partner answers every request after five cycles and returns a credit only while the unit
+  // holds none, so it keeps all but one once the traffic stops. Credits held by the partner are
+  // neither a load nor an outstanding request, so the unit must read idle and let a flush and a BIST
+  // run drain. The credits come back at the end.
+  task automatic test_credits_held();
+    region_t first;
+    int lines;
+    bit [1023:0] offset;
+    bit [31:0] value;
+    bit [127:0] out;
+    bit [3:0] captured;
+    bit [66:0] status;
+    longint start;
+
+    first = DATA_BASE[47:11];
+    for (int r = 0; r < 16; r++)
+      build_region(first + region_t'(r), 1'b1, 1);
+    start_unit();
+    l1_latency_min = 5;
+    l1_latency_max = 5;
+    l1_credit_when_empty = 1'b1;
+
+    // forty loads of one to four lines
+    for (int i = 0; i < 40; i++) begin
+      lines = 1 + random_below(4);
+      for (int lane = 0; lane < 32; lane++)
+        offset[32*lane +: 32] = 32'(128 * (lane * lines / 32) + 4 * lane);
+      push({first, 11'd0} + addr_t'(128 * random_below(253)), offset, '1);
+    end
+    wait_loads();
+    start = cycle;
+    while (l1_outstanding > 0 && cycle - start < 1000)
+      @(posedge clk);
+    wait_cycles(300);
+    $display("credits held by the L1 partner after the traffic: %0d", l1_credits_owed);
+    if (l1_credits_owed != lsu_pkg::L1_CREDITS - 1)
+      fail($sformatf("the L1 partner holds %0d credits after the traffic, expected %0d", l1_credits_owed,
+                     lsu_pkg::L1_CREDITS - 1));
+
+    // idle
+    u_ring.read(REG_STATUS, value);
+    if (value != 32'h9)
+      fail($sformatf("STATUS reads %08h with %0d credits held by the L1 partner, expected 00000009", value,
+                     l1_credits_owed));
+
+    // flush
+    u_ring.write(REG_CONTROL, 32'h3);
+    start = cycle;
+    do
+      u_ring.read(REG_CONTROL, value);
+    while (value[1] && cycle - start < 5000);
+    if (value != 32'h1)
+      fail($sformatf("CONTROL reads %08h %0d cycles after a flush with credits held by the L1 partner", value,
+                     cycle - start));
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 100)
+      @(posedge clk);
+    if (req_ready !== 1'b1)
+      fail("req_ready low after a flush with credits held by the L1 partner");
+
+    // BIST run
+    u_jtag.move(1'b0);
+    u_jtag.shift_ir(IR_BIST, captured);
+    u_jtag.shift_dr(67, 128'h1, out);
+    u_jtag.idle(60);
+    bist_poll(status, 2);
+    if (status != 67'h6)
+      fail($sformatf("BIST status %017h with credits held by the L1 partner, expected pass", status));
+
+    // credits back
+    l1_credit_when_empty = 1'b0;
+    wait_idle();
+    push_traffic(first, 16, 20);
     wait_idle();
     check_status_idle();
   endtask
@@ -1781,6 +1992,7 @@ module lsu_tb;
       "core_reset": test_core_reset();
       "ring": test_ring();
       "tap": test_tap();
+      "credits_held": test_credits_held();
       "cold": test_cold();
       "bist_fault": test_bist_fault();
       "random": test_random();

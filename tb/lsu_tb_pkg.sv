@@ -37,6 +37,7 @@ package lsu_tb_pkg;
   bit l1_in_order = 1'b1;
   bit l1_early_credits;
   bit l1_hold_credits;
+  bit l1_credit_when_empty;
   bit l1_random_hold;
   bit l1_stale_responses;
   bit l1_hold_data;
@@ -48,6 +49,10 @@ package lsu_tb_pkg;
   int l1_data_fetches [sector_t];
   int l1_meta_fetches [region_t];
   bit l1_seen_since_reset;
+
+  // tck generator, stopped while tck_held and tck equals tck_held_level
+  bit tck_held;
+  bit tck_held_level;
 
   // errors
   int errors;

@@ -104,8 +104,9 @@ output_pct = [0.0, 40.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+to = ["u_reset.u_reset_sync.*", "u_ring.u_reset_sync.*"]
 modes = ["func", "bist"]
-reason = "each reset asserts asynchronously and is released through its own two-stage synchronizer"
+reason = "each reset clears the two stages of its own reset synchronizer asynchronously, and they release it on their clock"
 
 [[crossing]]
 scheme = "reset"

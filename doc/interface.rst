@@ -250,7 +250,9 @@ addr     name             access  reset     fields
 write applies to later metadata reads, and does not invalidate cached
 metadata, so a new base needs a flush. STATUS.idle is 1 when no load is in
 the unit, no L1 request is outstanding and no flush or BIST run is under
-way.
+way. Credits that the L1 partner has not yet returned do not count, so a
+partner that keeps them delays neither STATUS.idle nor a flush or a BIST
+run.
 
 A flush lowers ``req_ready``, waits until the unit is idle, clears the
 valid bits of every bank's metadata cache and out-buffer, and raises

@@ -704,11 +704,15 @@ TAP reset
 Flush
   A write of ``CONTROL.flush`` lowers ``req_ready``. The flush waits until the
   unit is quiet, which means ``req_ready`` is low, no load is in the unit, the
-  arbiter is idle and every bank credit is back. The request stage then sends
-  one ``lreq_flush`` pulse to all banks, and the flush reads busy for four more
-  cycles. Each bank clears its metadata and out-buffer valid bits, and relies
-  on being idle when the pulse arrives. A flush waits while a BIST run is past
-  its drain.
+  arbiter's fetch queues and request stages are empty and every bank's intake
+  credit is back. L1 credits do not count, because the partner may keep them
+  for as long as it likes. Every L1 request belongs to a load, whose last beat
+  follows the responses to all of its requests, so with no load in the unit no
+  L1 request is outstanding. STATUS.idle leaves out L1 credits in the same
+  way. The request stage then sends one ``lreq_flush`` pulse to all banks, and
+  the flush reads busy for four more cycles. Each bank clears its metadata and
+  out-buffer valid bits, and relies on being idle when the pulse arrives. A
+  flush waits while a BIST run is past its drain.
 
 BIST entry and exit
   A start through the TAP lowers ``req_ready`` and waits until the unit is

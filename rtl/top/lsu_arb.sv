@@ -151,8 +151,9 @@ module lsu_arb #(
     fill_data <= l1_rsp_data;
   end
 
-  assign idle = (&queue_empty) && !pick_valid && !l1_req_valid
-                && (credits == L1_CREDITS[CREDIT_W-1:0]) && !credit_q;
+  // Credits are left out, because the partner may hold them for as long as it likes. A request
+  // still at L1 belongs to a load whose last beat has not returned, and the register block counts those.
+  assign idle = (&queue_empty) && !pick_valid && !l1_req_valid;
 
   // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
   // reset needs three edges (synchronizer, stretch, unit register) to reach this unit.

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/lsu_pkg.sv",
     "rtl/common/lsu_clock_gate.sv",
+    "rtl/common/lsu_reset_clocked.sv",
     "rtl/common/lsu_reset_sync.sv",
     "rtl/common/lsu_sync.sv",
     "rtl/bank/lsu_bank.sv",

@@ -104,16 +104,16 @@ output_pct = [0.0, 40.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-to = ["u_reset.u_reset_sync.*", "u_ring.u_reset_sync.*"]
+to = ["u_reset.u_reset_sync.*", "u_ring.u_reset_sync.*", "u_reset.u_reset_clocked.*", "u_ring.u_reset_clocked.*"]
 modes = ["func", "bist"]
-reason = "each reset clears the two stages of its own reset synchronizer asynchronously, and they release it on their clock"
+reason = "each reset clears the two stages of its own reset synchronizer asynchronously, and they release it on their clock. Their output reaches only the first stage of a second two-stage synchronizer, which takes it on the clock again for every other flip-flop of the domain. The pin also reaches that stage's D input through the test_mode bypass, held off in these modes"
 
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
 to = ["u_tap.u_reset_sync.*"]
 modes = ["func", "bist"]
-reason = "the TAP's two status synchronizers take trst_n through a two-stage synchronizer of their own"
+reason = "the TAP's two status synchronizers take trst_n through a two-stage reset synchronizer of their own, whose output a second two-stage synchronizer takes on tck again"
 
 [[crossing]]
 scheme = "other"

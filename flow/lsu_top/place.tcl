@@ -21,7 +21,7 @@ set fences [list \
     request [list [list 0 $fence_y $crossbar_x $die_height]] {^u_req\.} \
     crossbar [list [list $crossbar_x $fence_y $notch_x $die_height]] {^(u_xbar\.|g_merge\W+\d\W+u_lbeat_stage\W+stage\W+2\W)} \
     arbiter [list [list [expr {$die_width / 2 - 150.0}] 0 [expr {$die_width / 2 + 150.0}] [expr {$south_strip - $band}]]] {^u_arb\.} \
-    test [list [list 0 $south_strip [expr {$west_strip - 8.0}] $north_y]] {^u_(ring|tap|bist|reset\.(u_reset_sync|stretch\w*))\W}]
+    test [list [list 0 $south_strip [expr {$west_strip - 8.0}] $north_y]] {^u_(ring|tap|bist|reset\.(u_reset_sync|u_reset_clocked|stretch\w*))\W}]
 
 # Column registers. The first line-beat register and the line request register of each column of
 # the north leg sit right above the bank pins that they serve (line-beats at 20 to 126 um of the bank's

@@ -135,10 +135,10 @@ module lsu_bank_beat_queue (
   end
 
 `ifndef SYNTHESIS
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  no_overflow: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || (reserved <= 4'd8)));
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  no_overflow: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || (reserved <= 4'd8)));
 `endif
 
 endmodule

@@ -61,10 +61,10 @@ module lsu_bank_in_buffer (
   );
 
 `ifndef SYNTHESIS
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  no_overdraw: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(alloc && ~alloc_ok)));
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  no_overdraw: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(alloc && ~alloc_ok)));
 `endif
 
 endmodule

@@ -603,16 +603,16 @@ module lsu_bank_miss_queue #(
   assign info_word = entry_word[info_entry];
 
 `ifndef SYNTHESIS
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  free_in_order: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(line_done && (info_entry != head))));
-  fetch_ahead: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || (fetch_count <= feed_count)));
-  lanes_present: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(head_take && (head_mask == '0))));
-  one_feed_action: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  free_in_order: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(line_done && (info_entry != head))));
+  fetch_ahead: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || (fetch_count <= feed_count)));
+  lanes_present: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(head_take && (head_mask == '0))));
+  one_feed_action: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1)
     || $onehot0({hit_issue, null_load, direct_load, buffer_issue})));
-  lookup_in_order: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || look_backlog || (look_ptr == tail)));
-  one_commit: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || $onehot0({hit_issue, commit_now, commit_late_q})));
+  lookup_in_order: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || look_backlog || (look_ptr == tail)));
+  one_commit: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || $onehot0({hit_issue, commit_now, commit_late_q})));
 
   // fetches in flight, so that every fill can be matched to the fetch it answers
   logic [PENDING-1:0] meta_flight;
@@ -640,11 +640,11 @@ module lsu_bank_miss_queue #(
     end
   end
 
-  meta_fill_expected: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
+  meta_fill_expected: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1)
     || ~fill_meta || (entry_valid[meta_fill_entry] && meta_flight[meta_fill_entry])));
-  data_fill_expected: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
+  data_fill_expected: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1)
     || ~fill_data || (entry_valid[fill_entry] && data_flight[fill_entry][fill_sector])));
-  data_fill_sector: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
+  data_fill_sector: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1)
     || ~fill_data || (~entry_hit[fill_entry] && ({1'b0, fill_sector} < entry_rows[fill_entry]))));
 `endif
 

@@ -242,13 +242,13 @@ module lsu_bank_out_buffer (
     end
   end
 
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  line_once: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~repeated));
-  single_copy: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || $onehot0({hit_vector, staged_hit})));
-  victim_free: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(allocate && ~victim_ok_q)));
-  victim_unpinned: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(allocate && held[victim_q])));
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  line_once: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~repeated));
+  single_copy: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || $onehot0({hit_vector, staged_hit})));
+  victim_free: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(allocate && ~victim_ok_q)));
+  victim_unpinned: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(allocate && held[victim_q])));
 `endif
 
 endmodule

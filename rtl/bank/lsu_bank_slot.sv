@@ -106,12 +106,12 @@ module lsu_bank_slot #(
   end
 
 `ifndef SYNTHESIS
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  beats_drained: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(line_done && pending0 && pending1)));
-  one_half0: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(dec_valid && read_first)));
-  one_line: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(dec_valid && dec_half && read_second)));
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  beats_drained: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(line_done && pending0 && pending1)));
+  one_half0: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(dec_valid && read_first)));
+  one_line: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(dec_valid && dec_half && read_second)));
 `endif
 
 endmodule

@@ -61,11 +61,11 @@ module lsu_sram_meta (
   end
 
 `ifndef SYNTHESIS
-  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin reset
-  // needs five edges (the top's synchronizer, stretch and two wire registers, then the bank's port
-  // register) to reach the bank's units.
-  one_access: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(write && read)));
-  idle_under_test: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(bist_en && (write || read))));
+  // Checks begin at the eighth edge, because a gate-level run starts from any state and the pin reset
+  // needs seven edges (the top's synchronizer and its clocked copy, stretch and two wire registers,
+  // then the bank's port register) to reach the bank's units.
+  one_access: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(write && read)));
+  idle_under_test: assert property (@(posedge clk) ##7 ((rst_n !== 1'b1) || ~(bist_en && (write || read))));
 `endif
 
 endmodule

@@ -116,7 +116,7 @@ module lsu_arb #(
   // metadata reads get their address from META_BASE and the word index in the field
   assign meta_word = meta_base[47:3] + {8'b0, pick_addr[36:0]};
 
-  // the request port falls quiet at the first edge of a core reset
+  // the request port falls quiet at the third edge of a core reset
   always_ff @(posedge clk) begin
     if (!rst_n || !quick_rst_n) begin
       l1_req_valid <= 1'b0;
@@ -155,11 +155,11 @@ module lsu_arb #(
   // still at L1 belongs to a load whose last beat has not returned, and the register block counts those.
   assign idle = (&queue_empty) && !pick_valid && !l1_req_valid;
 
-  // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
-  // reset needs three edges (synchronizer, stretch, unit register) to reach this unit.
-  credit_flag: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || (credit_ok == (credits != '0))))
+  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin
+  // reset needs five edges (synchronizer, its clocked copy, stretch, unit register) to reach this unit.
+  credit_flag: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || (credit_ok == (credits != '0))))
     else $error("credit_ok disagrees with the credit count");
-  credit_bound: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1)
+  credit_bound: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
     || (credits <= L1_CREDITS[CREDIT_W-1:0])))
     else $error("more credits than L1_CREDITS");
 

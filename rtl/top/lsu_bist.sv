@@ -136,10 +136,10 @@ module lsu_bist (
     end
   end
 
-  // Busy is a register of its own, since the TAP synchronizes it. The check begins at the fourth
-  // edge, because a gate-level run starts from any state and the pin reset needs three edges
-  // (synchronizer, stretch, unit register) to reach this unit.
-  busy_follows_state: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || (busy == (state != IDLE))))
+  // Busy is a register of its own, since the TAP synchronizes it. The check begins at the sixth
+  // edge, because a gate-level run starts from any state and the pin reset needs five edges
+  // (synchronizer, its clocked copy, stretch, unit register) to reach this unit.
+  busy_follows_state: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || (busy == (state != IDLE))))
     else $error("busy disagrees with the state");
 
   assign running = (state == RUN) || (state == TAIL) || (state == EXIT);

@@ -87,13 +87,14 @@ module lsu_queue #(
     assign head = entry[read_ptr];
   end
 
-  // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
-  // reset needs three edges (synchronizer, stretch, unit register) to reach the queue's unit.
-  empty_flag: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || (empty == (count == '0))))
+  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin
+  // reset needs five edges (synchronizer, its clocked copy, stretch, unit register) to reach the
+  // queue's unit.
+  empty_flag: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || (empty == (count == '0))))
     else $error("empty flag disagrees with the count");
-  no_overflow: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ~(push && full && ~pop)))
+  no_overflow: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(push && full && ~pop)))
     else $error("push into a full queue");
-  no_underflow: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ~(pop && empty)))
+  no_underflow: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(pop && empty)))
     else $error("pop from an empty queue");
 
 endmodule

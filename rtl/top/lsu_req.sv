@@ -226,12 +226,12 @@ module lsu_req #(
     first_rel = {1'b0, first_line} + 26'(first_carry);
   end
 
-  // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
-  // reset needs three edges (synchronizer, stretch, unit register) to reach this unit.
-  bank_sum: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ~(s0_move && (s0_mask != '0))
+  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin
+  // reset needs five edges (synchronizer, its clocked copy, stretch, unit register) to reach this unit.
+  bank_sum: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~(s0_move && (s0_mask != '0))
     || (first_bank == bank_of(s0_base[47:7] + 41'(first_rel)))))
     else $error("first line request steered to the wrong bank");
-  lane_address: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ~s0_valid
+  lane_address: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~s0_valid
     || ({carry7[31], lane_word[31]} == 6'((8'(s0_base[6:0]) + 8'(s0_offset[998:992])) >> 2))))
     else $error("lane word index disagrees with the address sum");
 
@@ -364,10 +364,10 @@ module lsu_req #(
     end
   end
 
-  credit_bound: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1)
+  credit_bound: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
     || (credit_count[0] <= CREDIT_W'(BANK_CREDITS) && credit_count[7] <= CREDIT_W'(BANK_CREDITS))))
     else $error("bank credit count above the bank capacity");
-  credit_held: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1)
+  credit_held: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
     || ~emit || (credit_count[s1_lead_bank] != '0)))
     else $error("line request sent without a bank credit");
 

@@ -15,6 +15,7 @@ module lsu_reset #(
   localparam int COUNT_W = $clog2(STRETCH);
 
   logic       sync_rst_n;
+  logic       clocked_rst_n;
   logic [COUNT_W-1:0] stretch_count;
   logic       stretched_n;
   logic [lsu_floorplan::GROUPS-1:0] group_rst_q;
@@ -28,10 +29,19 @@ module lsu_reset #(
     .rst_n    (sync_rst_n)
   );
 
+  // The pin clears the synchronizer at once, so a pulse between two edges is not lost. Its output
+  // is then taken on the clock again, so every flip-flop behind it sees the assertion at one edge.
+  lsu_reset_clocked u_reset_clocked (
+    .clk      (clk),
+    .arst_n   (sync_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (clocked_rst_n)
+  );
+
   // The scan modes skip the stretch, but the pin reset still passes the registers below, so that
   // it reaches no unit or bank through logic that case analysis cannot cut.
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!clocked_rst_n) begin
       stretch_count <= '0;
       stretched_n <= 1'b0;
     end else begin
@@ -52,9 +62,9 @@ module lsu_reset #(
     end
   end
 
-  // req_ready, ret_valid and l1_req_valid fall at the first edge after the pin asserts,
+  // req_ready, ret_valid and l1_req_valid fall at the third edge after the pin asserts,
   // ahead of the stretch
-  assign quick_rst_n = sync_rst_n;
+  assign quick_rst_n = clocked_rst_n;
 
   // reset done from every bank
   always_ff @(posedge clk) begin

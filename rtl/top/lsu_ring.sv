@@ -25,6 +25,7 @@ module lsu_ring #(
   } state_t;
 
   logic        ring_sync_rst_n;
+  logic        ring_clocked_rst_n;
   state_t      state;
   logic        take;
   logic        forward;
@@ -47,13 +48,21 @@ module lsu_ring #(
     .rst_n    (ring_sync_rst_n)
   );
 
+  // taken on the clock again, as the core reset is, so the node sees it at one edge
+  lsu_reset_clocked u_reset_clocked (
+    .clk      (ring_clk),
+    .arst_n   (ring_sync_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (ring_clocked_rst_n)
+  );
+
   // ring node
   assign take = ring_in_valid && !ring_in_data[47] && (ring_in_data[45:40] == RING_NODE[5:0])
                 && (state == IDLE) && !ack_sync && !response_pending;
   assign forward = ring_in_valid && !take;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_sync_rst_n) begin
+    if (!ring_clocked_rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
       response_pending <= 1'b0;
@@ -105,7 +114,7 @@ module lsu_ring #(
 
   lsu_sync u_ack_sync (
     .clk     (ring_clk),
-    .rst_n   (ring_sync_rst_n),
+    .rst_n   (ring_clocked_rst_n),
     .async_in(ack),
     .sync_out(ack_sync)
   );

@@ -37,6 +37,7 @@ module lsu_tap (
   localparam logic [31:0] IDCODE = 32'h1E1D0001;
 
   logic       sync_rst_n;
+  logic       clocked_rst_n;
   tap_state_t state;
   tap_state_t state_next;
   logic [3:0] ir;
@@ -48,7 +49,7 @@ module lsu_tap (
   logic       pass;
 
   // The TAP is on no scan chain, so its own flops reset asynchronously on trst_n.
-  // Only the status synchronizers take a released reset.
+  // The status synchronizers take it through a reset synchronizer and its clocked copy.
   lsu_reset_sync u_reset_sync (
     .clk      (tck),
     .arst_n   (trst_n),
@@ -56,16 +57,23 @@ module lsu_tap (
     .rst_n    (sync_rst_n)
   );
 
+  lsu_reset_clocked u_reset_clocked (
+    .clk      (tck),
+    .arst_n   (sync_rst_n),
+    .test_mode(1'b0),
+    .rst_n    (clocked_rst_n)
+  );
+
   lsu_sync u_busy_sync (
     .clk     (tck),
-    .rst_n   (sync_rst_n),
+    .rst_n   (clocked_rst_n),
     .async_in(bist_busy),
     .sync_out(busy_sync)
   );
 
   lsu_sync u_done_sync (
     .clk     (tck),
-    .rst_n   (sync_rst_n),
+    .rst_n   (clocked_rst_n),
     .async_in(bist_done),
     .sync_out(done_sync)
   );

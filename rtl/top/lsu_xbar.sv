@@ -322,7 +322,7 @@ module lsu_xbar #(
     end
   end
 
-  // the return port falls quiet at the first edge of a core reset
+  // the return port falls quiet at the third edge of a core reset
   always_ff @(posedge clk) begin
     if (!rst_n || !quick_rst_n) begin
       ret_valid <= 1'b0;
@@ -340,15 +340,15 @@ module lsu_xbar #(
                                         | (select[2] ? bus : '0);
   end
 
-  // Checks begin at the fourth edge, because a gate-level run starts from any state and the pin
-  // reset needs three edges (synchronizer, stretch, unit register) to reach this unit.
-  beat_on_time: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1)
+  // Checks begin at the sixth edge, because a gate-level run starts from any state and the pin
+  // reset needs five edges (synchronizer, its clocked copy, stretch, unit register) to reach this unit.
+  beat_on_time: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1)
     || (bus_valid == arrive.in_valid && (~bus_valid || bus_half == arrive.in_half))))
     else $error("line-beat out of step with its pull");
-  quiet_return: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ret_valid
+  quiet_return: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ret_valid
     || ((ret_tag == '0) && ~ret_half && ~ret_last && (ret_data == '0) && (ret_mask == '0) && (ret_nonres == '0))))
     else $error("ret_* not zero while ret_valid is low");
-  pull_with_ready: assert property (@(posedge clk) ##3 ((rst_n !== 1'b1) || ~pull || ready_avail[e_bank]))
+  pull_with_ready: assert property (@(posedge clk) ##5 ((rst_n !== 1'b1) || ~pull || ready_avail[e_bank]))
     else $error("pull without a ready line-beat");
 
 endmodule

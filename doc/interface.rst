@@ -122,10 +122,15 @@ port            dir    description
 ``trst_n``      in     test reset, active low
 ==============  =====  ==============================================================
 
-The three clocks are asynchronous to each other. Each reset is
-synchronized into its own domain by a two-stage reset synchronizer, and
-every flip-flop behind it uses a synchronous reset. ``test_mode`` bypasses
-the synchronizers.
+The three clocks are asynchronous to each other. ``rst_n`` and
+``ring_rst_n`` each clear a two-stage reset synchronizer of their own
+domain at once, so a pulse shorter than a cycle is not lost, and a second
+two-stage synchronizer takes its output on the clock again. Every
+flip-flop of the domain has a synchronous reset from that second
+synchronizer, so all of them see the reset at the same edge, in assertion
+and in release. ``trst_n`` clears the TAP's own flip-flops asynchronously.
+``test_mode`` bypasses the synchronizers. The edges at which each port
+falls quiet are given under `Resets of one domain alone`_.
 
 Request port
 ~~~~~~~~~~~~
@@ -144,8 +149,9 @@ port               dir    width   description
 A load is accepted in every cycle in which ``req_valid`` and ``req_ready``
 are both high. The acceptance edge is the rising edge at the end of that
 cycle. ``req_ready`` does not depend on ``req_valid`` in the same cycle.
-It is low while the core reset or its stretch is in progress, until every
-partition reports that its reset has ended, while ``CONTROL.enable`` is 0,
+It is low from the edge given under `Resets of one domain alone`_ while
+the core reset or its stretch is in progress, until every partition
+reports that its reset has ended, while ``CONTROL.enable`` is 0,
 while a flush or a BIST run is under way (including its drain), and while
 the schedule queue (64 loads) or the request stage is full. Tags need not
 be unique.
@@ -323,27 +329,37 @@ Resets of one domain alone
 
 Core reset
   ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the
-  first edge after ``rst_n`` asserts. A load offered in the cycle in which
-  ``rst_n`` falls is not accepted, whatever ``req_ready`` shows. The reset
-  is stretched inside the unit to 32 cycles, longer than the deepest
+  third rising edge of ``clk`` after ``rst_n`` falls, or at the fourth
+  when ``rst_n`` falls within the setup and hold window of the first.
+  The rest of ``ret_*`` is cleared at the same edge. Up to that edge a
+  beat or an L1 request leaves whole, and from it none leaves. Loads
+  offered while ``rst_n`` is low and ``req_ready`` is still high are
+  dropped with the loads in the unit and return nothing. The reset is
+  stretched inside the unit to 32 cycles, longer than the deepest
   pipeline, and reaches the top's registers and every partition so that
-  all of them are in reset together. Every queue, credit count,
-  ready count, cache valid bit and out-buffer valid bit is cleared, and
+  all of them are in reset together. Every queue, credit count, ready
+  count, cache valid bit and out-buffer valid bit is cleared, and
   outstanding loads and L1 requests are dropped. ``req_ready`` stays low,
   and the arbiter issues nothing, until every partition reports that its
   reset has ended. The L1 partner is reset by the same ``rst_n`` and
-  returns nothing for requests issued before the reset. Register values
-  return to their reset values, so ``META_BASE`` must be written again
-  before the first load. A ring access whose handshake was under way is
-  carried out once after the reset ends. A BIST run under way is
-  abandoned, and ``done`` stays clear.
+  returns nothing for requests issued before the reset or while ``rst_n``
+  is low. Register values return to their reset values, so ``META_BASE``
+  must be written again before the first load. A ring access whose
+  handshake was under way is carried out once after the reset ends. A
+  BIST run under way is abandoned, and ``done`` stays clear.
 
 Ring reset
-  The ring node and the ring side of the handshake return to idle. The
-  core side returns to idle when it sees the request fall, so a register
-  write is carried out once or not at all, and its response may be lost.
-  Packets that arrive while the ring reset is asserted are dropped, not
-  forwarded. Core traffic is not affected.
+  The ring node and the ring side of the handshake return to idle.
+  ``ring_out_valid`` and ``ring_out_data`` are cleared together at the
+  third rising edge of ``ring_clk`` after ``ring_rst_n`` falls, or at the
+  fourth when ``ring_rst_n`` falls within the setup and hold window of the
+  first, so a packet leaves whole or not at all. The node takes packets
+  again from the fifth edge after ``ring_rst_n`` is released. Packets
+  that arrive at the edges in between are dropped, not forwarded, and a
+  pulse between two edges drops those of two edges. The core side returns
+  to idle when it sees the request fall, so a register write is carried
+  out once or not at all, and its response may be lost. Core traffic is
+  not affected.
 
 TAP reset
   ``trst_n`` resets the TAP asynchronously, because the TAP is not on a

@@ -668,33 +668,45 @@ ports                                clock         budget  note
 Resets, flush and BIST runs
 ---------------------------
 
-Each reset is synchronized into its own domain by ``lsu_reset_sync``, which
-asserts at once and releases on the clock. The flip-flops behind it have a
-synchronous reset, because the scan flip-flops of ASAP7 have no asynchronous
-one. In ``shift`` and ``capture``, ``test_mode`` passes the pin reset straight
-through. What each reset alone does at the ports is given in `Resets of one
-domain alone <interface.html#resets-of-one-domain-alone>`__.
+``rst_n`` and ``ring_rst_n`` are each synchronized into their own domain by
+``lsu_reset_sync``, which asserts at once and releases on the clock, so a
+pulse between two edges is not lost. Its output still falls between edges, so
+it feeds only ``lsu_reset_clocked``, a plain two-stage synchronizer that takes
+it on the clock again. The flip-flops of the domain have a synchronous reset
+from that copy, because the scan flip-flops of ASAP7 have no asynchronous one,
+and all of them see the reset at one edge. The copy adds two edges to the
+assertion and two to the release. The TAP clears its own flip-flops
+asynchronously on ``trst_n``, and its two status synchronizers take ``trst_n``
+through the same pair of synchronizers on ``tck``. In ``shift`` and ``capture``,
+``test_mode`` passes the pin reset straight through both synchronizers. What
+each reset alone does at the ports, with the edges at which they fall quiet,
+is given in `Resets of one domain alone
+<interface.html#resets-of-one-domain-alone>`__.
 
 Core reset
-  The synchronized reset is stretched to 32 cycles by a counter in the west
-  strip. After the stretch it reaches each top unit through one register and
-  each bank through two, and each bank registers it once more at its port.
-  ``req_ready``, ``ret_valid`` and ``l1_req_valid`` are cleared at the first
-  edge after ``rst_n`` asserts, taken from the synchronizer's output ahead of
-  the stretch. Each bank raises ``lreq_rst_done`` and then sends its intake
-  credits. The top counts these credits from its own release, so none is lost.
-  The request stage keeps ``req_ready`` low, and the arbiter sends nothing,
-  until all eight ``lreq_rst_done`` are high. The L1 partner is reset by the
-  same ``rst_n`` and drops its outstanding requests. The registers return to
-  their reset values, and ``META_BASE`` must be written again before loads are
-  sent. The core side of the ring handshake is reset, sees the ring side's
-  request again afterwards and carries it out. A BIST run in progress ends
-  without setting ``done``.
+  The copy of the core reset is stretched to 32 cycles by a counter in the
+  west strip. After the stretch it reaches each top unit through one register
+  and each bank through two, and each bank registers it once more at its port.
+  ``req_ready``, ``ret_valid`` and ``l1_req_valid``, and the select terms of
+  the rest of ``ret_*``, are cleared from the copy ahead of the stretch, so all
+  of them act at one edge. A load accepted in the two cycles before
+  ``req_ready`` falls is dropped by the stretched reset that follows, with the
+  loads already in the unit. Each bank raises ``lreq_rst_done`` and then sends
+  its intake credits. The top counts these credits from its own release, so
+  none is lost. The request stage keeps ``req_ready`` low, and the arbiter
+  sends nothing, until all eight ``lreq_rst_done`` are high. The L1 partner is
+  reset by the same ``rst_n`` and drops its outstanding requests. The
+  registers return to their reset values, and ``META_BASE`` must be written
+  again before loads are sent. The core side of the ring handshake is reset,
+  sees the ring side's request again afterwards and carries it out. A BIST run
+  in progress ends without setting ``done``.
 
 Ring reset
-  The ring node and the ring side of the handshake return to idle. The core
-  side returns to idle when it sees the request fall, so a register write is
-  carried out once or not at all. Core traffic goes on.
+  The ring node and the ring side of the handshake return to idle, all from the
+  copy of the ring reset, so ``ring_out_valid`` and ``ring_out_data`` are
+  cleared at one edge. The core side returns to idle when it sees the request
+  fall, so a register write is carried out once or not at all. Core traffic
+  goes on.
 
 TAP reset
   The TAP enters Test-Logic-Reset, selects IDCODE and clears SCANCFG. Because

@@ -148,8 +148,10 @@ run in the functional mode (``test_mode`` and ``scan_en`` low) with
 ``clk`` at 1.1 GHz and ``tck`` at 25 MHz, so that one ``tck`` cycle lasts
 44 core cycles. The unit must be out of reset, and it must be idle or
 become idle, because a run first waits until the unit has no load in it.
-In simulation ``req_ready`` rose 41 core cycles after ``rst_n`` was
-released, which marks the end of the reset.
+``req_ready`` rises 43 core cycles after ``rst_n`` is released, which
+marks the end of the reset. This figure comes from the unit's reset
+testbench run on the RTL in four states, because the netlists have not
+been rebuilt since the reset synchronizers gained their clocked copies.
 
 TAP sequence
 ~~~~~~~~~~~~
@@ -263,11 +265,18 @@ top scan shift, SCANCFG 20 and ff   each chain shorter by 1,920 or 1,921 and
                                     by 15,360 or 15,368 flip-flops
 partition reset                     control outputs known from cycle 2, 18      2 s
                                     credits
-unit reset                          control outputs known from the first        9 s
-                                    edge, ``req_ready`` high 41 cycles after
+unit reset, before the clocked      control outputs known from the first        9 s
+reset copies                        edge, ``req_ready`` high 41 cycles after
                                     ``rst_n``
 BIST run through the TAP            pass, 9,857 core cycles, 224 ``tck``        14 s
                                     cycles
 BIST run with a stuck bit           fail bits 4, 17, 30, 45 and 63 alone,       10 to 14 s each
                                     each in its own run
 ==================================  ==========================================  ==================
+
+With the clocked copies of the core and ring resets, the unit's reset
+testbench on the RTL reads ``req_ready``, ``ret_valid`` and
+``l1_req_valid`` known from the third core edge, where the interface now
+clears them, and ``req_ready`` high 43 cycles after ``rst_n``. Its check
+from the first edge therefore fails, and stays listed as a miss until it
+follows the interface.

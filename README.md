@@ -73,11 +73,20 @@ the project's own checks under keys without a colon.
 
 The RTL is frozen at commit c1f5dad. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in the record of
-the run that shows it. One such change has been made: the partition's own
-assertions start at the sixth clock edge (commit 0415829), because they
+the run that shows it. Three such changes have been made. The partition's
+own assertions start at the sixth clock edge (commit 0415829), because they
 fired in the top's gate-level runs of run top-4B from random start states
 before the pin reset had reached the partition's units. The synthesized
-partition netlist is unchanged by it, byte for byte.
+partition netlist is unchanged by it, byte for byte. The arbiter's idle no
+longer waits for the L1 partner's credits, which the interface lets the
+partner keep, so STATUS.idle, a flush and a BIST drain no longer wait for
+them. The core and ring resets now reach the flip-flops of their domains
+through a second, clocked synchronizer behind each reset synchronizer, so
+no port flip-flop takes an asynchronous assertion on its D input. The
+partition's assertions start two edges later with it, at the eighth, and
+the netlist of the partition is unchanged. No layout has been built from
+these two changes yet, so the figures above are those of the RTL before
+them.
 
 ## What is closed and what is open
 
@@ -121,6 +130,14 @@ load, a slot's pending flag, the BIST enable's wait, a fill metadata bit,
 the arbiter's idle) were traced through the RTL to logic that masks them
 under the interface's rules (the specification's section on mutant
 survivors), so no test was added for them.
+
+Since the core and ring resets gained their clocked copies, the ports fall
+quiet two edges later after a reset asserts, and the core and ring domains
+leave reset two edges later (`req_ready` 43 cycles after `rst_n` is
+released). The testbench's runs `test=core_reset`, `test=ring` and
+`test=tap`, and the netlists' reset check, still expect the earlier edges
+and fail on them. They stand in [signoff/pending](signoff/pending) until
+they follow the interface.
 
 ## Building and testing
 

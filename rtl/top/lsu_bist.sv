@@ -2,6 +2,7 @@ module lsu_bist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start_request,
+  output logic        start_ack,
   input  logic        quiet,
   input  logic        flush_busy,
   input  logic [63:0] bank_fail,
@@ -31,6 +32,7 @@ module lsu_bist (
   state_t     state;
   logic       start_sync;
   logic       start_seen;
+  logic       start_taken;
   logic [2:0] element;
   logic [7:0] step;
   logic       second;
@@ -39,12 +41,21 @@ module lsu_bist (
   logic       read_op;
   logic       pattern;
 
+  // The start synchronizer and the acknowledge have no reset. They follow the request through a core
+  // reset, so a request still high when the reset ends counts as answered and starts no run.
   lsu_sync u_start_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(start_request),
     .sync_out(start_sync)
   );
+
+  // The acknowledge trails busy and done by two cycles, so once the TAP sees it, it sees their new values too.
+  always_ff @(posedge clk) begin
+    start_seen <= start_sync;
+    start_taken <= start_seen;
+    start_ack <= start_taken;
+  end
 
   // March C-: w0, up r0w1, up r1w0, down r0w1, down r1w0, r0
   assign read_op = (element == 3'd5) || ((element != 3'd0) && !second);
@@ -54,7 +65,6 @@ module lsu_bist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      start_seen <= 1'b0;
       element <= '0;
       step <= '0;
       second <= 1'b0;
@@ -69,7 +79,6 @@ module lsu_bist (
       bist_clear <= 1'b0;
       flush_pulse <= 1'b0;
     end else begin
-      start_seen <= start_sync;
       bist_valid <= 1'b0;
       bist_clear <= 1'b0;
       flush_pulse <= 1'b0;

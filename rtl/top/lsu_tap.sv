@@ -5,7 +5,8 @@ module lsu_tap (
   input  logic        tdi,
   output logic        tdo,
 
-  output logic        bist_start,
+  output logic        bist_request,
+  input  logic        bist_ack,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [63:0] bist_fail,
@@ -42,6 +43,7 @@ module lsu_tap (
   logic [3:0] ir;
   logic [3:0] ir_shift;
   logic [66:0] dr_shift;
+  logic       ack_sync;
   logic       busy_sync;
   logic       done_sync;
   logic       done_view;
@@ -54,6 +56,13 @@ module lsu_tap (
     .arst_n   (trst_n),
     .test_mode(1'b0),
     .rst_n    (sync_rst_n)
+  );
+
+  lsu_sync u_ack_sync (
+    .clk     (tck),
+    .rst_n   (sync_rst_n),
+    .async_in(bist_ack),
+    .sync_out(ack_sync)
   );
 
   lsu_sync u_busy_sync (
@@ -100,24 +109,19 @@ module lsu_tap (
     end
   end
 
-  // instruction register
+  // instruction shift register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir <= IR_IDCODE;
       ir_shift <= '0;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR: ir_shift <= 4'b0001;
-        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR: ir <= ir_shift;
-        default: ;
-      endcase
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
     end
   end
 
   // fail bits come from the core clock and are only read once a finished run is seen
-  assign done_view = done_sync && !busy_sync && !bist_start;
+  assign done_view = done_sync && !busy_sync && !bist_request;
   assign pass = done_view && (bist_fail == '0);
 
   // data registers share one shift register, entered at the length of the selected one
@@ -125,7 +129,7 @@ module lsu_tap (
     if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE: dr_shift <= {35'b0, IDCODE};
-        IR_BIST: dr_shift <= {done_view ? bist_fail : 64'b0, pass, done_view, busy_sync || bist_start};
+        IR_BIST: dr_shift <= {done_view ? bist_fail : 64'b0, pass, done_view, busy_sync || bist_request};
         IR_SCANCFG: dr_shift <= {59'b0, scancfg};
         default: dr_shift <= '0;
       endcase
@@ -139,22 +143,30 @@ module lsu_tap (
     end
   end
 
-  // update
-  always_ff @(posedge tck or negedge trst_n) begin
+  // update stage on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      ir <= IR_IDCODE;
       scancfg <= '0;
-      bist_start <= 1'b0;
-    end else begin
-      if (state == TEST_LOGIC_RESET) begin
-        scancfg <= '0;
-      end else if (state == UPDATE_DR && ir == IR_SCANCFG) begin
-        scancfg <= dr_shift[7:0];
-      end
-      if (state == UPDATE_DR && ir == IR_BIST && dr_shift[0] && !busy_sync && !bist_start) begin
-        bist_start <= 1'b1;
-      end else if (busy_sync) begin
-        bist_start <= 1'b0;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+      scancfg <= '0;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
+    end else if (state == UPDATE_DR && ir == IR_SCANCFG) begin
+      scancfg <= dr_shift[7:0];
+    end
+  end
+
+  // The start request stays high until the acknowledge is seen, and a new one waits until the
+  // acknowledge has fallen again, so neither side can miss the other at any tck rate.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_request <= 1'b0;
+    end else if (ack_sync) begin
+      bist_request <= 1'b0;
+    end else if (state == UPDATE_DR && ir == IR_BIST && dr_shift[0] && !busy_sync) begin
+      bist_request <= 1'b1;
     end
   end
 

@@ -149,7 +149,8 @@ module lsu_top #(
   logic [31:0]       access_wdata;
   logic [31:0]       access_rdata;
 
-  logic              bist_start;
+  logic              bist_request;
+  logic              bist_ack;
   logic              bist_busy;
   logic              bist_running;
   logic              bist_done;
@@ -386,22 +387,24 @@ module lsu_top #(
 
   // test access and memory BIST
   lsu_tap u_tap (
-    .tck       (tck),
-    .trst_n    (trst_n),
-    .tms       (tms),
-    .tdi       (tdi),
-    .tdo       (tdo),
-    .bist_start(bist_start),
-    .bist_busy (bist_busy),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail),
-    .scancfg   (scancfg)
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .bist_request(bist_request),
+    .bist_ack    (bist_ack),
+    .bist_busy   (bist_busy),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .scancfg     (scancfg)
   );
 
   lsu_bist u_bist (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_BIST]),
-    .start_request(bist_start),
+    .start_request(bist_request),
+    .start_ack    (bist_ack),
     .quiet        (quiet),
     .flush_busy   (flush_busy),
     .bank_fail    (bank_fail),

@@ -112,13 +112,13 @@ scheme = "reset"
 from = ["trst_n"]
 to = ["u_tap.u_reset_sync.*"]
 modes = ["func", "bist"]
-reason = "the TAP's two status synchronizers take trst_n through a two-stage synchronizer of their own"
+reason = "the TAP's three synchronizers (acknowledge, busy and done) take trst_n through a two-stage synchronizer of their own"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist"]
-reason = "trst_n clears the TAP's own flops asynchronously, as IEEE 1149.1 allows, because the TAP is on no chain. Released, the TAP sits in Test-Logic-Reset, where every one of these flops loads its reset value again and the state can move only to Run-Test/Idle, one bit away, so a release near a tck edge still leaves a legal state"
+reason = "trst_n clears the TAP's own flops asynchronously, as IEEE 1149.1 allows, because the TAP is on no chain. Released, the TAP sits in Test-Logic-Reset, where the instruction, SCANCFG and tdo load their reset values again, the other flops hold theirs, and the state can move only to Run-Test/Idle, one bit away, so a release near a tck edge still leaves a legal state"
 
 [[crossing]]
 scheme = "other"
@@ -154,10 +154,15 @@ reason = "held while the core acknowledge is high, and read by the ring node onl
 # BIST start and status through the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start"]
+from = ["u_tap.bist_request"]
 to = ["u_bist.u_start_sync.*"]
-gated_by = ["u_reset.unit_rst_n[4]"]
-reason = "BIST start from the TAP into the core domain, cleared in both stages by the BIST controller's unit reset, a core-domain register"
+reason = "BIST start request from the TAP into the core domain, a level held until the TAP sees the acknowledge. The synchronizer has no reset, so that a request still high when a core reset ends is answered and starts no run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.start_ack"]
+to = ["u_tap.u_ack_sync.*"]
+reason = "acknowledge of the BIST start request into the TAP domain, a level that stays until the request has fallen. It follows busy and done by two core cycles, so the TAP sees their new values once it sees it"
 
 [[crossing]]
 scheme = "synchroniser"

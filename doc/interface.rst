@@ -286,10 +286,18 @@ code        name     data register
 ``1111``    BYPASS   1 bit, captures 0
 ==========  =======  ======================================================
 
+The instruction register, SCANCFG and the BIST start are updated on the
+falling edge of ``tck`` in Update-IR and Update-DR, and the instruction
+register and SCANCFG also on the falling edge in Test-Logic-Reset. ``tck``
+may stop at either level in any state without loss of the TAP's state.
+
 The BIST register captures ``{fail[63:0], pass, done, busy}`` (bit 0 is
-``busy``). On Update-DR, a 1 in bit 0 starts a run unless one is under way.
-Fail bit ``8b + m`` is macro ``m`` of bank ``b``: 0 to 3 the tag macros of
-ways 0 to 3, 4 the metadata data macro, 5 the in-buffer, 6 and 7 the two
+``busy``). A 1 in bit 0 starts a run at the falling edge of ``tck`` in
+Update-DR, unless ``busy`` is set or the previous start has not yet been
+answered, which takes at most four ``tck`` cycles after its Update-DR.
+``busy`` reads 1 from that falling edge until the run ends. Fail bit
+``8b + m`` is macro ``m`` of bank ``b``: 0 to 3 the tag macros of ways 0
+to 3, 4 the metadata data macro, 5 the in-buffer, 6 and 7 the two
 out-buffer macros. ``done`` and ``pass`` are cleared when a run starts.
 ``pass`` is 1 when ``done`` is 1 and no fail bit is set.
 
@@ -299,10 +307,18 @@ C- (w0, up r0w1, up r1w0, down r0w1, down r1w0, r0) over addresses 0 to
 addresses below 64. The background is all zeros or all ones. The run
 takes 2,560 operations and a tail of 16 core cycles after the drain. It
 then lowers ``bist_en``, and a flush follows eight cycles later, which
-clears every valid bit and raises ``req_ready``. The BIST controller runs
-on ``clk``. The start crosses from ``tck`` as a level, ``busy`` and
-``done`` cross back through synchronizers, and the fail bits are captured
-once ``done`` is seen.
+clears every valid bit and raises ``req_ready``.
+
+The BIST controller runs on ``clk``. The start reaches it as a request
+level, which the TAP holds until the controller's acknowledge comes back
+through a synchronizer, and the acknowledge stays until the request has
+fallen. ``req_ready`` falls about four core cycles after the falling edge
+of ``tck`` that starts the run. ``busy`` and ``done`` cross back through
+synchronizers, and the fail bits are captured once ``done`` is seen. Every
+signal of the handshake is a level, so ``tck`` may run at any rate or stop
+during a run. A read whose Capture-DR comes at the third rising edge of
+``tck`` or later after ``tck`` starts again shows the result of a run that
+ended while it was stopped.
 
 Test ports
 ~~~~~~~~~~
@@ -334,7 +350,10 @@ Core reset
   return to their reset values, so ``META_BASE`` must be written again
   before the first load. A ring access whose handshake was under way is
   carried out once after the reset ends. A BIST run under way is
-  abandoned, and ``done`` stays clear.
+  abandoned, and ``done`` stays clear. A start made while the reset is
+  asserted, or still unanswered when it ends, is abandoned too. The BIST
+  register then reads ``busy`` 0 and ``done`` 0, and the next start is
+  accepted.
 
 Ring reset
   The ring node and the ring side of the handshake return to idle. The
@@ -347,7 +366,8 @@ TAP reset
   ``trst_n`` resets the TAP asynchronously, because the TAP is not on a
   scan chain. The TAP goes to Test-Logic-Reset, which selects IDCODE and
   clears SCANCFG. A BIST run that is under way runs to its end, and its result is
-  read afterwards.
+  read afterwards. A start can be lost only when ``trst_n`` asserts within
+  about one core cycle of the falling edge of ``tck`` that made it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

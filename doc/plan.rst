@@ -203,12 +203,33 @@ instructions IDCODE, BYPASS, BIST and SCANCFG, whose codes and data registers
 are given in `Test access port <interface.html#test-access-port>`__. It has no
 boundary register, because the unit's ports connect to other blocks on the die
 and reach no package pin. It has no output enable pin either, and ``tdo`` is 0
-outside the Shift states. The BIST start is a level request held on ``tck``
-that crosses to ``clk`` through a synchronizer, and ``busy`` and ``done``
-cross back through synchronizers. The fail bits are stable once ``done`` is
-set, and are captured without a synchronizer when ``done`` is seen. SCANCFG
+outside the Shift states. The instruction register, SCANCFG and the BIST
+start are updated on the falling edge of ``tck`` in the Update states, as
+IEEE 1149.1 requires, and the rest of the TAP on the rising edge. SCANCFG
 drives the partition bypass multiplexers of the scan chains and is written
 only while the chains are not shifting. The TAP is on no scan chain.
+
+The BIST start crosses to ``clk`` by a request and acknowledge handshake of
+levels, so that neither side depends on the other's clock rate.
+
+1. At the falling edge of ``tck`` in Update-DR the TAP raises its request,
+   if bit 0 of the BIST register is set, ``busy`` is clear and the
+   acknowledge of the previous start has fallen.
+2. The controller synchronizes the request and starts a run when it rises,
+   if no run is under way. It raises its acknowledge two cycles after ``busy``
+   and ``done`` change, whether or not a run started.
+3. The TAP lowers the request when it sees the acknowledge through its own
+   synchronizer. It reports ``busy`` while the request is high, so a read
+   never shows the state from before the start.
+4. The controller lowers the acknowledge when it sees the request fall.
+
+The acknowledge trails ``busy`` and ``done`` by two core cycles, more than
+the 909 ps to which the constraints bound each path into the TAP's
+synchronizers, so the TAP sees their new values no later than the
+acknowledge. A run that starts and ends between two edges of ``tck``
+therefore still leaves the acknowledge high and ``done`` set until the TAP
+has seen both. The fail bits are stable once ``done`` is set, and are
+captured without a synchronizer when ``done`` is seen.
 
 BIST controller
 ~~~~~~~~~~~~~~~
@@ -632,7 +653,8 @@ clock          period    domain
 =============  ========  ====================================================================
 
 The three clocks are asynchronous to each other in every mode. Signals cross
-between them only through the ring handshake and the TAP's BIST synchronizers.
+between them only through the ring handshake and the BIST start handshake
+with its status synchronizers.
 These crossings are bounded by a maximum delay in the constraints rather than
 cut.
 
@@ -689,7 +711,10 @@ Core reset
   their reset values, and ``META_BASE`` must be written again before loads are
   sent. The core side of the ring handshake is reset, sees the ring side's
   request again afterwards and carries it out. A BIST run in progress ends
-  without setting ``done``.
+  without setting ``done``. The BIST start synchronizer and acknowledge
+  have no reset and follow the TAP's request through the reset, so a
+  request still high when the reset ends is answered without a run, and
+  the TAP then reads ``busy`` and ``done`` clear.
 
 Ring reset
   The ring node and the ring side of the handshake return to idle. The core
@@ -699,7 +724,9 @@ Ring reset
 TAP reset
   The TAP enters Test-Logic-Reset, selects IDCODE and clears SCANCFG. Because
   the BIST controller runs on ``clk``, a run in progress goes on to its end,
-  and its result can be read afterwards.
+  and its result can be read afterwards. ``trst_n`` also clears the BIST
+  start request, and the controller then lowers its acknowledge as it does
+  at the end of every start.
 
 Flush
   A write of ``CONTROL.flush`` lowers ``req_ready``. The flush waits until the

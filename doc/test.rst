@@ -167,16 +167,19 @@ load BIST              TMS 1, 1, 0, 0 to Shift-IR, shift ``0010`` with   10
                        TMS 1 on the last bit, then TMS 1, 0
 start the run          TMS 1, 0, 0 to Shift-DR, shift 67 bits with bit   72
                        0 set and TMS 1 on the last bit, then TMS 1 into
-                       Update-DR, which starts the run, and TMS 0
+                       Update-DR, whose falling edge of ``tck`` starts
+                       the run, and TMS 0
 wait                   TMS 0 in Run-Test/Idle                            80
 read the result        a scan as above with all 67 bits 0                72
 =====================  ================================================  ==========
 
-In simulation the first read showed ``done`` when its Capture-DR came 62
-``tck`` cycles (2,728 core cycles) after the Update-DR that started the
-run, which is 59 cycles of Run-Test/Idle, and not with 58. The procedure
+In simulation the first read showed ``done`` when its Capture-DR came 61
+``tck`` cycles (2,684 core cycles) after the Update-DR that started the
+run, which is 58 cycles of Run-Test/Idle, and not with 57. The procedure
 waits 80. When a read shows ``done`` at 0, the read is repeated. A read
-shifts 0 into bit 0 and therefore starts no run.
+shifts 0 into bit 0 and therefore starts no run. ``tck`` may be stopped at
+either level during the wait, and a read after it starts again shows the
+result.
 
 From the start of the scan that starts the run to the end of the read,
 the sequence takes 224 ``tck`` cycles, or 9,856 core cycles, against the
@@ -209,9 +212,10 @@ after a reset.
 =====  =================================================  =============
 
 A TAP reset during a run does not stop it, and the result can be read
-afterwards. A core reset abandons the run, and ``done`` stays 0. The run
-overwrites every macro, and the unit clears its cache and out-buffer
-valid bits after it.
+afterwards. A core reset abandons the run, and ``done`` stays 0. It also
+abandons a start made while it is asserted or still unanswered when it
+ends, and the next start is accepted. The run overwrites every macro, and
+the unit clears its cache and out-buffer valid bits after it.
 
 Netlist simulations
 -------------------
@@ -249,8 +253,10 @@ target                 check
 The partition's figures come from its routed netlist. The top's come from
 the stitched top before routing, with chain definitions traced from it
 and the routed netlists of the partitions, and must be repeated on the
-routed top. The wall times include compiling, on two threads. A capture
-cycle is not simulated.
+routed top. They predate the BIST start handshake of the current RTL, and
+the BIST and reset runs must be repeated on a netlist that has it. The
+wall times include compiling, on two threads. A capture cycle is not
+simulated.
 
 ==================================  ==========================================  ==================
 run                                 result                                      wall time

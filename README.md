@@ -73,11 +73,18 @@ the project's own checks under keys without a colon.
 
 The RTL is frozen at commit c1f5dad. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in the record of
-the run that shows it. One such change has been made: the partition's own
+the run that shows it. Two such changes have been made. The partition's own
 assertions start at the sixth clock edge (commit 0415829), because they
 fired in the top's gate-level runs of run top-4B from random start states
 before the pin reset had reached the partition's units. The synthesized
-partition netlist is unchanged by it, byte for byte.
+partition netlist is unchanged by it, byte for byte. The BIST start
+between the TAP and the BIST controller is a request and acknowledge
+handshake, and the TAP's update stage works on the falling edge of `tck`
+(commit 38ecba5), because RTL simulations showed three faults: a core reset
+during a start made a whole new run, a run that ended while `tck` was
+stopped was never shown as done, and a start acted only on the rising edge
+that leaves Update-DR. The layouts and netlist figures of run top-20
+predate this change.
 
 ## What is closed and what is open
 

@@ -73,7 +73,7 @@ the project's own checks under keys without a colon.
 
 The RTL is frozen at commit c1f5dad. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in the record of
-the run that shows it. Three such changes have been made. The partition's
+the run that shows it. Four such changes have been made. The partition's
 own assertions start at the sixth clock edge (commit 0415829), because they
 fired in the top's gate-level runs of run top-4B from random start states
 before the pin reset had reached the partition's units. The synthesized
@@ -84,9 +84,13 @@ them. The core and ring resets now reach the flip-flops of their domains
 through a second, clocked synchronizer behind each reset synchronizer, so
 no port flip-flop takes an asynchronous assertion on its D input. The
 partition's assertions start two edges later with it, at the eighth, and
-the netlist of the partition is unchanged. No layout has been built from
-these two changes yet, so the figures above are those of the RTL before
-them.
+the netlist of the partition is unchanged. The BIST start
+between the TAP and the BIST controller is a request and acknowledge
+handshake, and the TAP's update stage works on the falling edge of `tck`
+(commit 38ecba5), because RTL simulations showed three faults: a core reset
+during a start made a whole new run, a run that ended while `tck` was
+stopped was never shown as done, and a start acted only on the rising edge
+that leaves Update-DR.
 
 ## What is closed and what is open
 

@@ -44,19 +44,30 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/fakeram7_64x256.v"]
 
-# every port is registered inside the partition, and the top reaches it over up to 1,000 um with repeaters
+# the top's last repeater drives every input, and every output sees its wire and a repeater
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist", "shift", "capture"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# these ports are registered inside the partition, and the top reaches them over up to 1,000 um with repeaters
+[[timing.port]]
+name = ["lreq_*", "lbeat_*", "fetch_*", "fill_*", "bist_*", "rst_n", "test_mode", "scan_en", "scan_out*"]
+modes = ["func", "bist", "shift", "capture"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# the lockup latch at each chain input closes at the falling edge of clk, so the top's wires get 40%
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist", "shift", "capture"]
+input_pct = [0.0, 40.0]
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a negative-level lockup latch at each chain input gives half a shift cycle of hold against the top's clock tree"
+reason = "a positive-level lockup latch (DHLx1) on the bank's own clk at each chain input keeps a bit that the top launches early until the first flop has sampled, which gives half a shift cycle of hold against the top's clock tree"
 
 [[allow]]
 what = "unread_input"

@@ -10,7 +10,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){},\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", re.S)
 
 # cells that pass the chain on: input pin, output pin, inverting
-PASSING = [("SDF", "SI", "QN", True), ("DLL", "D", "Q", False),
+PASSING = [("SDF", "SI", "QN", True), ("DHL", "D", "Q", False), ("DLL", "D", "Q", False),
            ("BUF", "A", "Y", False), ("HB", "A", "Y", False), ("INV", "A", "Y", True)]
 
 
@@ -74,7 +74,7 @@ def next_stage(net, masters, loads, outputs, end_port):
             kind = role(masters[instance])
             if kind is None or pin != kind[1]:
                 continue
-            if kind[0] in ("SDF", "DLL"):
+            if kind[0] in ("SDF", "DHL", "DLL"):
                 found.append((instance, inverted))
             else:
                 queue.append((outputs.get((instance, kind[2])), inverted != kind[3]))
@@ -117,7 +117,7 @@ def main():
     for chain in range(args.chains):
         cells, inverted = trace(chain, masters, loads, outputs)
         flops = [cell for cell in cells if cell[1].startswith("SDF")]
-        latches = [cell[0] for cell in cells if cell[1].startswith("DLL")]
+        latches = [cell[0] for cell in cells if cell[1].startswith(("DHL", "DLL"))]
         lengths.append(len(flops))
         summary.append("# chain %d: scan_in[%d] to scan_out[%d], %d flops, lockup %s, scan_out %s"
                        % (chain, chain, chain, len(flops), " ".join(latches) or "none",

@@ -2,7 +2,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 set column_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+# The lockup latch is open while clk is high, so a bit that the level above launches ahead of the
+# bank's own edge waits at the latch until the first flop has sampled. A latch open while clk is low
+# would close on that same edge and leave hold to the wire.
+set lockup_master [$db findMaster DHLx1_ASAP7_75t_R]
 
 # no chain ends on a synchronizer's first stage, which must feed its second stage alone,
 # nor on the reset's port register

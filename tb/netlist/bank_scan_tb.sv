@@ -50,7 +50,7 @@ module bank_scan_tb;
     .scan_out     (scan_out)
   );
 
-  scan_shifter u_shifter (
+  scan_shifter #(.LAUNCH_ON_RISE(1'b1)) u_shifter (
     .clk     (clk),
     .scan_in (scan_in),
     .scan_out(scan_out)

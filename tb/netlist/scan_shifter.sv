@@ -1,6 +1,11 @@
 `timescale 1ns/1ps
 
-module scan_shifter (
+module scan_shifter #(
+  // A partition's chain inputs feed lockup latches that are open while clk is high, so
+  // there the inputs change 1 ns after the rising edge, as the level above drives them.
+  // At the unit's pins they change after the falling edge.
+  parameter bit LAUNCH_ON_RISE = 1'b0
+) (
   input  logic       clk,
   output logic [7:0] scan_in,
   input  logic [7:0] scan_out
@@ -62,12 +67,19 @@ module scan_shifter (
     $fdisplay(log_file, "# %s", header);
     restart();
     for (int cycle = 1; cycle <= cycles; cycle++) begin
-      @(negedge clk);
+      if (LAUNCH_ON_RISE) begin
+        @(posedge clk);
+        #1;
+      end
+      else
+        @(negedge clk);
       for (int chain = 0; chain < 8; chain++)
         scan_in[chain] = next_bit(chain, cycle - 1);
       #1;
       $fdisplay(log_file, "%0d %b %b", cycle, scan_in, scan_out);
     end
+    if (LAUNCH_ON_RISE)
+      @(posedge clk);
     @(negedge clk);
     $fclose(log_file);
   endtask

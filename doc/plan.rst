@@ -731,9 +731,33 @@ It returns to the west edge along the south strip. Each partition has eight
 chains of equal length, ordered by placement. The TAP is on no chain.
 
 A lockup latch is placed at each chain input of a partition, and wherever a
-chain moves between ``clk`` and ``ring_clk`` flip-flops. The latch gives half a
-shift cycle of hold margin against the skew between the top's tree and a
-partition's inner tree, or between the core and ring trees.
+chain moves between ``clk`` and ``ring_clk`` flip-flops. Each gives half a
+shift cycle of hold margin and adds no shift cycle.
+
+======================  =========  ===================  ================  ==============================================
+latch                   cell       clock                open while        hold margin against the skew between
+======================  =========  ===================  ================  ==============================================
+``scan_lockup_k``       ``DHLx1``  partition's ``clk``  ``clk`` high      the launching tree (the top's or the previous
+                                                                          partition's) and the partition's inner tree
+``scan_ring_lockup_k``  ``DLLx1``  ``ring_clk``         ``ring_clk`` low  the ring and core trees
+======================  =========  ===================  ================  ==============================================
+
+The latch at a chain input runs on the clock of the flip-flop that it feeds.
+A bit launched upstream at a rising edge waits at the latch until the
+partition's own rising edge has clocked the first flip-flop, and the latch
+closes half a cycle later. Hold therefore fails only if the launching clock
+leads the partition's by more than half a shift cycle. The latch in the top
+runs on the clock of the flip-flop that feeds it and is closed from that
+flip-flop's edge until the next falling edge, so it keeps the old bit for the
+same half cycle. A latch that runs on the capturing clock and is open while
+that clock is low closes at the very edge at which the next flip-flop samples,
+and gives no margin.
+
+The latch at a partition's chain input must receive its bit before the falling
+edge of the partition's ``clk``. The top's wires to ``scan_in`` therefore have
+40% of the period, where the partition's other inputs leave 60% to the top. The
+remaining tenth of the period covers the latch's setup, the clock uncertainty
+and the wire inside the partition.
 
 A set bit of SCANCFG leaves its partition out of all eight chains. A
 multiplexer at the partition's chain outputs then passes its chain inputs on,

@@ -45,11 +45,13 @@ Chains
 Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` of the top's
 own flip-flops and then through chain ``k`` of each partition, in the
 order of banks 0, 2, 4, 5, 3, 1, 6 and 7, to ``scan_out[k]``. Each
-partition has eight chains ordered by placement. A lockup latch
-(``DLLx1``, named ``scan_lockup_k`` in the partition) is placed at every
-chain input of a partition, and wherever a chain moves between ``clk``
-and ``ring_clk`` flip-flops. The latch is open while ``clk`` is low and
-adds half a shift cycle of hold margin but no shift cycle.
+partition has eight chains ordered by placement. A lockup latch is
+placed at every chain input of a partition (``scan_lockup_k``, a
+``DHLx1`` on the partition's ``clk``, open while ``clk`` is high), and
+where a chain moves from the ring node's flip-flops to the core's in the
+top (``scan_ring_lockup_k``, a ``DLLx1`` on ``ring_clk``, open while
+``ring_clk`` is low). Each latch adds half a shift cycle of hold margin
+but no shift cycle.
 
 The scan flip-flop of the library (``SDFHx1`` and its sizes) has only an
 inverted output, so the bit is inverted at every flip-flop. A chain with
@@ -229,7 +231,10 @@ target                 check
 =====================  ============================================================
 ``scan-sim-bank``      shifts a pattern through the partition's eight chains, finds
                        each chain's length and polarity in ``scan_out`` and compares
-                       them and every held bit with the definitions
+                       them and every held bit with the definitions. ``scan_in``
+                       changes 1 ns after the rising edge of ``clk``, as the top
+                       drives it, because the lockup latches take it while ``clk``
+                       is high
 ``scan-sim-top``       the same through the top's chains with SCANCFG 00, with one
                        partition left out (``NETSIM_SCAN_LEFT_OUT``, 5) and with
                        ``ff``, and checks that each chain shortens by the

@@ -188,7 +188,7 @@ reason = "scan_out is the end of the chains' bypass multiplexers and is read by 
 [[allow]]
 what = "latch"
 names = ["scan_ring_lockup_*"]
-reason = "a negative-level lockup latch on ring_clk where each chain moves from the ring node's flip-flops to the core's"
+reason = "a negative-level lockup latch (DLLx1) on ring_clk, the launching clock, where each chain moves from the ring node's flip-flops to the core's. It keeps the old bit until the falling edge after the ring flop's edge, which gives half a shift cycle of hold against the skew between the ring and core trees"
 
 # The stitched top segments now drive the partitions' chain inputs. These reach only a lockup latch ahead
 # of a scan input, which no function reads while scan_en is low, so they are held like the test pins.

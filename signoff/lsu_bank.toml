@@ -58,11 +58,11 @@ modes = ["func", "bist", "shift", "capture"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
-# the lockup latch at each chain input closes at the falling edge of clk, so the top's wires get 40%
+# the lockup latch at each chain input closes at the falling edge of clk, so the top's wires get 35%
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist", "shift", "capture"]
-input_pct = [0.0, 40.0]
+input_pct = [0.0, 35.0]
 
 [[allow]]
 what = "latch"

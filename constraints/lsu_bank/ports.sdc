@@ -44,7 +44,7 @@ set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The lockup latch at each chain input is open while clk is high and closes at its falling edge, so the top's
-# wires to scan_in take 40% of the period, and the latch's setup and the wire inside fit in the rest.
-set scan_in_budget [expr {0.40 * $period}]
+# wires to scan_in take 35% of the period, and the port buffer, the latch's setup and the wire inside fit in the rest.
+set scan_in_budget [expr {0.35 * $period}]
 set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

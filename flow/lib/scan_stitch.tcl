@@ -7,6 +7,7 @@ set column_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 # bank's own edge waits at the latch until the first flop has sampled. A latch open while clk is low
 # would close on that same edge and leave hold to the wire.
 set lockup_master [$db findMaster DHLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # no chain ends on a synchronizer's first stage, which must feed its second stage alone,
 # nor on the reset's port register
@@ -102,22 +103,32 @@ for {set k 0} {$k < $chain_count} {incr k} {
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-  # lockup latch at the chain input
+  # port buffer and lockup latch at the chain input
   set in_port [$block findBTerm "scan_in\[$k\]"]
   set in_net [$in_port getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block "scan_in\[$k\]"]
     $in_port connect $in_net
   }
-  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
   set box [$in_port getBBox]
   set core [$block getCoreArea]
-  $latch setLocation [expr {max([$box xMax], [$core xMin])}] \
-    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$latch getMaster] getHeight])}]
+  set x [expr {max([$box xMax], [$core xMin])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$lockup_master getHeight])}]
+
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$k"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+
+  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
+  $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm CLK] connect $clock_net
-  [$latch findITerm D] connect $in_net
+  [$latch findITerm D] connect [output_net $buffer Y]
   set shift_net [output_net $latch Q]
+
+  # The port buffer is kept out of later repairs, which take plain buffers out.
+  set_dont_touch [get_cells "scan_in_buffer_$k"]
 
   foreach inst $order {
     set term [$inst findITerm SI]

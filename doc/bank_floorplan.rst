@@ -217,20 +217,21 @@ west edge. Each chain holds 1,920 or 1,921 flip-flops, against the 5%
 that the chains may differ.
 
 A lockup latch (``scan_lockup_k``, ``DHLx1_ASAP7_75t_R``, clocked by the
-bank's ``clk`` and transparent while it is high) stands between
-``scan_in[k]`` and the first flip-flop, beside the ``scan_in[k]`` pin. A
-bit that the top launches ahead of the bank's rising edge waits at the
-latch until that edge has clocked the first flip-flop, and the latch
-closes at the falling edge. Hold at the chain input therefore has half a
-shift cycle of margin against the skew between the top's tree and the
-bank's own, and the bit must arrive before the falling edge, so the
-constraints leave the top 40% of the period on ``scan_in``, where the
-other inputs leave it 60%. ``scan_out[k]`` is driven by the ``QN``
-output of the last flip-flop through the port buffer that held the
-output low before stitching, so the output stays registered. The bank
-has no synchronizer, but the stitch never ends a chain on a flip-flop
-named as a synchronizer's first stage (``*stage1*``) or on the reset's
-port register (``rst_n_q``).
+bank's ``clk`` and transparent while it is high) stands between the port
+buffer of ``scan_in[k]`` (``scan_in_buffer_k``, kept out of later
+repairs) and the first flip-flop, beside the pin. A bit that the top
+launches ahead of the bank's rising edge waits at the latch until that
+edge has clocked the first flip-flop, and the latch closes at the
+falling edge. Hold at the chain input therefore has half a shift cycle
+of margin against the skew between the top's tree and the bank's own,
+and the bit must arrive before the falling edge, so the constraints
+leave the top 35% of the period on ``scan_in``, where the other inputs
+leave it 60%. ``scan_out[k]`` is driven by the ``QN`` output of the last
+flip-flop through the port buffer that held the output low before
+stitching, so the output stays registered. The bank has no synchronizer,
+but the stitch never ends a chain on a flip-flop named as a
+synchronizer's first stage (``*stage1*``) or on the reset's port
+register (``rst_n_q``).
 
 ``SDFH`` has only a ``QN`` output, so every flip-flop inverts and a chain
 of odd length inverts as a whole.

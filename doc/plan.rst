@@ -755,9 +755,11 @@ and gives no margin.
 
 The latch at a partition's chain input must receive its bit before the falling
 edge of the partition's ``clk``. The top's wires to ``scan_in`` therefore have
-40% of the period, where the partition's other inputs leave 60% to the top. The
-remaining tenth of the period covers the latch's setup, the clock uncertainty
-and the wire inside the partition.
+35% of the period, where the partition's other inputs leave 60% to the top. The
+remaining 15% of the period covers the port buffer, the latch's setup, the clock
+uncertainty and the wire inside the partition, which take about 95 ps at the
+slow corner, so the functional period of 0.909 ns binds and the shift period of
+10 ns leaves the top 3.5 ns.
 
 A set bit of SCANCFG leaves its partition out of all eight chains. A
 multiplexer at the partition's chain outputs then passes its chain inputs on,

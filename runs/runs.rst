@@ -16,6 +16,7 @@ bank-2        c056413     placement  +55.7     0         not run      not run   
 bank-3        3dc8474     sign-off   met       0         met          1          0      27,201          `bank-3 <bank-3.rst>`__
 bank-4        c38892a     sign-off   met       0         met          not read   0      27,201          `bank-4 <bank-4.rst>`__
 bank-5        5c684a7     sign-off   met       0         met          not read   0      27,201          `top-18 <top-18.rst>`__
+bank-6        d818eab     final      0.0       0         +4.8         not read   0      27,201          `bank-6 <bank-6.rst>`__
 top-1A        475033d     placement  -1,273    -1,270    not run      1,326,500  \-     315,790         `top-1 <top-1.rst>`__
 top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589  \-     315,790         `top-1 <top-1.rst>`__
 top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__

@@ -45,6 +45,7 @@ ci-top-layout: bank-abstract-early
 		--def $(TOP_BUILD)/floorplan.def --floorplan-only --lef $(BANK_BUILD)/early/lsu_bank.lef
 	bash tests/checks/floorplan_faults.sh lsu_top $(TOP_BUILD)/floorplan.def --floorplan-only --pending signoff/pending \
 		--lef $(BANK_BUILD)/early/lsu_bank.lef
+	$(MAKE) TOP_BANK_VIEWS=$(BANK_BUILD)/early reset-paths
 
 # the placed layouts against the floorplan and scan targets
 check-floorplan: $(BANK_BUILD)/place.def $(TOP_BUILD)/place.odb
@@ -52,6 +53,19 @@ check-floorplan: $(BANK_BUILD)/place.def $(TOP_BUILD)/place.odb
 		--def $(BANK_BUILD)/place.def --netlist $(BANK_BUILD)/synth.v
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
 		--def $(TOP_BUILD)/place.def --lef $(TOP_BANK_LEF)
+
+# no data input but a synchronizer's takes the asynchronous assertion of rst_n or ring_rst_n
+.PHONY: reset-paths
+RESET_NETLIST ?= $(TOP_BUILD)/synth.v
+RESET_HOLDS ?= test_mode=0
+
+reset-paths: $(RESET_NETLIST)
+	python3 checks/reset_paths.py --netlist $(RESET_NETLIST) --liberty $(TOP_CELL_VIEWS) \
+		--macro lsu_bank --macro 'fakeram*' --macro 'TAPCELL*' --macro 'FILLER*' --macro 'DECAP*' \
+		--reset rst_n --reset ring_rst_n $(RESET_HOLDS:%=--hold %) \
+		--allow 'u_reset.u_reset_sync.*' --allow 'u_ring.u_reset_sync.*' \
+		--allow 'u_reset.u_reset_clocked.stage1*' --allow 'u_ring.u_reset_clocked.stage1*'
+	bash tests/checks/reset_paths_faults.sh
 
 # small layout pictures for the run records, from the layouts as they stand
 .PHONY: pictures
@@ -102,6 +116,7 @@ own-checks: handoff
 	python3 checks/floorplan.py --targets checks/floorplan.toml --level lsu_top --pending signoff/pending \
 		--def $(TOP_BUILD)/final.def --lef $(TOP_BANK_LEF)
 	python3 checks/scan_paths.py --netlist $(BANK_BUILD)/final.v --chains 8
+	$(MAKE) reset-paths RESET_NETLIST=$(TOP_BUILD)/final.v RESET_HOLDS="test_mode=0 scan_en=0"
 	bash tests/checks/scan_paths_faults.sh
 	$(MAKE) bank-ir-shift top-ir-shift
 	$(MAKE) netsim netsim-faults

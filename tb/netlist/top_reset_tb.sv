@@ -4,7 +4,7 @@ module top_reset_tb;
 
   localparam real RESET_NS = 100.0;
   localparam int RUN_CYCLES = 3000;
-  localparam int READY_LIMIT = 200;
+  localparam int READY_CYCLES = 43;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -103,9 +103,9 @@ module top_reset_tb;
       $display("NETSIM FAIL %s (at %0.3f ns)", message, $realtime);
   endfunction
 
-  function automatic void report(string outputs, string edge_name, int last_unknown);
+  function automatic void report(string outputs, string edge_name, int last_unknown, int first_read);
     if (last_unknown < 0)
-      $display("NETSIM %s known at every read from the first %s on", outputs, edge_name);
+      $display("NETSIM %s known at every read from %s %0d on", outputs, edge_name, first_read);
     else
       $display("NETSIM %s known from %s %0d on", outputs, edge_name, last_unknown + 1);
   endfunction
@@ -121,17 +121,20 @@ module top_reset_tb;
   int release_cycle;
   int core_release_cycle;
 
-  // The interface clears the first three at the first core edge after rst_n asserts.
+  // rst_n is low from the start, and the interface clears the first three and the rest of ret_* at
+  // the third core edge after rst_n falls
   always @(negedge clk) begin
-    if (cycle >= 1) begin
+    if (cycle >= 3) begin
       if ($isunknown({req_ready, ret_valid, l1_req_valid})) begin
         core_unknown_last = cycle;
         fail($sformatf("req_ready %b ret_valid %b l1_req_valid %b", req_ready, ret_valid, l1_req_valid));
       end else if (rst_n !== 1'b1 && (req_ready || ret_valid || l1_req_valid))
         fail($sformatf("req_ready %b ret_valid %b l1_req_valid %b during the reset", req_ready, ret_valid,
                        l1_req_valid));
-      if ($isunknown(beat) || (ret_valid !== 1'b1 && beat != '0))
+      if ($isunknown(beat) || (ret_valid !== 1'b1 && beat != '0)) begin
         beat_unknown_last = cycle;
+        fail("ret_* unknown or not 0 while ret_valid is low");
+      end
     end
     if (released) begin
       if ($isunknown(beat) || beat != '0)
@@ -145,8 +148,9 @@ module top_reset_tb;
       ready_cycle = cycle;
   end
 
+  // ring_out_valid likewise at the third ring_clk edge
   always @(negedge ring_clk) begin
-    if (ring_cycle >= 1 && $isunknown(ring_out_valid))
+    if (ring_cycle >= 3 && $isunknown(ring_out_valid))
       ring_unknown_last = ring_cycle;
     if (released && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid %b after the reset with no packet sent", ring_out_valid));
@@ -188,14 +192,17 @@ module top_reset_tb;
 
     $display("NETSIM rst_n released after core edge %0d, all three resets by core edge %0d", core_release_cycle,
              release_cycle);
-    report("req_ready, ret_valid and l1_req_valid", "core edge", core_unknown_last);
-    report("ret_* (0 while ret_valid is low)", "core edge", beat_unknown_last);
-    report("ring_out_valid", "ring_clk edge", ring_unknown_last);
-    report("tdo", "tck edge", tdo_unknown_last);
+    report("req_ready, ret_valid and l1_req_valid", "core edge", core_unknown_last, 3);
+    report("ret_* (0 while ret_valid is low)", "core edge", beat_unknown_last, 3);
+    report("ring_out_valid", "ring_clk edge", ring_unknown_last, 3);
+    report("tdo", "tck edge", tdo_unknown_last, 1);
     $display("NETSIM req_ready rose after core edge %0d, %0d cycles after rst_n was released", ready_cycle,
              ready_cycle - core_release_cycle);
-    if (ready_cycle < 0 || ready_cycle > core_release_cycle + READY_LIMIT)
+    if (ready_cycle < 0)
       fail("req_ready did not rise after the reset");
+    else if (ready_cycle - core_release_cycle != READY_CYCLES)
+      fail($sformatf("req_ready rose %0d cycles after rst_n was released, expected %0d",
+                     ready_cycle - core_release_cycle, READY_CYCLES));
     if (ring_unknown_last >= 0 || tdo_unknown_last >= 0)
       fail("ring_out_valid or tdo was unknown");
     if (errors == 0)

@@ -18,10 +18,17 @@ module lsu_port_checks
   input logic [10:0]  l1_req_id
 );
 
-  int reset_edges;
-  longint reset_cycle;
-  longint release_cycle;
-  bit waiting_ready;
+  // Edge counts start at 0 at the first clk edge after a change of rst_n, so that they name the
+  // edge that set the outputs read here. rst_n is low from the start.
+  int falls;
+  int releases;
+  int falls_seen;
+  int releases_seen;
+  int fall_edges;
+  int release_edges;
+  bit resetting = 1'b1;
+  bit released;
+  bit rise_pending;
   bit no_load_since_reset;
   int accepted_at_reset;
   longint ready_delay;
@@ -52,38 +59,53 @@ module lsu_port_checks
     else fail("l1 request with unknown address or id");
 
   // core reset
+  always @(negedge rst_n)
+    falls++;
+
+  always @(posedge rst_n)
+    releases++;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      if (reset_edges == 0)
-        reset_cycle = cycle;
-      reset_edges++;
-      waiting_ready = 1'b1;
+    if (falls != falls_seen) begin
+      falls_seen = falls;
+      fall_edges = 0;
+      resetting = 1'b1;
+      released = 1'b0;
       no_load_since_reset = 1'b1;
       accepted_at_reset = loads_accepted;
-      release_cycle = cycle;
     end else begin
-      reset_edges = 0;
+      fall_edges++;
+    end
+    if (releases != releases_seen) begin
+      releases_seen = releases;
+      release_edges = 0;
+      released = 1'b1;
+      rise_pending = 1'b1;
+    end else begin
+      release_edges++;
+    end
+    if (rise_pending && fall_edges >= 3 && req_ready === 1'b1) begin
+      ready_delay = release_edges;
+      rise_pending = 1'b0;
     end
 
     if (checks_on && $isunknown(req_ready))
       fail("req_ready unknown");
 
-    if (checks_on && waiting_ready) begin
-      if ((reset_edges >= 3 || (reset_edges == 0 && cycle - reset_cycle < 32)) && req_ready !== 1'b0)
-        fail($sformatf("req_ready high %0d cycles after the core reset was asserted", cycle - reset_cycle));
-      if (rst_n === 1'b1 && req_ready === 1'b1) begin
-        waiting_ready = 1'b0;
-        ready_delay = cycle - release_cycle;
-      end else if (rst_n === 1'b1 && cycle - release_cycle > 400) begin
-        fail("req_ready still low 400 cycles after the core reset ended");
-        waiting_ready = 1'b0;
-      end
+    // low from the third edge after the fall, and high from the 43rd after the release
+    if (checks_on && resetting && fall_edges >= 3 && !(released && release_edges >= 43) && req_ready !== 1'b0)
+      fail($sformatf("req_ready high after edge %0d from the core reset assertion%s", fall_edges,
+                     released ? $sformatf(" and edge %0d from its release", release_edges) : ""));
+    if (resetting && released && release_edges == 43) begin
+      if (checks_on && req_ready !== 1'b1)
+        fail("req_ready low 43 cycles after the core reset was released");
+      resetting = 1'b0;
     end
 
     if (loads_accepted != accepted_at_reset)
       no_load_since_reset = 1'b0;
-    if (checks_on && no_load_since_reset && (reset_edges == 0 || reset_edges >= 3) && l1_req_valid === 1'b1)
-      fail("l1 request after a core reset with no load accepted since");
+    if (checks_on && no_load_since_reset && fall_edges >= 3 && l1_req_valid !== 1'b0)
+      fail($sformatf("l1 request after edge %0d from a core reset with no load accepted since", fall_edges));
   end
 
 endmodule

@@ -15,6 +15,9 @@ module lsu_req_driver
 
   int gap;
   bit presenting;
+  int falls;
+  int falls_seen;
+  int fall_edges = 3;
 
   initial begin
     req_valid = 1'b0;
@@ -24,12 +27,30 @@ module lsu_req_driver
     req_tag = '0;
   end
 
+  always @(negedge rst_n)
+    falls++;
+
   always @(posedge clk) begin
     beat_t beats [$];
     bit first;
 
+    if (falls != falls_seen) begin
+      falls_seen = falls;
+      fall_edges = 0;
+    end else begin
+      fall_edges++;
+    end
+
+    // A load taken while rst_n is low, or up to the third edge after it fell, is dropped with the
+    // loads in the unit, so it is expected to return nothing.
+    if (presenting && req_valid === 1'b1 && req_ready === 1'b1 && (rst_n !== 1'b1 || fall_edges <= 2)) begin
+      void'(request_queue.pop_front());
+      loads_dropped++;
+      presenting = 1'b0;
+    end
+
     // acceptance outside reset
-    if (presenting && rst_n === 1'b1 && req_valid === 1'b1 && req_ready === 1'b1) begin
+    if (presenting && req_valid === 1'b1 && req_ready === 1'b1) begin
       load_t load;
       load = request_queue.pop_front();
       beats.delete();

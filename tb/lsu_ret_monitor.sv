@@ -15,7 +15,11 @@ module lsu_ret_monitor
   input logic         ret_last
 );
 
-  int reset_edges;
+  // edges from the last fall of rst_n, 0 at the first edge after it, as in the port checks
+  int falls;
+  int falls_seen;
+  int fall_edges;
+  int accepted_at_reset;
 
   // first differing field
   function automatic string difference(beat_t seen, beat_t want);
@@ -38,22 +42,29 @@ module lsu_ret_monitor
     return "";
   endfunction
 
+  always @(negedge rst_n)
+    falls++;
+
   always @(posedge clk) begin
     beat_t seen;
     expected_t want;
     string text;
 
-    // beats that left before the reset acted may still match
-    if (rst_n === 1'b0)
-      reset_edges++;
-    else
-      reset_edges = 0;
-    if (reset_edges == 3) begin
+    // Beats set up to the third edge after the fall leave whole and still match. From that edge
+    // the loads in the unit are dropped, and no beat leaves until a load is accepted again.
+    if (falls != falls_seen) begin
+      falls_seen = falls;
+      fall_edges = 0;
+      accepted_at_reset = loads_accepted;
+    end else begin
+      fall_edges++;
+    end
+    if (fall_edges == 3) begin
       expected.delete();
       beats_since_reset = 0;
     end
-    if (reset_edges >= 3 && checks_on && ret_valid !== 1'b0)
-      fail("ret_valid high during core reset");
+    if (fall_edges >= 3 && loads_accepted == accepted_at_reset && checks_on && ret_valid !== 1'b0)
+      fail($sformatf("ret_valid high after edge %0d from a core reset with no load accepted since", fall_edges));
 
     if (checks_on && $isunknown({ret_valid, ret_tag, ret_half, ret_data, ret_mask, ret_nonres, ret_last}))
       fail("ret_* unknown");

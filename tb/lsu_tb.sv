@@ -386,11 +386,11 @@ module lsu_tb;
     #50;
     @(posedge clk);
     rst_n <= 1'b1;
+    checks_on = 1'b1;
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge tck);
     trst_n <= 1'b1;
-    checks_on = 1'b1;
     start = cycle;
     while (req_ready !== 1'b1 && cycle - start < 1000)
       @(posedge clk);
@@ -1053,6 +1053,7 @@ module lsu_tb;
     int done;
     longint start;
     int low;
+    int dropped;
     first = DATA_BASE[47:11];
     for (int r = 0; r < 16; r++)
       build_region(first + region_t'(r), 1'b1, 1);
@@ -1074,7 +1075,9 @@ module lsu_tb;
       // first cycle of ready
       while (req_ready !== 1'b1)
         @(posedge clk);
-      $display("req_ready rose %0d cycles after the reset ended", u_checks.ready_delay);
+      @(negedge clk);
+      $display("req_ready rose %0d cycles after the reset ended, %0d loads dropped so far", u_checks.ready_delay,
+               loads_dropped);
       wait_idle();
       check_status_idle();
 
@@ -1108,6 +1111,21 @@ module lsu_tb;
     push_traffic(first, 16, 40);
     wait_idle();
     check_status_idle();
+
+    // Loads offered to an idle unit as rst_n falls meet req_ready still high, so some are taken in
+    // the three edges after the fall. Those are dropped and only the later ones return.
+    dropped = loads_dropped;
+    for (int i = 0; i < 8; i++)
+      push_line({first + region_t'(i), 4'(i)});
+    while (req_valid !== 1'b1)
+      @(posedge clk);
+    core_reset(4);
+    wait_idle();
+    $display("core reset with loads offered: %0d loads dropped", loads_dropped - dropped);
+    if (loads_dropped == dropped)
+      fail("no load was taken in the three edges after rst_n fell");
+    check_status_idle();
+    set_meta_base(META_BASE);
     check_bist_start_reset(first);
   endtask
 

@@ -21,6 +21,7 @@ package lsu_tb_pkg;
   load_t request_queue [$];
   int request_gap_max;
   int loads_accepted;
+  int loads_dropped;
   longint accept_cycle [int];
 
   // scoreboard

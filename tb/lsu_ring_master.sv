@@ -27,11 +27,19 @@ module lsu_ring_master
   bit [47:0] responses [$];
   bit [47:0] bounced [$];
   longint ring_cycle;
-  int reset_edges;
   int forwarded_count;
   int bounced_count;
-  int lost_count;
-  bit loss_allowed;
+  int dropped_count;
+
+  // Edge counts start at 0 at the first ring_clk edge after a change of ring_rst_n, so that they
+  // name the edge that set the outputs read here. ring_rst_n is low from the start.
+  int falls;
+  int releases;
+  int falls_seen;
+  int releases_seen;
+  int fall_edges;
+  int release_edges;
+  bit released;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -42,66 +50,75 @@ module lsu_ring_master
     return packet[47:46] <= WRITE && packet[45:40] == NODE;
   endfunction
 
+  always @(negedge ring_rst_n)
+    falls++;
+
+  always @(posedge ring_rst_n)
+    releases++;
+
+  // The node is in reset from the third edge after the fall to the fourth after the release, so a
+  // packet sent now, which arrives at the next edge, is dropped when that edge lies in between.
+  function automatic bit dropped_at_next_edge();
+    return fall_edges + 2 >= 3 && !(released && release_edges + 2 >= 5);
+  endfunction
+
   always @(posedge ring_clk) begin
     bit [47:0] packet;
     ring_cycle++;
 
-    if (ring_rst_n !== 1'b1) begin
-      reset_edges++;
-      if (reset_edges >= 3 && checks_on && ring_out_valid !== 1'b0)
-        fail("ring_out_valid high during ring reset");
-      send_queue.delete();
-      forwarded.delete();
-      ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
+    if (falls != falls_seen) begin
+      falls_seen = falls;
+      fall_edges = 0;
+      released = 1'b0;
     end else begin
-      reset_edges = 0;
+      fall_edges++;
+    end
+    if (releases != releases_seen) begin
+      releases_seen = releases;
+      release_edges = 0;
+      released = 1'b1;
+    end else begin
+      release_edges++;
+    end
 
-      // packets leaving the node
-      if (checks_on && $isunknown(ring_out_valid))
-        fail("ring_out_valid unknown");
-      if (ring_out_valid === 1'b1) begin
-        packet = ring_out_data;
+    // quiet from the third edge after the fall until the node has taken a packet again
+    if (checks_on && fall_edges >= 3 && !(released && release_edges >= 5) && ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid high after edge %0d from the ring reset assertion", fall_edges));
 
-        // packets dropped by a reset pulse that this block did not sample
-        if (loss_allowed)
-          foreach (forwarded[i])
-            if (forwarded[i].packet == packet) begin
-              lost_count += i;
-              forwarded = forwarded[i:$];
-              break;
-            end
-        if (forwarded.size() > 0 && forwarded[0].packet == packet) begin
-          void'(forwarded.pop_front());
-          forwarded_count++;
-        end else if (packet[47:46] >= READ_RESPONSE) begin
-          responses.push_back(packet);
-        end else if (own_request(packet)) begin
-          bounced.push_back(packet);
-          bounced_count++;
-        end else begin
-          fail($sformatf("ring packet %012h left the node unexpectedly", packet));
-        end
-      end
-      if (forwarded.size() > 0 && ring_cycle - forwarded[0].sent > 3) begin
-        if (loss_allowed)
-          lost_count++;
-        else
-          fail($sformatf("ring packet %012h was not forwarded within two cycles", forwarded[0].packet));
+    // packets leaving the node
+    if (checks_on && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown");
+    if (ring_out_valid === 1'b1) begin
+      packet = ring_out_data;
+      if (forwarded.size() > 0 && forwarded[0].packet == packet) begin
         void'(forwarded.pop_front());
-      end
-
-      // packets entering the node
-      if (send_queue.size() > 0) begin
-        packet = send_queue.pop_front();
-        ring_in_valid <= 1'b1;
-        ring_in_data <= packet;
-        if (!own_request(packet))
-          forwarded.push_back('{packet: packet, sent: ring_cycle});
+        forwarded_count++;
+      end else if (packet[47:46] >= READ_RESPONSE) begin
+        responses.push_back(packet);
+      end else if (own_request(packet)) begin
+        bounced.push_back(packet);
+        bounced_count++;
       end else begin
-        ring_in_valid <= 1'b0;
-        ring_in_data <= {$urandom, $urandom};
+        fail($sformatf("ring packet %012h left the node unexpectedly", packet));
       end
+    end
+    if (forwarded.size() > 0 && ring_cycle - forwarded[0].sent > 3) begin
+      fail($sformatf("ring packet %012h was not forwarded within two cycles", forwarded[0].packet));
+      void'(forwarded.pop_front());
+    end
+
+    // packets entering the node
+    if (send_queue.size() > 0) begin
+      packet = send_queue.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data <= packet;
+      if (dropped_at_next_edge())
+        dropped_count++;
+      else if (!own_request(packet))
+        forwarded.push_back('{packet: packet, sent: ring_cycle});
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= {$urandom, $urandom};
     end
   end
 

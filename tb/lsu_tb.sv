@@ -1186,7 +1186,9 @@ module lsu_tb;
     bit [31:0] other;
     bit [31:0] old_value;
     bit [31:0] new_value;
+    bit [31:0] after_reset;
     bit ok;
+    bit taken;
     int previous;
     int done;
     bit busy_seen;
@@ -1274,35 +1276,37 @@ module lsu_tb;
           ring_rst_n <= 1'b0;
           repeat (3) @(posedge ring_clk);
           ring_rst_n <= 1'b1;
+
+          // a packet at the fourth edge after the release is dropped, and a read at the fifth is taken
+          repeat (2) @(posedge ring_clk);
+          @(negedge ring_clk);
+          previous = u_ring.bounced_count;
+          u_ring.send_foreign({2'd0, 6'd20, 8'(delay), 32'hd000_0000 | delay});
+          u_ring.access(1'b0, REG_META_BASE_LO, 32'd0, after_reset, taken, 40);
+          if (!taken || u_ring.bounced_count != previous)
+            fail("a read at the fifth ring_clk edge after a ring reset was not taken at once");
         end
       join
-
-      // first cycle after the synchronizer
-      @(posedge ring_clk);
-      @(negedge ring_clk);
-      u_ring.read(REG_META_BASE_LO, value);
-      if (value != old_value && value != new_value)
+      if (after_reset != old_value && after_reset != new_value)
         fail($sformatf("META_BASE_LO reads %08h after a ring reset during its write, expected %08h or %08h",
-                       value, old_value, new_value));
-      outcome = (value == new_value) ? "took effect" : "was dropped";
+                       after_reset, old_value, new_value));
+      outcome = (after_reset == new_value) ? "took effect" : "was dropped";
       $display("ring reset %0d cycles into a write: the write %s", delay, outcome);
     end
 
-    // A pulse between two edges must still reset the node, which then stays in reset for the two
-    // edges of its synchronizer and drops the two packets that arrive at them.
-    previous = u_ring.lost_count;
-    u_ring.loss_allowed = 1'b1;
+    // A pulse between two edges must still reset the node, which then drops the packets that arrive
+    // at the third and fourth edges and forwards the others.
+    previous = u_ring.dropped_count;
     for (int i = 0; i < 8; i++)
       u_ring.send_foreign({2'd0, 6'(9 + i), 8'(i), 32'he000_0000 | i});
     repeat (3) @(posedge ring_clk);
     #2 ring_rst_n = 1'b0;
     #2 ring_rst_n = 1'b1;
     repeat (12) @(posedge ring_clk);
-    u_ring.loss_allowed = 1'b0;
-    $display("ring reset pulse between two edges: %0d packets dropped", u_ring.lost_count - previous);
-    if (u_ring.lost_count - previous != 2)
+    $display("ring reset pulse between two edges: %0d packets dropped", u_ring.dropped_count - previous);
+    if (u_ring.dropped_count - previous != 2)
       fail($sformatf("a ring reset pulse between two edges dropped %0d packets, expected 2",
-                     u_ring.lost_count - previous));
+                     u_ring.dropped_count - previous));
     u_ring.expect_read(REG_CONTROL, 32'h1);
     wait_idle();
     set_meta_base(META_BASE);

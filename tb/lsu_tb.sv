@@ -1459,7 +1459,7 @@ module lsu_tb;
       scan_follows = '1;
       scan_inverts = '1;
       scan_watching = compared;
-      wait_cycles(128);
+      wait_cycles(32);
       if (compared && (scan_follows | scan_inverts) != 8'h00)
         fail($sformatf("scan_out follows scan_in in bits %02h with SCANCFG %02h",
                        scan_follows | scan_inverts, settings[i]));

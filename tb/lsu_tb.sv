@@ -384,10 +384,12 @@ module lsu_tb;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
     #50;
-    @(posedge clk);
+
+    // Resets change on the falling edge, clear of the window of the edge that takes them.
+    @(negedge clk);
     rst_n <= 1'b1;
     checks_on = 1'b1;
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge tck);
     trst_n <= 1'b1;
@@ -401,9 +403,10 @@ module lsu_tb;
   endtask
 
   task automatic core_reset(int length);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     wait_cycles(length);
+    @(negedge clk);
 
     // fetches issued before the reset still carry the old base
     memory.meta_base = '0;
@@ -1273,8 +1276,10 @@ module lsu_tb;
         u_ring.access(1'b1, REG_META_BASE_LO, new_value, value, ok, 40);
         begin
           repeat (delay + 1) @(posedge ring_clk);
+          @(negedge ring_clk);
           ring_rst_n <= 1'b0;
           repeat (3) @(posedge ring_clk);
+          @(negedge ring_clk);
           ring_rst_n <= 1'b1;
 
           // a packet at the fourth edge after the release is dropped, and a read at the fifth is taken
@@ -1487,7 +1492,7 @@ module lsu_tb;
     bit [127:0] out;
     bit [3:0] captured;
 
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
     wait_cycles(4);

@@ -223,7 +223,12 @@ Testbench runs
 --------------
 
 The RTL testbench drives the TAP at 25 MHz and can hold ``tck`` at either
-level for a set time. The runs below cover the TAP, the BIST start and the
+level for a set time. In every run it checks the reset edges given under
+`Resets of one domain alone <interface.html#resets-of-one-domain-alone>`__
+of the interface, counted from the pin's own fall and release. A load
+taken in the three ``clk`` edges after ``rst_n`` falls must return
+nothing, and a ring packet that arrives from the third ``ring_clk`` edge
+after ``ring_rst_n`` falls to the fourth after its release must be dropped. The runs below cover the TAP, the BIST start and the
 drain that a BIST run waits for. Times are in core cycles.
 
 .. list-table::
@@ -246,9 +251,10 @@ drain that a BIST run waits for. Times are in core cycles.
    * - ``+test=core_reset``
      - besides the core resets in traffic, a core reset of 4 cycles one
        ``tck`` cycle and 20 cycles after the update that starts a run.
-       ``req_ready`` must rise within 100 cycles of the release, the scan of
-       the next start must read ``busy``, ``done`` and ``pass`` as 0, and that
-       start must run and pass.
+       ``req_ready`` must rise 43 cycles after the release, the scan of the
+       next start must read ``busy``, ``done`` and ``pass`` as 0, and that
+       start must run and pass. A reset asserted while loads are offered to
+       an idle unit must take and drop at least one of them.
    * - ``+test=credits_held``
      - an L1 partner that answers every request after 5 cycles and returns a
        credit only while the unit holds none, so that it keeps 63 after 40
@@ -280,9 +286,11 @@ target                 check
 ``reset-sim-bank``     holds the partition's reset for 32 cycles, then checks that its
                        control outputs are known and idle, that ``lbeat_*`` is 0
                        and that 18 credit pulses follow
-``reset-sim-top``      applies the three resets together and checks ``req_ready``,
-                       ``ret_valid``, ``l1_req_valid``, ``ret_*``, ``ring_out_valid``
-                       and ``tdo`` from the first edge of their clocks on
+``reset-sim-top``      applies the three resets together, checks ``req_ready``,
+                       ``ret_valid``, ``l1_req_valid``, ``ret_*`` and
+                       ``ring_out_valid`` from the third edge of their clocks on
+                       and ``tdo`` from the first, and requires ``req_ready`` to
+                       rise exactly 43 cycles after ``rst_n`` is released
 ``bist-sim``           the TAP sequence above on the whole unit, which must pass
 ``bist-sim-fault``     the same with one bit stuck at 1 in one macro, for five macros
                        in turn, each of which must set its own fail bit alone
@@ -317,9 +325,10 @@ BIST run with a stuck bit           fail bits 4, 17, 30, 45 and 63 alone,       
                                     each in its own run
 ==================================  ==========================================  ==================
 
-With the clocked copies of the core and ring resets, the unit's reset
-testbench on the RTL reads ``req_ready``, ``ret_valid`` and
-``l1_req_valid`` known from the third core edge, where the interface now
-clears them, and ``req_ready`` high 43 cycles after ``rst_n``. Its check
-from the first edge therefore fails, and stays listed as a miss until it
-follows the interface.
+The netlists predate the clocked copies of the core and ring resets, and
+``req_ready`` rose 41 cycles after ``rst_n`` on them, so ``reset-sim-top``
+cannot pass on them. It has not been run on them since it changed, and must
+be repeated on rebuilt netlists. On the RTL in four states the same
+testbench passes, with the ports known from the third core and ring edges
+and ``req_ready`` high 43 cycles after ``rst_n``. It fails on a copy of the
+RTL without the clocked copies and on one with a third clocked stage.

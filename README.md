@@ -138,10 +138,10 @@ survivors), so no test was added for them.
 Since the core and ring resets gained their clocked copies, the ports fall
 quiet two edges later after a reset asserts, and the core and ring domains
 leave reset two edges later (`req_ready` 43 cycles after `rst_n` is
-released). The testbench's runs `test=core_reset`, `test=ring` and
-`test=tap`, and the netlists' reset check, still expect the earlier edges
-and fail on them. They stand in [signoff/pending](signoff/pending) until
-they follow the interface.
+released). The testbench and the netlists' reset check follow these
+edges. The netlists predate the change, so the reset check cannot pass on
+them and stands in [signoff/pending](signoff/pending) until they are
+rebuilt.
 
 ## Building and testing
 

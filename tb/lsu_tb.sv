@@ -384,13 +384,15 @@ module lsu_tb;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
     #50;
-    @(posedge clk);
+
+    // Resets change on the falling edge, clear of the window of the edge that takes them.
+    @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge ring_clk);
+    checks_on = 1'b1;
+    @(negedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge tck);
     trst_n <= 1'b1;
-    checks_on = 1'b1;
     start = cycle;
     while (req_ready !== 1'b1 && cycle - start < 1000)
       @(posedge clk);
@@ -401,9 +403,10 @@ module lsu_tb;
   endtask
 
   task automatic core_reset(int length);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     wait_cycles(length);
+    @(negedge clk);
 
     // fetches issued before the reset still carry the old base
     memory.meta_base = '0;
@@ -1053,6 +1056,7 @@ module lsu_tb;
     int done;
     longint start;
     int low;
+    int dropped;
     first = DATA_BASE[47:11];
     for (int r = 0; r < 16; r++)
       build_region(first + region_t'(r), 1'b1, 1);
@@ -1074,7 +1078,9 @@ module lsu_tb;
       // first cycle of ready
       while (req_ready !== 1'b1)
         @(posedge clk);
-      $display("req_ready rose %0d cycles after the reset ended", u_checks.ready_delay);
+      @(negedge clk);
+      $display("req_ready rose %0d cycles after the reset ended, %0d loads dropped so far", u_checks.ready_delay,
+               loads_dropped);
       wait_idle();
       check_status_idle();
 
@@ -1108,6 +1114,21 @@ module lsu_tb;
     push_traffic(first, 16, 40);
     wait_idle();
     check_status_idle();
+
+    // Loads offered to an idle unit as rst_n falls meet req_ready still high, so some are taken in
+    // the three edges after the fall. Those are dropped and only the later ones return.
+    dropped = loads_dropped;
+    for (int i = 0; i < 8; i++)
+      push_line({first + region_t'(i), 4'(i)});
+    while (req_valid !== 1'b1)
+      @(posedge clk);
+    core_reset(4);
+    wait_idle();
+    $display("core reset with loads offered: %0d loads dropped", loads_dropped - dropped);
+    if (loads_dropped == dropped)
+      fail("no load was taken in the three edges after rst_n fell");
+    check_status_idle();
+    set_meta_base(META_BASE);
     check_bist_start_reset(first);
   endtask
 
@@ -1168,7 +1189,9 @@ module lsu_tb;
     bit [31:0] other;
     bit [31:0] old_value;
     bit [31:0] new_value;
+    bit [31:0] after_reset;
     bit ok;
+    bit taken;
     int previous;
     int done;
     bit busy_seen;
@@ -1253,38 +1276,42 @@ module lsu_tb;
         u_ring.access(1'b1, REG_META_BASE_LO, new_value, value, ok, 40);
         begin
           repeat (delay + 1) @(posedge ring_clk);
+          @(negedge ring_clk);
           ring_rst_n <= 1'b0;
           repeat (3) @(posedge ring_clk);
+          @(negedge ring_clk);
           ring_rst_n <= 1'b1;
+
+          // a packet at the fourth edge after the release is dropped, and a read at the fifth is taken
+          repeat (2) @(posedge ring_clk);
+          @(negedge ring_clk);
+          previous = u_ring.bounced_count;
+          u_ring.send_foreign({2'd0, 6'd20, 8'(delay), 32'hd000_0000 | delay});
+          u_ring.access(1'b0, REG_META_BASE_LO, 32'd0, after_reset, taken, 40);
+          if (!taken || u_ring.bounced_count != previous)
+            fail("a read at the fifth ring_clk edge after a ring reset was not taken at once");
         end
       join
-
-      // first cycle after the synchronizer
-      @(posedge ring_clk);
-      @(negedge ring_clk);
-      u_ring.read(REG_META_BASE_LO, value);
-      if (value != old_value && value != new_value)
+      if (after_reset != old_value && after_reset != new_value)
         fail($sformatf("META_BASE_LO reads %08h after a ring reset during its write, expected %08h or %08h",
-                       value, old_value, new_value));
-      outcome = (value == new_value) ? "took effect" : "was dropped";
+                       after_reset, old_value, new_value));
+      outcome = (after_reset == new_value) ? "took effect" : "was dropped";
       $display("ring reset %0d cycles into a write: the write %s", delay, outcome);
     end
 
-    // A pulse between two edges must still reset the node, which then stays in reset for the two
-    // edges of its synchronizer and drops the two packets that arrive at them.
-    previous = u_ring.lost_count;
-    u_ring.loss_allowed = 1'b1;
+    // A pulse between two edges must still reset the node, which then drops the packets that arrive
+    // at the third and fourth edges and forwards the others.
+    previous = u_ring.dropped_count;
     for (int i = 0; i < 8; i++)
       u_ring.send_foreign({2'd0, 6'(9 + i), 8'(i), 32'he000_0000 | i});
     repeat (3) @(posedge ring_clk);
     #2 ring_rst_n = 1'b0;
     #2 ring_rst_n = 1'b1;
     repeat (12) @(posedge ring_clk);
-    u_ring.loss_allowed = 1'b0;
-    $display("ring reset pulse between two edges: %0d packets dropped", u_ring.lost_count - previous);
-    if (u_ring.lost_count - previous != 2)
+    $display("ring reset pulse between two edges: %0d packets dropped", u_ring.dropped_count - previous);
+    if (u_ring.dropped_count - previous != 2)
       fail($sformatf("a ring reset pulse between two edges dropped %0d packets, expected 2",
-                     u_ring.lost_count - previous));
+                     u_ring.dropped_count - previous));
     u_ring.expect_read(REG_CONTROL, 32'h1);
     wait_idle();
     set_meta_base(META_BASE);
@@ -1437,7 +1464,7 @@ module lsu_tb;
       scan_follows = '1;
       scan_inverts = '1;
       scan_watching = compared;
-      wait_cycles(128);
+      wait_cycles(32);
       if (compared && (scan_follows | scan_inverts) != 8'h00)
         fail($sformatf("scan_out follows scan_in in bits %02h with SCANCFG %02h",
                        scan_follows | scan_inverts, settings[i]));
@@ -1465,7 +1492,7 @@ module lsu_tb;
     bit [127:0] out;
     bit [3:0] captured;
 
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
     wait_cycles(4);

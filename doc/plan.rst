@@ -741,6 +741,17 @@ each reset alone does at the ports, with the edges at which they fall quiet,
 is given in `Resets of one domain alone
 <interface.html#resets-of-one-domain-alone>`__.
 
+A simulation without delays cannot show a reset assertion that reaches a D
+input between edges, and the sign-off does not judge reset-domain
+crossings, so ``make reset-paths`` checks the structure. It follows
+``rst_n``, ``ring_rst_n`` and the output of every flip-flop that they clear
+through an asynchronous pin forward through the logic that ``test_mode``
+and ``scan_en`` at 0 leave free, and fails on every data, scan, enable or
+macro input that they reach other than the first stage of each clocked
+copy and the second stage of each reset synchronizer. It runs on the
+synthesized top in CI and on the routed top with the own checks, and
+``tests/checks/reset_paths_faults.sh`` shows it failing on planted faults.
+
 Core reset
   The copy of the core reset is stretched to 32 cycles by a counter in the
   west strip. After the stretch it reaches each top unit through one register

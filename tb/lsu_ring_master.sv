@@ -40,6 +40,7 @@ module lsu_ring_master
   int fall_edges;
   int release_edges;
   bit released;
+  int edges_in_reset = 0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -85,10 +86,15 @@ module lsu_ring_master
     if (checks_on && fall_edges >= 3 && !(released && release_edges >= 5) && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid high after edge %0d from the ring reset assertion", fall_edges));
 
+    // A gate-level run starts from any state, so packets are judged only once the first ring reset
+    // has reached the node's outputs.
+    if (ring_rst_n === 1'b0 && edges_in_reset < 3)
+      edges_in_reset++;
+
     // packets leaving the node
     if (checks_on && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
-    if (ring_out_valid === 1'b1) begin
+    if (ring_out_valid === 1'b1 && edges_in_reset >= 3) begin
       packet = ring_out_data;
       if (forwarded.size() > 0 && forwarded[0].packet == packet) begin
         void'(forwarded.pop_front());

@@ -247,6 +247,9 @@ drain that a BIST run waits for. Times are in core cycles.
        high, and after a TAP reset low, for 3,300 cycles from 20 cycles after
        the update must end during the stop with STATUS at 0x9, and the first
        read after ``tck`` runs again must show ``done`` and ``pass``.
+       ``trst_n`` with ``tck`` stopped low must clear SCANCFG ``ff`` at once,
+       and in test mode a packet passing the ring node while ``ring_rst_n``
+       is low must be dropped.
    * - ``+test=bist_fault``
      - a run with one cell stuck at 1 in each of five macros, which sets
        their fail bits alone and clears ``pass``

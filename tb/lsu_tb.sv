@@ -1474,6 +1474,38 @@ module lsu_tb;
     scan_in <= '0;
   endtask
 
+  // trst_n clears SCANCFG at once, without a tck edge, so the partitions are back in the chains
+  // while tck is stopped
+  task automatic check_scancfg_trst();
+    bit [127:0] out;
+    bit [3:0] captured;
+
+    u_jtag.shift_ir(IR_SCANCFG, captured);
+    u_jtag.shift_dr(8, 128'hff, out);
+    fork
+      u_jtag.stop_tck(1'b0, 200);
+      begin
+        wait (tck_held && tck === 1'b0);
+        trst_n <= 1'b0;
+        wait_cycles(4);
+        scan_follows = '1;
+        scan_inverts = '1;
+        scan_toggling = 1'b1;
+        scan_watching = 1'b1;
+        wait_cycles(32);
+        scan_watching = 1'b0;
+        scan_toggling = 1'b0;
+        if ((scan_follows | scan_inverts) != 8'h00)
+          fail($sformatf("scan_out follows scan_in in bits %02h after trst_n with tck stopped",
+                         scan_follows | scan_inverts));
+        trst_n <= 1'b1;
+      end
+    join
+    scan_in <= '0;
+    repeat (2) @(posedge tck);
+    u_jtag.move(1'b0);
+  endtask
+
   // With every partition left out, each chain is the top's own segment alone, so in shift scan_out
   // must repeat scan_in after a fixed number of edges, inverted or not. The segment has up to 1,904
   // flip-flops in the netlist and none in RTL. The core and ring resets are held, and the checks
@@ -1503,6 +1535,12 @@ module lsu_tb;
     $assertoff;
     test_mode = 1'b1;
     clocks_joined = 1'b1;
+
+    // In test mode the ring reset reaches the node straight from the pin, so a passing packet is
+    // dropped while it is low.
+    repeat (4) @(posedge ring_clk);
+    u_ring.send_foreign({2'd0, u_ring.NODE ^ 6'd1, 8'h5a, 32'h1234_5678});
+    repeat (6) @(posedge ring_clk);
     u_jtag.shift_ir(IR_SCANCFG, captured);
     u_jtag.shift_dr(8, 128'hff, out);
     scan_en = 1'b1;
@@ -1603,6 +1641,7 @@ module lsu_tb;
     if (out[7:0] != 8'h00)
       fail($sformatf("SCANCFG reads %02h after a TAP reset", out[7:0]));
     check_scan_bypass();
+    check_scancfg_trst();
 
     // BIST with loads pending
     for (int i = 0; i < 8; i++)

@@ -1022,9 +1022,9 @@ Power grid and IR drop
 The bumps lie on one array of 50 um pitch over the whole L, from (25, 25) um,
 with VDD and VSS alternating along both rows and columns, 127 bumps in all
 (64 VDD, 63 VSS). They feed a mesh on M8 and M9. Each bump is a 16 um pad over
-the six M9 straps of its column and joins the three of its own rail, and the IR
-analyses feed it there: the sign-off configuration lists the points 4 um apart
-on those three straps under each pad (``signoff/lsu_top.bumps.toml``, written
+three M9 straps of its column, two of one rail and one of the other, and joins
+those of its own rail, and the IR analyses feed it there: the sign-off
+configuration lists the points 4 um apart on those straps under each pad (``signoff/lsu_top.bumps.toml``, written
 by ``signoff/bumps.py``). M7 straps join the mesh to each partition's M6 straps, which are the
 partition's supply pins, and to the grid of the strips. Partitions use M1 to
 M6, the top routes signals up to M7, and M8 and M9 carry power only.
@@ -1032,7 +1032,7 @@ M6, the top routes signals up to M7, and M8 and M9 carry power only.
 =====  =====================================================================
 layer  top-level straps
 =====  =====================================================================
-M9     six 2 um straps 3 um apart under each column of bumps, the rails alternating
+M9     a 2 um strap every 6 um, the rails alternating; VDD has the outer two under even columns of bumps, VSS under odd ones
 M8     a 2 um strap of each rail every 12.5 um
 M7     a 0.544 um strap of each rail every 20 um, over the partitions too, in
        VSS and VDD pairs 0.256 um apart, one pair across each partition's middle

@@ -2,9 +2,10 @@
 # Writes signoff/lsu_top.bumps.toml, the supply feed points of the top's IR analysis.
 #
 # The bumps stand on one 50 um array over the L from (25, 25) um, VDD and VSS alternating along rows and
-# columns. Each bump is a 16 um pad over the six M9 straps of its column, three of each rail 6 um apart
-# (see flow/lsu_top/pdn.tcl), and joins those of its own rail. The analysis takes the points on those
-# three straps under the pad, 4 um apart, wherever the straps run.
+# columns. Each bump is a 16 um pad over the three M9 straps of its column, 6 um apart with the rails
+# alternating (see flow/lsu_top/pdn.tcl), and joins those of its own rail. In even columns the outer two are
+# VDD, in odd columns VSS. The analysis takes the points on its rail's straps under the pad, 4 um apart,
+# wherever the straps run.
 import sys
 
 DIE_WIDTH = 810.432
@@ -13,7 +14,8 @@ NOTCH_X = 455.436
 NOTCH_Y = 224.91
 PITCH = 50.0
 START = 25.0
-STRAPS = {"VDD": (-7.5, -1.5, 4.5), "VSS": (-4.5, 1.5, 7.5)}
+OUTER = (-6.0, 6.0)
+INNER = (0.0,)
 ALONG = (-8.0, -4.0, 0.0, 4.0, 8.0)
 STRAP_LOW = 12.0
 STRAP_HIGH = 529.0
@@ -42,7 +44,8 @@ def points(net):
             y = START + row * PITCH
             rail = "VDD" if (column + row) % 2 == 0 else "VSS"
             if rail == net and inside(x, y):
-                for dx in STRAPS[net]:
+                outer = "VDD" if column % 2 == 0 else "VSS"
+                for dx in OUTER if net == outer else INNER:
                     for dy in ALONG:
                         if on_strap(x + dx, y + dy):
                             found.append((x + dx, y + dy))

@@ -30,13 +30,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 20.0 -off
 # Mesh under the bumps. The bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating along
 # both rows and columns, so each column of bumps holds both rails. M8 and M9 carry nothing else, and at
 # 0.4 ohm a square single 1.6 um straps (run top-5) dropped 2 to 8% of the supply between the bumps and the
-# strips. Straps may be at most 2 um wide there, so M8 has a 2 um strap of each rail every 12.5 um, and M9
-# six 2 um straps 3 um apart under each column, the rails alternating, of which a bump's pad joins the three
-# of its own rail.
+# strips. Straps may be at most 2 um wide there, so M8 has a 2 um strap of each rail every 12.5 um, and M9 a
+# 2 um strap every 6 um, the rails alternating. A pad takes the three straps under it, two of one rail and
+# one of the other, and the rail with two swaps from column to column. With 1 um or 2 um between straps
+# of the two rails the grid builder left out every strap of the second rail (run top-21 had no VSS on M9).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
-foreach {net shifts} {VDD {-7.5 -1.5 4.5} VSS {-4.5 1.5 7.5}} {
-    foreach shift $shifts {
-        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {25.0 + $shift}] -nets $net
+foreach {column first second} {25.0 VDD VSS 75.0 VSS VDD} {
+    for {set strap 0} {$strap < 8} {incr strap} {
+        set net [expr {$strap % 2 == 0 ? $first : $second}]
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 100.0 -offset [expr {$column - 6.0 + 6.0 * $strap}] \
+            -nets $net
     }
 }
 

@@ -57,7 +57,7 @@ measured again.
 | four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-21, `make netsim` |
 | no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-21, `make reset-paths` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-6 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-20 whole run only |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) on the present RTL and testbench | `make ci` (sign-off `--only` mutants) on the head of main |
 | gate-level runs | every run from random starts | FAIL at both levels from the testbench fault mended in 73f0a1d; not run again | bank-6 whole run, top-21 `--only` run |
 | DRC, LVS, routing, bank | clean | pass | bank-6 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.520% VDD, 0.477% VSS | bank-6 whole run |

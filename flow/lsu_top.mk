@@ -28,7 +28,7 @@ TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(T
 # The route of what a round changes moves the long line-beat paths into column 1's merge registers by
 # several picoseconds: on run top-18 a third round aimed at zero read -3.6 ps before it and -10.0 after, and
 # aimed 10 ps clear it left one end at -16.0 ps, which the rounds after it take up with few changes.
-TOP_REPAIR_ROUNDS := 1 2 3 4 5
+TOP_REPAIR_ROUNDS := 1 2 3 4 5 6
 TOP_REPAIR_MARGIN_3 := 10
 # The first rounds also bring the port registers within 35 ps of the clock's mean arrival, 10 ps inside the
 # sign-off's limit (flow/lsu_top/setup.tcl).
@@ -38,13 +38,24 @@ TOP_REPAIR_BALANCE_3 := 35
 # Round 4 also mends the slew limit on the nets that still break it, with 10% of the limit in hand. Run on
 # the fourth round's layout of a trial build of commit ff850a3, it took the pins over the limit from 78 to 49.
 TOP_REPAIR_SLEW_4 := 10
-top_repair_in = $(if $(filter 1,$(1)),eco,repair$(word $(1),0 1 2 3 4 5 6 7 8))
+# Between rounds 5 and 6 the tune stage puts repeaters on the wires that still break the slew limit and takes
+# surplus hold buffers off the paths that miss setup (flow/lsu_top/tune.tcl); round 6 repairs what that moved.
+TOP_TUNE_AFTER := repair5
+TOP_TUNE_ROUND := 6
+TOP_REPAIR_MARGIN_6 := 5
+top_repair_in = $(if $(filter 1,$(1)),eco,$(if $(filter $(TOP_TUNE_ROUND),$(1)),tune,repair$(word $(1),0 1 2 3 4 5 6 7 8)))
 define top_repair_round
-TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)
+TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl tools/pnr_edit_hooks.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)
 TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))$(if $(TOP_REPAIR_BALANCE_$(1)), REPAIR_BALANCE=$(TOP_REPAIR_BALANCE_$(1)))$(if $(TOP_REPAIR_SLEW_$(1)), REPAIR_SLEW=$(TOP_REPAIR_SLEW_$(1)))
 endef
 $(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_round,$(round))))
 TOP_REPAIR_LAST := repair$(lastword $(TOP_REPAIR_ROUNDS))
+
+# repeaters no nearer than TUNE_REPEATER_TAIL um to a driver or load; hold buffers off while the end keeps TUNE_HOLD_KEEP ps of hold,
+# until its setup stands TUNE_SETUP_TARGET ps clear
+TOP_INPUTS_tune := $(TOP_BUILD)/$(TOP_TUNE_AFTER).odb $(TOP_BUILD)/$(TOP_TUNE_AFTER).spef flow/lsu_top/tune.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_tune := REPAIR_IN=$(TOP_TUNE_AFTER) REPAIR_OUT=tune TUNE_REPEATER_TAIL=40 TUNE_SETUP_TARGET=15 TUNE_HOLD_KEEP=10
 
 TOP_STAGE_EXTRA_final := REPAIR_LAST=$(TOP_REPAIR_LAST)
 TOP_INPUTS_final := $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
@@ -53,7 +64,7 @@ TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -64,6 +75,7 @@ top-clock: $(TOP_BUILD)/clock.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-repair: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
+top-tune: $(TOP_BUILD)/tune.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -133,6 +145,12 @@ $$(TOP_BUILD)/repair$(1).odb: $$(TOP_BUILD)/repair$(1).sum
 $$(TOP_BUILD)/repair$(1).def: $$(TOP_BUILD)/repair$(1).odb ;
 endef
 $(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_rules,$(round))))
+
+$(TOP_BUILD)/tune.sum: $(TOP_BUILD)/$(TOP_TUNE_AFTER).spef
+$(TOP_BUILD)/tune.odb: $(TOP_BUILD)/tune.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_tune); $(call pnr_stage,flow/lsu_top/tune.tcl,$(TOP_BUILD)/tune.log)
+	grep -E '^tune:' $(TOP_BUILD)/tune.log
+$(TOP_BUILD)/tune.def: $(TOP_BUILD)/tune.odb ;
 
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these

@@ -5,6 +5,7 @@
 # 28.8 ps short (862 line-beat ends of partition 5, whose merge registers the tree clocks about 70 ps after
 # column 0's), and setup at the slow corner -155.8 ps against -170.3 ps.
 source flow/lsu_top/setup.tcl
+source tools/pnr_edit_hooks.tcl
 read_top_timing {slow fast}
 set in $::env(REPAIR_IN)
 set out $::env(REPAIR_OUT)
@@ -48,7 +49,7 @@ foreach region [$block getRegions] {
 }
 puts "repair: $lifted fences lifted"
 remove_fillers
-follow_edits
+begin_edits
 
 # A round may also bring the port registers within REPAIR_BALANCE ps of the clock's mean arrival
 # (flow/lsu_top/setup.tcl); the buffers stand where the hold repair then finds them.
@@ -91,7 +92,7 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 30
 repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
 report_slacks "after the repairs, changed nets estimated"
 
-set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
+set result [route_edits {-bottom_routing_layer M2 -top_routing_layer M7}]
 puts "repair: route $result"
 set left [mend_route]
 puts "repair: $left router markers left"

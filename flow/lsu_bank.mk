@@ -76,11 +76,14 @@ $(BANK_BUILD)/place.def: $(BANK_BUILD)/place.stamp
 
 $(BANK_BUILD)/place.odb: $(BANK_BUILD)/place.def ;
 
-# views for the top, one corner a session, from constraints without the driving cells:
+# views for the top, one corner a session, from constraints without the driving cells (a copy is rewritten
+# only when its content changes, so that the views follow the constraints' content and not their dates):
 # early views from the placed bank with ideal clocks, final views from the routed bank
 $(BANK_BUILD)/abstract_sdc/func.sdc: $(BANK_SDC)
 	@mkdir -p $(@D)
-	for file in $(BANK_SDC); do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $(BANK_SDC); do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file).next; \
+		if cmp -s $(@D)/$$(basename $$file).next $(@D)/$$(basename $$file); then rm $(@D)/$$(basename $$file).next; \
+		else mv $(@D)/$$(basename $$file).next $(@D)/$$(basename $$file); fi; done
 
 $(BANK_BUILD)/early/abstract.stamp: $(BANK_BUILD)/place.odb flow/lsu_bank/abstract.tcl flow/lib/libraries.tcl $(BANK_TOOLS) $(BANK_SDC) bank-inputs
 	$(bank_stamp)

@@ -182,11 +182,14 @@ $(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/final.v $(BANK_BUILD)/scan_chains.tsv
 		--liberty $(TOP_CELL_VIEWS) $(TOP_BANK_LIB) --out $@
 
 # the unit's own views for the core, one corner a session, from constraints without the driving cells
+# (copies rewritten only when their content changes)
 top-abstract: $(TOP_BUILD)/views/lsu_top.lef $(BANK_CORNERS:%=$(TOP_BUILD)/views/lsu_top_%.lib)
 
 $(TOP_BUILD)/views/sdc/func.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	for file in $(TOP_SDC); do sed -e '/^set_driving_cell/d' -e 's|constraints/lsu_top/|$(@D)/|' $$file > $(@D)/$$(basename $$file); done
+	for file in $(TOP_SDC); do sed -e '/^set_driving_cell/d' -e 's|constraints/lsu_top/|$(@D)/|' $$file > $(@D)/$$(basename $$file).next; \
+		if cmp -s $(@D)/$$(basename $$file).next $(@D)/$$(basename $$file); then rm $(@D)/$$(basename $$file).next; \
+		else mv $(@D)/$$(basename $$file).next $(@D)/$$(basename $$file); fi; done
 
 $(TOP_BUILD)/views/lsu_top.lef: $(TOP_BUILD)/final.def flow/lsu_top/abstract.tcl
 	@mkdir -p $(@D)

@@ -28,7 +28,7 @@ TOP_INPUTS_eco := $(TOP_BUILD)/route.odb flow/lsu_top/eco.tcl $(TOP_SCRIPTS) $(T
 # The route of what a round changes moves the long line-beat paths into column 1's merge registers by
 # several picoseconds: on run top-18 a third round aimed at zero read -3.6 ps before it and -10.0 after, and
 # aimed 10 ps clear it left one end at -16.0 ps, which the rounds after it take up with few changes.
-TOP_REPAIR_ROUNDS := 1 2 3 4 5 6
+TOP_REPAIR_ROUNDS := 1 2 3 4 5 6 7
 TOP_REPAIR_MARGIN_3 := 10
 # The first rounds also bring the port registers within 35 ps of the clock's mean arrival, 10 ps inside the
 # sign-off's limit (flow/lsu_top/setup.tcl).
@@ -43,6 +43,9 @@ TOP_REPAIR_SLEW_4 := 10
 TOP_TUNE_AFTER := repair5
 TOP_TUNE_ROUND := 6
 TOP_REPAIR_MARGIN_6 := 5
+# Round 6 on run top-22 left one end at -2.2 ps (u_req.s1_lead_bank[1], behind a port register that the
+# balance had delayed by a buffer) once its changes were routed; round 7 aims 10 ps clear.
+TOP_REPAIR_MARGIN_7 := 10
 top_repair_in = $(if $(filter 1,$(1)),eco,$(if $(filter $(TOP_TUNE_ROUND),$(1)),tune,repair$(word $(1),0 1 2 3 4 5 6 7 8)))
 define top_repair_round
 TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl tools/pnr_edit_hooks.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)

@@ -60,8 +60,14 @@ TOP_INPUTS_tune := $(TOP_BUILD)/$(TOP_TUNE_AFTER).odb $(TOP_BUILD)/$(TOP_TUNE_AF
 	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_STAGE_EXTRA_tune := REPAIR_IN=$(TOP_TUNE_AFTER) REPAIR_OUT=tune TUNE_REPEATER_TAIL=40 TUNE_SETUP_TARGET=15 TUNE_HOLD_KEEP=10
 
-TOP_STAGE_EXTRA_final := REPAIR_LAST=$(TOP_REPAIR_LAST)
-TOP_INPUTS_final := $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+# after the last round, registers that still miss setup get their clock later where hold and the paths
+# from them allow (flow/lsu_top/skew.tcl)
+TOP_INPUTS_skew := $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb $(TOP_BUILD)/$(TOP_REPAIR_LAST).spef flow/lsu_top/skew.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_skew := REPAIR_IN=$(TOP_REPAIR_LAST) REPAIR_OUT=skew SKEW_SETUP_TARGET=5 SKEW_KEEP=10
+
+TOP_STAGE_EXTRA_final := REPAIR_LAST=skew
+TOP_INPUTS_final := $(TOP_BUILD)/skew.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
@@ -97,7 +103,7 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/skew.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -154,6 +160,12 @@ $(TOP_BUILD)/tune.odb: $(TOP_BUILD)/tune.sum
 	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_tune); $(call pnr_stage,flow/lsu_top/tune.tcl,$(TOP_BUILD)/tune.log)
 	grep -E '^tune:' $(TOP_BUILD)/tune.log
 $(TOP_BUILD)/tune.def: $(TOP_BUILD)/tune.odb ;
+
+$(TOP_BUILD)/skew.sum: $(TOP_BUILD)/$(TOP_REPAIR_LAST).spef
+$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/skew.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_skew); $(call pnr_stage,flow/lsu_top/skew.tcl,$(TOP_BUILD)/skew.log)
+	grep -E '^skew:' $(TOP_BUILD)/skew.log
+$(TOP_BUILD)/skew.def: $(TOP_BUILD)/skew.odb ;
 
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these

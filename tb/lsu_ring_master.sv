@@ -6,6 +6,7 @@ module lsu_ring_master
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        checks_on,
+  input  logic        shifting,
   output logic        ring_in_valid,
   output logic [47:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -41,6 +42,7 @@ module lsu_ring_master
   int release_edges;
   bit released;
   int edges_in_reset = 0;
+  int edges_after_shift = 3;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -91,10 +93,17 @@ module lsu_ring_master
     if (ring_rst_n === 1'b0 && edges_in_reset < 3)
       edges_in_reset++;
 
+    // In a netlist with its chains stitched, a scan shift moves the chains' bits through the node's
+    // output registers, so no packet is judged during a shift and at the two edges after it.
+    if (shifting !== 1'b0)
+      edges_after_shift = 0;
+    else if (edges_after_shift < 3)
+      edges_after_shift++;
+
     // packets leaving the node
     if (checks_on && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
-    if (ring_out_valid === 1'b1 && edges_in_reset >= 3) begin
+    if (ring_out_valid === 1'b1 && edges_in_reset >= 3 && edges_after_shift >= 3) begin
       packet = ring_out_data;
       if (forwarded.size() > 0 && forwarded[0].packet == packet) begin
         void'(forwarded.pop_front());

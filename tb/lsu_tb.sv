@@ -187,6 +187,7 @@ module lsu_tb;
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .checks_on     (checks_on),
+    .shifting      (scan_en),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),

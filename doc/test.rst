@@ -60,22 +60,21 @@ chain definitions give the polarity of every flip-flop against the chain
 input and against the chain output.
 
 The lengths below are taken from the chain definitions. The partition's
-figures are those of its routed netlist. The top's segments are those of
-the stitched top before routing, and the definitions written from the
-routed top are the reference.
+figures are those of its routed netlist, and the top's those of the
+routed top of run top-22.
 
 =====  =========  ===========  ============  ===============  ===============
 chain  partition  top segment  whole chain,  polarity,        polarity,
                                all in        partition        all in
 =====  =========  ===========  ============  ===============  ===============
-0      1,921      1,904        17,272        inverted         true
+0      1,921      1,906        17,274        inverted         true
 1      1,920      1,904        17,264        true             true
-2      1,920      1,903        17,263        true             inverted
-3      1,920      1,904        17,264        true             true
+2      1,920      1,904        17,264        true             true
+3      1,920      1,905        17,265        true             inverted
 4      1,921      1,904        17,272        inverted         true
 5      1,920      1,904        17,264        true             true
-6      1,920      1,903        17,263        true             inverted
-7      1,920      1,903        17,263        true             inverted
+6      1,920      1,904        17,264        true             true
+7      1,920      1,904        17,264        true             true
 =====  =========  ===========  ============  ===============  ===============
 
 A chain's length is its top segment plus the partition chain of every
@@ -151,9 +150,8 @@ run in the functional mode (``test_mode`` and ``scan_en`` low) with
 44 core cycles. The unit must be out of reset, and it must be idle or
 become idle, because a run first waits until the unit has no load in it.
 ``req_ready`` rises 43 core cycles after ``rst_n`` is released, which
-marks the end of the reset. This figure comes from the unit's reset
-testbench run on the RTL in four states, because the netlists have not
-been rebuilt since the reset synchronizers gained their clocked copies.
+marks the end of the reset, on the RTL and on the routed netlists
+(Netlist simulations, below).
 
 TAP sequence
 ~~~~~~~~~~~~
@@ -305,38 +303,30 @@ target                 check
 ``netsim-faults``      each check once on a bad input, where it must fail
 =====================  ============================================================
 
-The partition's figures come from its routed netlist. The top's come from
-the stitched top before routing, with chain definitions traced from it
-and the routed netlists of the partitions, and must be repeated on the
-routed top. They predate the BIST start handshake of the current RTL, and
-the BIST and reset runs must be repeated on a netlist that has it. The
-wall times include compiling, on two threads. A capture cycle is not
-simulated.
+The figures below come from the routed netlists of run bank-6 and run
+top-22, with the chain definitions traced from them (``make bank-chains``
+and ``make top-chains``). The wall times include compiling, on two
+threads. A capture cycle is not simulated.
 
 ==================================  ==========================================  ==================
 run                                 result                                      wall time
 ==================================  ==========================================  ==================
 partition scan shift                8 chains as defined, 15,362 held bits       6 s
                                     right, 2,945 shift cycles
-top scan shift, SCANCFG 00          8 chains as defined, 138,125 held bits      59 s for the three
-                                    right, 18,296 shift cycles                  settings
+top scan shift, SCANCFG 00          8 chains as defined, 138,131 held bits      116 s for the three
+                                    right, 18,298 shift cycles                  settings
 top scan shift, SCANCFG 20 and ff   each chain shorter by 1,920 or 1,921 and
                                     by 15,360 or 15,368 flip-flops
-partition reset                     control outputs known from cycle 2, 18      2 s
+partition reset                     control outputs known from cycle 2, 18      1 s
                                     credits
-unit reset, before the clocked      control outputs known from the first        9 s
-reset copies                        edge, ``req_ready`` high 41 cycles after
-                                    ``rst_n``
-BIST run through the TAP            pass, 9,857 core cycles, 224 ``tck``        14 s
+unit reset                          ``req_ready``, ``ret_*``, ``l1_req_valid``  16 s
+                                    known from the third core edge,
+                                    ``ring_out_valid`` from the third
+                                    ``ring_clk`` edge, ``tdo`` from the first
+                                    ``tck`` edge; ``req_ready`` high 43 cycles
+                                    after ``rst_n``
+BIST run through the TAP            pass, 9,857 core cycles, 224 ``tck``        20 s
                                     cycles
-BIST run with a stuck bit           fail bits 4, 17, 30, 45 and 63 alone,       10 to 14 s each
+BIST run with a stuck bit           fail bits 4, 17, 30, 45 and 63 alone,       16 to 23 s each
                                     each in its own run
 ==================================  ==========================================  ==================
-
-The netlists predate the clocked copies of the core and ring resets, and
-``req_ready`` rose 41 cycles after ``rst_n`` on them, so ``reset-sim-top``
-cannot pass on them. It has not been run on them since it changed, and must
-be repeated on rebuilt netlists. On the RTL in four states the same
-testbench passes, with the ports known from the third core and ring edges
-and ``req_ready`` high 43 cycles after ``rst_n``. It fails on a copy of the
-RTL without the clocked copies and on one with a third clocked stage.

@@ -18,6 +18,7 @@ bank-4        c38892a     sign-off   met       0         met          not read  
 bank-5        5c684a7     sign-off   met       0         met          not read   0      27,201          `top-18 <top-18.rst>`__
 bank-6        d818eab     final      0.0       0         +4.8         not read   0      27,201          `bank-6 <bank-6.rst>`__
 bank-6        d14c8c9     sign-off   0.0       0         +2.7         not read   0      27,201          `top-21 <top-21.rst>`__
+bank-6        6fdcc1a     sign-off   0.0       0         +2.7         not read   0      27,201          `top-22 <top-22.rst>`__
 top-1A        475033d     placement  -1,273    -1,270    not run      1,326,500  \-     315,790         `top-1 <top-1.rst>`__
 top-1B        475033d     placement  -10,213   -4,232    not run      1,778,589  \-     315,790         `top-1 <top-1.rst>`__
 top-1C        475033d     placement  -726      -21.7     not run      188,793    \-     315,790         `top-1 <top-1.rst>`__
@@ -46,4 +47,5 @@ top-18        1cd5bd2     sign-off   +1.0      0         +4.1         0         
 top-19        69196d6     sign-off   +8.7      0         +1.7         0          0      324,548         `top-19 <top-19.rst>`__
 top-20        5a8121e     sign-off   +10.0     0         +5.0         1          0      324,548         `top-20 <top-20.rst>`__
 top-21        d14c8c9     sign-off   -2.0      -0.014    +4.2         0          0      324,548         `top-21 <top-21.rst>`__
+top-22        2053dea     sign-off   +2.6      0         +1.4         1          0      324,548         `top-22 <top-22.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

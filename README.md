@@ -10,68 +10,65 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-21](runs/lsu_top_route.png)
+![routed top, run top-22](runs/lsu_top_route.png)
 
-The routed top of run top-21: eight partitions in the L outline, with the
+The routed top of run top-22: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them.
 
 ## Targets and results
 
-The design is not signed off. Run top-21 (flow of commit d14c8c9,
-[runs/top-21.rst](runs/top-21.rst)) is the first layout of four RTL changes
-after the freeze (below) and of two flow changes: the partitions' lockup
-latches open while the partition's `clk` is high (run bank-6,
-[runs/bank-6.rst](runs/bank-6.rst)), and the IR analyses take one bump
-array of 50 um pitch with the rails alternating. Its M9 grid has no VSS
-straps: the grid builder left them out, without an error, because they
-stood 1 um from the VDD straps. `flow/lsu_top/pdn.tcl` at the head of main
-draws a legal grid (both rails built in a grid trial), which has not been
-laid out, so VSS drop at the required bump pitch has no figure yet.
-
-The partition's whole sign-off run on run bank-6 (rebuilt at commit d14c8c9,
-101 minutes at 8 cores) ends SIGNOFF FAIL with 26 checks passed. Only
-gatesim failed, from a testbench fault that commit 73f0a1d mends: the
-testbench judged a packet that the ring node's random start state sent
-before the ring reset had acted. The top had no whole run on run top-21;
-`--only` runs of its logic, layout, deck, timing and gate-level groups give
-the top's figures below. Figures name their run; rows of run top-20 were not
-measured again.
+The partition is signed off: its whole sign-off run on run bank-6 at commit
+6fdcc1a ends SIGNOFF PASS with 27 checks passed
+([runs/top-22.rst](runs/top-22.rst)). The top is not signed off. Run top-22
+(flow of commit 2053dea, [runs/top-22.rst](runs/top-22.rst)) is the top's
+layout with the M9 grid of a 2 um strap every 6 um (both rails built), a
+tune stage of repeaters and hold trim after round 5 of repair, and a skew
+stage after the last round. Its whole sign-off run (12 cores, commit
+2053dea) was stopped for time after 82 minutes in the DRC deck, with 259 of
+886 windows drawn and none judged. By then 18 checks had passed, slack among
+them (90 of 90 items), ir and electrical were open, and gatesim had failed on
+the tap run from a testbench fault that commit aab0739 mends; `--only
+gatesim` then passes 24 of 24. A second `--only` run of the checks that
+come after the deck passes routing (6 of 6); its clocks, sdc, constrained,
+exceptions and levels checks had not ended when this was written, so the
+top has no verdict on them on run top-22. Figures name their run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at d14c8c9 |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | setup -2.0 ps at SS in func and bist (19 endpoints on the req_offset inputs, TNS -14.1 ps), hold met; 88 of 90 items (the flow's final report: setup -0.3 ps, hold +4.2 ps); +10.0 ps and +5.0 ps on top-20 | top-21, `--only` run |
-| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -5.0 ps, hold -32.9 ps; shift and capture: hold +0.6 ps (SS), -32.9 ps (FF) | top-20 only, `make flat-timing` |
+| core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at 6fdcc1a |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 of 90 items; the flow's final report: setup +2.6 ps, hold +1.4 ps) | top-22 whole run |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -26.9 ps, hold -35.8 ps; shift and capture: hold +6.4 ps (SS), -35.8 ps (FF) | top-22, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 (the peak holds up to an L1 latency of 55 cycles, `make bench-latency`) | testbench `test=workload`, bank-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-6 whole run |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 on the routed netlists of both levels | top-21, `make netsim` |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-22, `make netsim` |
 | cells, partition | <= 56,000 | 50,814 synthesized | bank-6 whole run |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,308 synthesized on top-6; `size` passes on top-21 | top-21 `--only` run |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,308 synthesized on top-6; `size` passes | top-22 whole run |
 | utilization, partition | 52% | 53.5% synthesized | bank-6, `checks/floorplan.py` |
-| channels between partitions | <= 10 um | 9.94 um | top-21, `checks/floorplan.py` |
-| SLVT share of cells | <= 28% | 7.5% bank, 8.0% top (routed netlists, fill and decap counted; 8.4% and 11.1% of logic cells alone) | bank-6, top-21, `make cell-mix` |
+| channels between partitions | <= 10 um | 9.94 um | top-22, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 7.5% bank, 6.3% top (routed netlists, fill and decap counted; 8.4% and 9.5% of logic cells alone) | bank-6, top-22, `make cell-mix` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a `DHLx1` lockup latch on the partition's `clk` at each input | bank-6, `checks/scan_paths.py` |
-| scan chains, top | balanced within 5% | 8 chains through the top's segments and the partitions | top-21, `make top-chains` |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-21, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-21, `make netsim` |
-| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-21, `make reset-paths` |
+| scan chains, top | balanced within 5% | 8 chains of 17,264 to 17,274 flip-flops through the top's segments (1,904 to 1,906) and the partitions | top-22, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-22, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-22, `make netsim` |
+| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-22, `make reset-paths` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-6 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) on the present RTL and testbench | `make ci` (sign-off `--only` mutants) on the head of main |
-| gate-level runs | every run from random starts | FAIL at both levels from the testbench fault mended in 73f0a1d; not run again | bank-6 whole run, top-21 `--only` run |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-22 whole run |
+| gate-level runs | every run from random starts | bank: pass. Top: 24 of 24 with the testbench of aab0739; the whole run, before it, failed the tap run on the routed netlist | bank-6 whole run, top-22 `--only gatesim` |
 | DRC, LVS, routing, bank | clean | pass | bank-6 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.520% VDD, 0.477% VSS | bank-6 whole run |
 | static IR drop, bank, scan shift | <= 0.8% | 0.248% VDD, 0.198% VSS (`make bank-ir-shift`) | bank-6 |
-| top: LVS, grid, placement | clean | pass | top-21 `--only` run |
-| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.374% at the fill buses' repeaters at the top of the south strip; VSS not judged, since the layout has no VSS strap on M9 | top-21 `--only` run |
-| top: static IR drop, scan shift | <= 1.6% | VDD 0.580%, VSS 19.46% from the missing M9 straps (`make top-ir-shift`) | top-21 |
-| top: slew at pins | 0.32 ns | 191 pins over at SS, up to 0.977 ns (100 at TT, 98 at FF); no capacitance miss | top-21 `--only` run |
-| top: sign-off, whole run in every mode | pass | not run on top-21; top-20's whole run ended SIGNOFF OPEN | \- |
+| top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-22 whole run |
+| top: DRC, routing | clean | DRC not judged (the whole run stopped in the deck); routing passes (`--only` run) | top-22 |
+| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.712%, VSS 2.690%, at the fill buses' repeaters at the top of the south strip | top-22 whole run |
+| top: static IR drop, scan shift | <= 1.6% | VDD 0.616%, VSS 0.719% (`make top-ir-shift`) | top-22 |
+| top: slew at pins | 0.32 ns | 103 pins over at SS, up to 0.560 ns (27 at TT, 25 at FF); no capacitance miss | top-22 whole run |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
 the project's own checks under keys without a colon. The trial scripts in
-`flow/lsu_top/trial/` run on the layout of commit e0319b0 (run top-20).
+`flow/lsu_top/trial/` run on the layout of commit e0319b0 (run top-20), and
+are not part of the build or of CI.
 
 ## RTL freeze
 
@@ -99,24 +96,27 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst)), the interface
 full size with the top-level scan chains through the partitions and their
 SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, both levels' flows from synthesis
-to GDS with their chain definitions, the partition's checks in its whole
-run but gatesim, and the project's own checks: floorplan and scan
-structure with the lockup latches' type and clock, the scan path structure
-behind the functional false paths, the reset paths, netlist simulations of
-scan shift, BIST through the TAP and reset, the SLVT share and the
-partition's IR in scan shift, each shown to fail on a bad input.
+to GDS with their chain definitions, the partition's sign-off, the top's
+timing in every mode and corner, and the project's own checks: floorplan
+and scan structure with the lockup latches' type and clock, the scan path
+structure behind the functional false paths, the reset paths, netlist
+simulations of scan shift, BIST through the TAP and reset, the SLVT share
+and the IR drop in scan shift at both levels, each shown to fail on a bad
+input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-M9 grid and its IR drop (VSS has no M9 strap on run top-21; the corrected
-grid is not laid out; VDD 2.374% against 1.6%), the gate-level runs of both
-levels with the mended testbench and a whole sign-off run of each level,
-the top's setup (-2.0 ps on the req_offset inputs), slew (191 pins over
-0.32 ns, up to 0.977 ns, on partition 4's fetch wires to the arbiter and on
-straight wires from the south strip to the lower row channel), flat timing
-and the clock report (figures of run top-20 only), and the clock tree (the
-tree builder's, not the planned trunk in the channels). The testbench's
-twelve runs take about 122 s together in Verilator, over the 40 s that keep
-the gate-level and mutant checks short.
+IR drop in the workload (2.712% VDD and 2.690% VSS against 1.6%, at the fill
+buses' repeaters at the top of the south strip), its slew (103 pins over
+0.32 ns, up to 0.560 ns), flat timing over both levels (an own check; the
+sign-off, on the partition's views, meets both), and the clock tree (the
+tree builder's, not the planned trunk in the channels). The top's DRC,
+clocks, sdc, constrained, exceptions and levels checks have no verdict on
+run top-22 (above). The
+testbench's twelve runs take about 125 s together in Verilator (the top's
+whole run), over the 40 s that keep the gate-level and mutant checks short.
+The top's repair rounds on run top-22 met setup only through the tune
+stage's hold trim: the hold repairs of the earlier stages had left up to
+28 hold buffers on the L1 fill inputs, 228 ps of hold to spare.
 
 ## Building and testing
 

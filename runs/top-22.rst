@@ -39,16 +39,21 @@ by case analysis, showed 90.
 Trials of the tune stage on run top-21's final layout, judged on the
 sign-off's extraction as the final report times it:
 
-========================================  ========  ========  =====  ===========
-trial                                     setup     hold      slew   worst slew
-========================================  ========  ========  =====  ===========
-run top-21's final layout                 -0.3 ps   +4.2 ps   191    0.977 ns
-hold trim alone, 5 ps target              +4.8 ps   +4.2 ps   191    0.977 ns
-repeaters every 100 um along an L         -187.7 ps +5.0 ps   176    0.866 ns
-repeaters at the leg ends and spread      +7.1 ps   +4.2 ps   137    0.829 ns
-loads, with the hold trim
-the same, and halfway along a strip       +7.1 ps   +4.2 ps   102    0.464 ns
-========================================  ========  ========  =====  ===========
+==================================================  ==========  ========  =====  ==========
+trial                                               setup       hold      slew   worst slew
+==================================================  ==========  ========  =====  ==========
+run top-21's final layout                           -0.3 ps     +4.2 ps   191    0.977 ns
+hold trim alone, 5 ps target                        +4.8 ps     +4.2 ps   191    0.977 ns
+repeaters alone, one per net near its driver's end  -187.7 ps   +5.0 ps   176    0.866 ns
+of an L (a naming fault dropped the others)
+one repeater at each net's loads, with the trim     -7.5 ps     +4.1 ps   64     0.963 ns
+repeaters every 100 um along an L, with the trim    -294.6 ps   not read  not    not read
+                                                    (worst               read
+                                                    path)
+at the ends of the route's M7 leg and at spread     +7.1 ps     +4.2 ps   137    0.829 ns
+loads, with the trim
+the same, and halfway along a strip                 +7.1 ps     +4.2 ps   102    0.464 ns
+==================================================  ==========  ========  =====  ==========
 
 Repeaters spread along an L forced its vertical leg onto the loads' track,
 where M7 had no free track: a repeater drove 104 fF for 145 um of span. The

@@ -66,14 +66,20 @@ TOP_INPUTS_skew := $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb $(TOP_BUILD)/$(TOP_REPAIR
 	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_STAGE_EXTRA_skew := REPAIR_IN=$(TOP_REPAIR_LAST) REPAIR_OUT=skew SKEW_SETUP_TARGET=5 SKEW_KEEP=10
 
-TOP_STAGE_EXTRA_final := REPAIR_LAST=skew
-TOP_INPUTS_final := $(TOP_BUILD)/skew.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+# then the drivers of nets that still break the slew limit with several loads are sized up, to 20 ps inside
+# the limit (flow/lsu_top/slew.tcl)
+TOP_INPUTS_slew := $(TOP_BUILD)/skew.odb $(TOP_BUILD)/skew.spef flow/lsu_top/slew.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_slew := REPAIR_IN=skew REPAIR_OUT=slew SLEW_TARGET=300 SLEW_LEG=150 SLEW_KEEP=20
+
+TOP_STAGE_EXTRA_final := REPAIR_LAST=slew
+TOP_INPUTS_final := $(TOP_BUILD)/slew.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-slew top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -85,6 +91,7 @@ top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-repair: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
 top-tune: $(TOP_BUILD)/tune.odb
+top-slew: $(TOP_BUILD)/slew.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -103,7 +110,7 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/skew.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/slew.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -166,6 +173,12 @@ $(TOP_BUILD)/skew.odb: $(TOP_BUILD)/skew.sum
 	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_skew); $(call pnr_stage,flow/lsu_top/skew.tcl,$(TOP_BUILD)/skew.log)
 	grep -E '^skew:' $(TOP_BUILD)/skew.log
 $(TOP_BUILD)/skew.def: $(TOP_BUILD)/skew.odb ;
+
+$(TOP_BUILD)/slew.sum: $(TOP_BUILD)/skew.spef
+$(TOP_BUILD)/slew.odb: $(TOP_BUILD)/slew.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_slew); $(call pnr_stage,flow/lsu_top/slew.tcl,$(TOP_BUILD)/slew.log)
+	grep -E '^slew:' $(TOP_BUILD)/slew.log
+$(TOP_BUILD)/slew.def: $(TOP_BUILD)/slew.odb ;
 
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these

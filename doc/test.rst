@@ -61,7 +61,7 @@ input and against the chain output.
 
 The lengths below are taken from the chain definitions. The partition's
 figures are those of its routed netlist, and the top's those of the
-routed top of run top-22.
+routed top of run top-23.
 
 =====  =========  ===========  ============  ===============  ===============
 chain  partition  top segment  whole chain,  polarity,        polarity,
@@ -304,9 +304,10 @@ target                 check
 =====================  ============================================================
 
 The figures below come from the routed netlists of run bank-6 and run
-top-22, with the chain definitions traced from them (``make bank-chains``
+top-23, with the chain definitions traced from them (``make bank-chains``
 and ``make top-chains``). The wall times include compiling, on two
-threads. A capture cycle is not simulated.
+threads, and were measured on run top-22's netlists, which gave the same
+results. A capture cycle is not simulated.
 
 ==================================  ==========================================  ==================
 run                                 result                                      wall time

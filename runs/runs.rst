@@ -48,4 +48,5 @@ top-19        69196d6     sign-off   +8.7      0         +1.7         0         
 top-20        5a8121e     sign-off   +10.0     0         +5.0         1          0      324,548         `top-20 <top-20.rst>`__
 top-21        d14c8c9     sign-off   -2.0      -0.014    +4.2         0          0      324,548         `top-21 <top-21.rst>`__
 top-22        2053dea     sign-off   +2.6      0         +1.4         1          0      324,548         `top-22 <top-22.rst>`__
+top-23        3d21c9f     sign-off   +2.6      0         +1.4         1          0      324,548         `top-23 <top-23.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

@@ -14,19 +14,19 @@ lsu_bank,setup_slack_ns,0
 lsu_bank,synth_cells,50814
 lsu_bank,timed_endpoints,129696
 lsu_bank,wire_length_um,610599
-lsu_top,bench_cycles,6060
+lsu_top,bench_cycles,6071
 lsu_top,bench_halflines_per_kcycle,1000
 lsu_top,bench_hit_latency_cycles,13
-lsu_top,cell_area_um2,13293
+lsu_top,cell_area_um2,13426.9
 lsu_top,core_area_um2,435445
 lsu_top,die_area_um2,435445
-lsu_top,excepted_endpoints,1920
+lsu_top,excepted_endpoints,1944
 lsu_top,exceptions,27
-lsu_top,hold_slack_ns,0.005042
+lsu_top,hold_slack_ns,0.00135
 lsu_top,max_delays_ns,56.363
 lsu_top,period_ns,0.909
-lsu_top,power_mw,325.179
-lsu_top,setup_slack_ns,0.009951
-lsu_top,synth_cells,38308
-lsu_top,timed_endpoints,142392
-lsu_top,wire_length_um,3.12538e+06
+lsu_top,power_mw,324.971
+lsu_top,setup_slack_ns,0.00307
+lsu_top,synth_cells,38306
+lsu_top,timed_endpoints,142460
+lsu_top,wire_length_um,3.07935e+06

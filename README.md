@@ -10,9 +10,9 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-22](runs/lsu_top_route.png)
+![routed top, run top-23](runs/lsu_top_route.png)
 
-The routed top of run top-22: eight partitions in the L outline, with the
+The routed top of run top-23: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them.
 
@@ -20,49 +20,48 @@ strips and channels around them.
 
 The partition is signed off: its whole sign-off run on run bank-6 at commit
 6fdcc1a ends SIGNOFF PASS with 27 checks passed
-([runs/top-22.rst](runs/top-22.rst)). The top is not signed off. Run top-22
-(flow of commit 2053dea, [runs/top-22.rst](runs/top-22.rst)) is the top's
-layout with the M9 grid of a 2 um strap every 6 um (both rails built), a
-tune stage of repeaters and hold trim after round 5 of repair, and a skew
-stage after the last round. Its whole sign-off run (12 cores, commit
-2053dea) was stopped for time after 82 minutes in the DRC deck, with 259 of
-886 windows drawn and none judged. By then 18 checks had passed, slack among
-them (90 of 90 items), ir and electrical were open, and gatesim had failed on
-the tap run from a testbench fault that commit aab0739 mends; `--only
-gatesim` then passes 24 of 24. A second `--only` run of the checks that
-come after the deck passes routing (6 of 6); its clocks, sdc, constrained,
-exceptions and levels checks had not ended when this was written, so the
-top has no verdict on them on run top-22. Figures name their run.
+([runs/top-22.rst](runs/top-22.rst)). The top is not signed off. Run top-23
+(flow of commit 3d21c9f, [runs/top-23.rst](runs/top-23.rst)) is the top's
+layout: the M9 grid of a 2 um strap every 6 um (both rails built), a tune
+stage of repeaters and hold trim after round 5 of repair, a skew stage after
+the last round, and a slew stage after it that sizes up the drivers of the
+nets still over the slew limit and puts repeaters on long single-load wires.
+Its whole sign-off run (12 cores, commit bdce267, 2 hours 8 minutes)
+ends SIGNOFF FAIL with 26 checks passed, slack (90 of 90 items), slew, DRC,
+LVS and routing among them; clocks and electrical fail and ir is open
+(below). Figures name their run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at 6fdcc1a |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 of 90 items; the flow's final report: setup +2.6 ps, hold +1.4 ps) | top-22 whole run |
-| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -26.9 ps, hold -35.8 ps; shift and capture: hold +6.4 ps (SS), -35.8 ps (FF) | top-22, `make flat-timing` |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 of 90 items; the flow's final report: setup +2.6 ps, hold +1.4 ps) | top-23 whole run |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -26.9 ps, hold -35.8 ps; shift and capture: hold +6.4 ps (SS), -35.8 ps (FF) | top-23, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 (the peak holds up to an L1 latency of 55 cycles, `make bench-latency`) | testbench `test=workload`, bank-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-6 whole run |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-22, `make netsim` |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-23, `make netsim` |
 | cells, partition | <= 56,000 | 50,814 synthesized | bank-6 whole run |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,308 synthesized on top-6; `size` passes | top-22 whole run |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,306 synthesized; `size` passes | top-23 whole run |
 | utilization, partition | 52% | 53.5% synthesized | bank-6, `checks/floorplan.py` |
-| channels between partitions | <= 10 um | 9.94 um | top-22, `checks/floorplan.py` |
-| SLVT share of cells | <= 28% | 7.5% bank, 6.3% top (routed netlists, fill and decap counted; 8.4% and 9.5% of logic cells alone) | bank-6, top-22, `make cell-mix` |
+| channels between partitions | <= 10 um | 9.94 um | top-23, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 7.5% bank, 6.3% top (routed netlists, fill and decap counted; 8.4% and 9.5% of logic cells alone) | bank-6, top-23, `make cell-mix` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a `DHLx1` lockup latch on the partition's `clk` at each input | bank-6, `checks/scan_paths.py` |
-| scan chains, top | balanced within 5% | 8 chains of 17,264 to 17,274 flip-flops through the top's segments (1,904 to 1,906) and the partitions | top-22, `make top-chains` |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-22, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-22, `make netsim` |
-| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-22, `make reset-paths` |
+| scan chains, top | balanced within 5% | 8 chains of 17,264 to 17,274 flip-flops through the top's segments (1,904 to 1,906) and the partitions | top-23, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-23, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-23, `make netsim` |
+| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-23, `make reset-paths` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-6 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-22 whole run |
-| gate-level runs | every run from random starts | bank: pass. Top: 24 of 24 with the testbench of aab0739; the whole run, before it, failed the tap run on the routed netlist | bank-6 whole run, top-22 `--only gatesim` |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-23 whole run |
+| gate-level runs | every run from random starts | bank: pass; top: 24 of 24 | bank-6 whole run, top-23 whole run |
 | DRC, LVS, routing, bank | clean | pass | bank-6 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.520% VDD, 0.477% VSS | bank-6 whole run |
 | static IR drop, bank, scan shift | <= 0.8% | 0.248% VDD, 0.198% VSS (`make bank-ir-shift`) | bank-6 |
-| top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-22 whole run |
-| top: DRC, routing | clean | DRC not judged (the whole run stopped in the deck); routing passes (`--only` run) | top-22 |
-| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.712%, VSS 2.690%, at the fill buses' repeaters at the top of the south strip | top-22 whole run |
-| top: static IR drop, scan shift | <= 1.6% | VDD 0.616%, VSS 0.719% (`make top-ir-shift`) | top-22 |
-| top: slew at pins | 0.32 ns | 103 pins over at SS, up to 0.560 ns (27 at TT, 25 at FF); no capacitance miss | top-22 whole run |
+| top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-23 whole run |
+| top: DRC, routing | clean | pass (DRC on 886 of 4,428 windows of 10 um, as the sign-off samples a die of this size) | top-23 whole run |
+| top: clocks, port registers within 5% of the period of the mean, clock-pin slew at TT | 45.5 ps, 60 ps | FAIL: up to 85.0 ps at SS (60 of 1,998 port registers over, worst `u_arb.fill_valid[1]`); clock-pin slew up to 114.5 ps at TT (78 pins) | top-23 whole run |
+| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.693%, VSS 2.672%, at the fill buses' repeaters at the top of the south strip | top-23 whole run |
+| top: static IR drop, scan shift | <= 1.6% | VDD 0.616%, VSS 0.719% (`make top-ir-shift`) | top-23 |
+| top: slew at pins | 0.32 ns | met in every mode and corner (worst 0.3194 ns at SS); no capacitance miss | top-23 whole run |
+| top: a buffer at each port that switches | every port | FAIL: 11 input ports reach logic directly (`ring_in_data` bits among them) | top-23 whole run |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -97,7 +96,7 @@ full size with the top-level scan chains through the partitions and their
 SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, both levels' flows from synthesis
 to GDS with their chain definitions, the partition's sign-off, the top's
-timing in every mode and corner, and the project's own checks: floorplan
+timing in every mode and corner and its slew, and the project's own checks: floorplan
 and scan structure with the lockup latches' type and clock, the scan path
 structure behind the functional false paths, the reset paths, netlist
 simulations of scan shift, BIST through the TAP and reset, the SLVT share
@@ -105,18 +104,27 @@ and the IR drop in scan shift at both levels, each shown to fail on a bad
 input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-IR drop in the workload (2.712% VDD and 2.690% VSS against 1.6%, at the fill
-buses' repeaters at the top of the south strip), its slew (103 pins over
-0.32 ns, up to 0.560 ns), flat timing over both levels (an own check; the
-sign-off, on the partition's views, meets both), and the clock tree (the
-tree builder's, not the planned trunk in the channels). The top's DRC,
-clocks, sdc, constrained, exceptions and levels checks have no verdict on
-run top-22 (above). The
-testbench's twelve runs take about 125 s together in Verilator (the top's
+IR drop in the workload (2.693% VDD and 2.672% VSS against 1.6%, at the fill
+buses' repeaters at the top of the south strip), the buffers at its ports
+(11 input ports, `ring_in_data` bits among them, reach logic with no
+buffer between: the top's flow inserts no port buffers, and at the other
+ports an inverter from synthesis or a buffer from the repairs stands
+between), flat timing over both levels (an own check; the sign-off,
+on the partition's views, meets both), and the clock tree (the tree
+builder's, not the planned trunk in the channels), and the top's clocks
+check, which fails on run top-23 (it passed on run top-19, and runs top-20
+to top-22 gave it no verdict; its pending row was written after the run):
+round 3 of repair, which brings the port registers within 35 ps of the
+clock's mean, moved 40 registers onto one leaf, a BUFx4 that then drives 55
+clock pins over 105 um (114.5 ps of slew at TT against 60), and 60 port
+registers lie more than 45.5 ps from the mean at SS, up to 85.0 ps after it
+at `u_arb.fill_valid[1]`, for a cause not yet read. The
+testbench's twelve runs take about 136 s together in Verilator (the top's
 whole run), over the 40 s that keep the gate-level and mutant checks short.
-The top's repair rounds on run top-22 met setup only through the tune
-stage's hold trim: the hold repairs of the earlier stages had left up to
-28 hold buffers on the L1 fill inputs, 228 ps of hold to spare.
+The top's repair rounds met setup only through the tune stage's hold trim:
+the hold repairs of the earlier stages had left up to 28 hold buffers on
+the L1 fill inputs, 228 ps of hold to spare (run top-22, whose stages run
+top-23 shares up to the skew stage).
 
 ## Building and testing
 

@@ -133,7 +133,11 @@ on, whose port balance moves registers between leaves of the same gate and
 edge; it spans 105 um, and its 55 pins include ``u_arb.fill_valid[2]``,
 the worst clock-pin slew. The port register ``u_arb.fill_valid[1]``, the
 worst port skew, sits on a leaf of 14 pins (``clknet_leaf_290_clk``, also a
-BUFx4); why it arrives 85 ps after the mean was not read. The whole run on
+BUFx4). Its clock runs through two leaf buffers of the tree,
+``clkbuf_leaf_14_clk`` and then ``clkbuf_leaf_17_clk`` (which also drives
+clock gates of the arbiter's queue), and four more levels under them; that
+branch stands as it did after the routed-wire repair, and the port balance
+of rounds 1 to 3 did not bring this register back within its 35 ps. The whole run on
 run top-19 passed the check, 44 of 44; runs top-20 to top-22 have no
 verdict on it.
 

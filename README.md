@@ -118,7 +118,8 @@ round 3 of repair, which brings the port registers within 35 ps of the
 clock's mean, moved 40 registers onto one leaf, a BUFx4 that then drives 55
 clock pins over 105 um (114.5 ps of slew at TT against 60), and 60 port
 registers lie more than 45.5 ps from the mean at SS, up to 85.0 ps after it
-at `u_arb.fill_valid[1]`, for a cause not yet read. The
+at `u_arb.fill_valid[1]`, whose clock runs through a deep branch of the
+tree that the balance did not bring back. The
 testbench's twelve runs take about 136 s together in Verilator (the top's
 whole run), over the 40 s that keep the gate-level and mutant checks short.
 The top's repair rounds met setup only through the tune stage's hold trim:

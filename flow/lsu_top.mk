@@ -35,6 +35,10 @@ TOP_REPAIR_MARGIN_3 := 10
 TOP_REPAIR_BALANCE_1 := 35
 TOP_REPAIR_BALANCE_2 := 35
 TOP_REPAIR_BALANCE_3 := 35
+# and bring the partitions' registers within 10 ps of the mean of the top's, at the slow corner
+TOP_REPAIR_ALIGN_1 := 10
+TOP_REPAIR_ALIGN_2 := 10
+TOP_REPAIR_ALIGN_3 := 10
 # Round 4 also mends the slew limit on the nets that still break it, with 10% of the limit in hand. Run on
 # the fourth round's layout of a trial build of commit ff850a3, it took the pins over the limit from 78 to 49.
 TOP_REPAIR_SLEW_4 := 10
@@ -49,7 +53,7 @@ TOP_REPAIR_MARGIN_7 := 10
 top_repair_in = $(if $(filter 1,$(1)),eco,$(if $(filter $(TOP_TUNE_ROUND),$(1)),tune,repair$(word $(1),0 1 2 3 4 5 6 7 8)))
 define top_repair_round
 TOP_INPUTS_repair$(1) := $$(TOP_BUILD)/$(call top_repair_in,$(1)).odb $$(TOP_BUILD)/$(call top_repair_in,$(1)).spef flow/lsu_top/repair.tcl tools/pnr_edit_hooks.tcl $$(TOP_SCRIPTS) $$(TOP_SDC) $$(TOP_BANK_LEF) $$(TOP_BANK_LIBS)
-TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))$(if $(TOP_REPAIR_BALANCE_$(1)), REPAIR_BALANCE=$(TOP_REPAIR_BALANCE_$(1)))$(if $(TOP_REPAIR_SLEW_$(1)), REPAIR_SLEW=$(TOP_REPAIR_SLEW_$(1)))
+TOP_STAGE_EXTRA_repair$(1) := REPAIR_IN=$(call top_repair_in,$(1)) REPAIR_OUT=repair$(1)$(if $(TOP_REPAIR_MARGIN_$(1)), REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN_$(1)))$(if $(TOP_REPAIR_BALANCE_$(1)), REPAIR_BALANCE=$(TOP_REPAIR_BALANCE_$(1)))$(if $(TOP_REPAIR_SLEW_$(1)), REPAIR_SLEW=$(TOP_REPAIR_SLEW_$(1)))$(if $(TOP_REPAIR_ALIGN_$(1)), REPAIR_ALIGN=$(TOP_REPAIR_ALIGN_$(1)))
 endef
 $(foreach round,$(TOP_REPAIR_ROUNDS),$(eval $(call top_repair_round,$(round))))
 TOP_REPAIR_LAST := repair$(lastword $(TOP_REPAIR_ROUNDS))

@@ -51,6 +51,13 @@ puts "repair: $lifted fences lifted"
 remove_fillers
 begin_edits
 
+# A round may bring the partitions' registers within REPAIR_ALIGN ps of the mean of the top's (flow/lsu_top/setup.tcl).
+if {[info exists ::env(REPAIR_ALIGN)]} {
+    if {[align_partition_clocks clk $::env(BANK_VIEWS)/lsu_bank_slow.lib $::env(REPAIR_ALIGN) 18 BUFx8_ASAP7_75t_SL]} {
+        detailed_placement
+    }
+}
+
 # A round may also bring the port registers within REPAIR_BALANCE ps of the clock's mean arrival
 # (flow/lsu_top/setup.tcl); the buffers stand where the hold repair then finds them.
 if {[info exists ::env(REPAIR_BALANCE)]} {

@@ -445,6 +445,127 @@ proc clock_source {net} {
     return [list [$net getName] $inverted]
 }
 
+# Midway between the early and the late arrival of the clock's rising edge at a pin, at one corner, in ps.
+proc pin_clock_arrival {pin clock corner} {
+    set pattern [format {\(%s \^\) r ([-0-9.e]+):([-0-9.e]+)} $clock]
+    sta::with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp -- $pattern $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin] at the corner $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The first net up a register's branch of the tree, from the net of its leaf, that gives the same clock source
+# and edge (clock_source) and whose buffer's output the clock reaches at most limit ps after the mean at the
+# slow corner, with under 24 loads and its driver within reach (dbu) of the register at x y; "" if none. On run
+# top-23 the clock of u_arb.fill_valid[1] ran through two leaf buffers in series and four levels under them,
+# 85 ps after the mean, and no leaf within 40 um stood early enough to take it.
+proc earlier_clock_net {clock net source mean limit reach x y} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { return "" }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+        if {[clock_source $net] ne $source} continue
+        set upper ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set upper $term }
+        }
+        if {$upper eq "" || ![regexp {^(BUF|INV)} [[[$upper getInst] getMaster] getName]]} { return "" }
+        if {[llength [$net getITerms]] > 24} continue
+        lassign [$upper getAvgXY] found ux uy
+        if {abs($ux - $x) + abs($uy - $y) > $reach} continue
+        set arrival [pin_clock_arrival [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]] $clock slow]
+        if {$arrival - $mean <= $limit} { return $net }
+    }
+    return ""
+}
+
+# The inner insertion delay of the partition's timing view at the clock pin's slew, in ps: midway between its
+# min and its max clock tree path for a rising edge, interpolated in the slew.
+proc partition_clock_insertion {view slew} {
+    set stream [open $view]
+    set text [read $stream]
+    close $stream
+    set delays {}
+    foreach kind {min max} {
+        if {![regexp -- "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" \
+                $text -> template values]} {
+            error "$view has no $kind clock tree path"
+        }
+        if {![regexp -- "lu_table_template\\($template\\)\\s*\\x7b\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"\\)" \
+                $text -> index]} {
+            error "$view has no table $template of the input slew"
+        }
+        set xs [split [string map {" " ""} $index] ,]
+        set ys [split [string map {" " ""} $values] ,]
+        set delay [lindex $ys end]
+        for {set i 1} {$i < [llength $xs]} {incr i} {
+            set x0 [lindex $xs [expr {$i - 1}]]
+            set x1 [lindex $xs $i]
+            if {$slew <= $x1 || $i == [llength $xs] - 1} {
+                set y0 [lindex $ys [expr {$i - 1}]]
+                set y1 [lindex $ys $i]
+                set delay [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+                break
+            }
+        }
+        lappend delays $delay
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Flat, the port budgets count from the mean clock arrival of both levels' registers, nine in ten of them the
+# partitions'. On the routed wires of run top-23 at the slow corner the registers of partitions 0, 2, 3, 4 and 5
+# stood 54 to 71 ps before the top's own (make clock-report), and the flat timing read the top's outputs 26.9 ps
+# short and its inputs' hold 35.8 ps short. So a partition whose registers the clock reaches more than tolerance ps
+# before the mean of the top's registers at the slow corner (its clock pin's arrival and its view's insertion delay)
+# gets a chain of buffers ahead of its clock pin, one for every step ps of the gap, rounded. A partition late by
+# as much is reported: nothing here makes its clock earlier.
+proc align_partition_clocks {clock view tolerance step cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [register_clock_arrivals $clock slow]
+    set sum 0.0
+    dict for {name entry} $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set added 0
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lsu_bank"} { lappend partitions [$inst getName] }
+    }
+    foreach inst [lsort -dictionary $partitions] {
+        set pin [get_pins $inst/clk]
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} { error "no slew of $clock at $inst/clk" }
+        set inner [partition_clock_insertion $view $slew]
+        set at [pin_clock_arrival $pin $clock slow]
+        set gap [expr {$mean - $at - $inner}]
+        set buffers 0
+        if {$gap > $tolerance} {
+            set buffers [expr {int(round($gap / $step))}]
+            set driver ""
+            foreach term [[[[$block findInst $inst] findITerm clk] getNet] getITerms] {
+                if {[$term isOutputSignal]} { set driver $term }
+            }
+            if {$driver eq ""} { error "the clock net of $inst has no driver" }
+            lassign [[$driver getInst] getLocation] x y
+            for {set i 0} {$i < $buffers} {incr i} {
+                set location [list [expr {double($x) / $dbu + 1.0 + ($i % 4) * 2.0}] [expr {double($y) / $dbu + ($i / 4) * 0.27}]]
+                insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name ${inst}_clock_delay
+                incr added
+            }
+        }
+        puts [format "partition clock %s: pin %.1f ps, insertion %.1f ps at %.1f ps of slew, registers %.1f ps against the top's %.1f ps, %d buffers%s" \
+            $inst $at $inner $slew [expr {$at + $inner}] $mean $buffers [expr {$gap < -$tolerance ? ", late" : ""}]]
+    }
+    return $added
+}
+
 # The sign-off holds the registers on port paths within 5% of the period of the clock's mean arrival at its
 # registers (45.5 ps). On the routed wires of run top-18 at the slow corner the request stage's input registers
 # stood 44 to 66 ps before the mean and the arbiter's L1 registers up to 60 ps before it, where the tree's
@@ -455,7 +576,8 @@ proc clock_source {net} {
 # buffers in the fences (run top-19) a few of the arbiter's port registers stood up to 55 ps late; a port
 # register more than limit ps after the mean moves to the nearest leaf within 40 um whose registers stand
 # 10 ps inside the limit on average, behind the same clock gate and edge (a first trial let fill registers
-# move onto the leaf of a gated queue clock, and the workload failed on that netlist).
+# move onto the leaf of a gated queue clock, and the workload failed on that netlist), or, with no such leaf,
+# up its own branch of the tree (earlier_clock_net).
 proc balance_port_registers {clock inputs outputs limit step cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -488,10 +610,13 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         }
     }
 
-    # leaves for the late registers: driven by a buffer, under 32 registers, 10 ps inside the limit on average
+    # Leaves for the late registers: driven by a buffer, 10 ps inside the limit on average. A leaf takes at most
+    # four more registers in a round and no more than a sink cluster of the tree in all (24 clock pins): with no
+    # such bound, round 3 of run top-23 moved 40 registers onto one BUFx4 leaf, and its 55 clock pins had up to
+    # 114.5 ps of slew at the typical corner.
     set targets {}
     dict for {net sinks} $leaf_count {
-        if {abs([dict get $leaf_sum $net] / $sinks) > $limit - 10.0 || $sinks >= 32} continue
+        if {abs([dict get $leaf_sum $net] / $sinks) > $limit - 10.0 || $sinks >= 24} continue
         set db_net [$block findNet $net]
         if {$db_net eq "NULL"} continue
         set driver ""
@@ -502,7 +627,10 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         lassign [$driver getAvgXY] found x y
         lappend targets [list $db_net $x $y [clock_source $db_net]]
     }
+    set taken [dict create]
     set moved 0
+    set raised 0
+    set stranded {}
     foreach entry $late {
         lassign $entry pin offset
         set term [sta::sta_to_db_pin $pin]
@@ -513,17 +641,32 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         foreach target $targets {
             lassign $target db_net tx ty target_source
             if {$target_source ne $source} continue
+            set name [$db_net getName]
+            set added [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
+            if {$added >= 4 || [dict get $leaf_count $name] + $added >= 24} continue
             set distance [expr {abs($tx - $x) + abs($ty - $y)}]
             if {$distance < $best_distance} {
                 set best $db_net
                 set best_distance $distance
             }
         }
-        if {$best eq ""} continue
+        if {$best eq ""} {
+            # No leaf in reach: the register climbs its own branch to the first net of the same clock and edge
+            # whose driver's output stands 10 ps inside the limit, with under 24 loads, within 60 um.
+            set best [earlier_clock_net $clock [$term getNet] $source $mean [expr {$limit - 10.0}] [expr {60.0 * $dbu}] $x $y]
+            if {$best eq ""} {
+                lappend stranded [format "%s %.1f" [get_full_name $pin] $offset]
+                continue
+            }
+            incr raised
+        } else {
+            dict incr taken [$best getName]
+            incr moved
+        }
         $term disconnect
         $term connect $best
-        incr moved
     }
+    foreach line $stranded { puts "port register left late, no earlier net in reach: $line ps" }
 
     set added 0
     set delayed 0
@@ -549,7 +692,7 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         }
         incr delayed $size
     }
-    puts [format "port registers of %s: %d, %.1f to %.1f ps from the mean of %d registers (%.1f ps); %d early ones on %d leaves delayed by %d buffers, %d of %d late ones moved to another leaf" \
-        $clock $count $lowest $highest [dict size $arrivals] $mean $delayed [dict size $early] $added $moved [llength $late]]
-    return [expr {$added + $moved}]
+    puts [format "port registers of %s: %d, %.1f to %.1f ps from the mean of %d registers (%.1f ps); %d early ones on %d leaves delayed by %d buffers, %d of %d late ones moved to another leaf, %d up their branch, %d left" \
+        $clock $count $lowest $highest [dict size $arrivals] $mean $delayed [dict size $early] $added $moved [llength $late] $raised [llength $stranded]]
+    return [expr {$added + $moved + $raised}]
 }

@@ -457,10 +457,10 @@ proc pin_clock_arrival {pin clock corner} {
 
 # The first net up a register's branch of the tree, from the net of its leaf, that gives the same clock source
 # and edge (clock_source) and whose buffer's output the clock reaches at most limit ps after the mean at the
-# slow corner, with under 24 loads and its driver within reach (dbu) of the register at x y; "" if none. On run
-# top-23 the clock of u_arb.fill_valid[1] ran through two leaf buffers in series and four levels under them,
-# 85 ps after the mean, and no leaf within 40 um stood early enough to take it.
-proc earlier_clock_net {clock net source mean limit reach x y} {
+# slow corner, less the step of one more buffer, with under 24 loads and its driver within reach (dbu) of the
+# register at x y; "" if none. On run top-23 the clock of u_arb.fill_valid[1] ran through two leaf buffers in
+# series and four levels under them, 85 ps after the mean, and no leaf within 40 um stood early enough to take it.
+proc earlier_clock_net {clock net source mean limit step reach x y} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
         foreach term [$net getITerms] {
@@ -480,7 +480,7 @@ proc earlier_clock_net {clock net source mean limit reach x y} {
         lassign [$upper getAvgXY] found ux uy
         if {abs($ux - $x) + abs($uy - $y) > $reach} continue
         set arrival [pin_clock_arrival [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]] $clock slow]
-        if {$arrival - $mean <= $limit} { return $net }
+        if {$arrival + $step - $mean <= $limit} { return $net }
     }
     return ""
 }
@@ -628,8 +628,8 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         lappend targets [list $db_net $x $y [clock_source $db_net]]
     }
     set taken [dict create]
+    set climbs [dict create]
     set moved 0
-    set raised 0
     set stranded {}
     foreach entry $late {
         lassign $entry pin offset
@@ -651,20 +651,55 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
             }
         }
         if {$best eq ""} {
-            # No leaf in reach: the register climbs its own branch to the first net of the same clock and edge
-            # whose driver's output stands 10 ps inside the limit, with under 24 loads, within 60 um.
-            set best [earlier_clock_net $clock [$term getNet] $source $mean [expr {$limit - 10.0}] [expr {60.0 * $dbu}] $x $y]
-            if {$best eq ""} {
+            # No leaf in reach: the register takes a buffer of its own from the first net up its branch that is
+            # early enough (earlier_clock_net), shared by the late registers of its leaf that climb to the same
+            # net. A first trial connected them to that net itself: 24 registers on a net of the tree's trunk
+            # slowed every register under it by up to 300 ps (run top-24's eco layout).
+            set upper [earlier_clock_net $clock [$term getNet] $source $mean [expr {$limit - 10.0}] $step [expr {60.0 * $dbu}] $x $y]
+            if {$upper eq ""} {
                 lappend stranded [format "%s %.1f" [get_full_name $pin] $offset]
                 continue
             }
-            incr raised
-        } else {
-            dict incr taken [$best getName]
-            incr moved
+            # a net takes at most two such buffers, so that the tree above the leaves keeps its load
+            set key [list [[$term getNet] getName] [$upper getName]]
+            if {![dict exists $climbs $key]} {
+                set branches_here [llength [lsearch -all -index 1 [dict keys $climbs] [$upper getName]]]
+                if {$branches_here >= 2} {
+                    lappend stranded [format "%s %.1f" [get_full_name $pin] $offset]
+                    continue
+                }
+            }
+            dict lappend climbs $key $pin
+            continue
         }
+        dict incr taken [$best getName]
+        incr moved
         $term disconnect
         $term connect $best
+    }
+    set raised 0
+    set branches 0
+    dict for {key pins} $climbs {
+        lassign $key leaf upper
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name port_early
+        set driver ""
+        foreach term [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} { error "no buffer drives [get_full_name [lindex $pins 0]] after insert_buffer" }
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect [$block findNet $upper]
+        incr raised [llength $pins]
+        incr branches
     }
     foreach line $stranded { puts "port register left late, no earlier net in reach: $line ps" }
 
@@ -692,7 +727,7 @@ proc balance_port_registers {clock inputs outputs limit step cell} {
         }
         incr delayed $size
     }
-    puts [format "port registers of %s: %d, %.1f to %.1f ps from the mean of %d registers (%.1f ps); %d early ones on %d leaves delayed by %d buffers, %d of %d late ones moved to another leaf, %d up their branch, %d left" \
-        $clock $count $lowest $highest [dict size $arrivals] $mean $delayed [dict size $early] $added $moved [llength $late] $raised [llength $stranded]]
-    return [expr {$added + $moved + $raised}]
+    puts [format "port registers of %s: %d, %.1f to %.1f ps from the mean of %d registers (%.1f ps); %d early ones on %d leaves delayed by %d buffers, %d of %d late ones moved to another leaf, %d up their branch behind %d buffers, %d left" \
+        $clock $count $lowest $highest [dict size $arrivals] $mean $delayed [dict size $early] $added $moved [llength $late] $raised $branches [llength $stranded]]
+    return [expr {$added + $moved + $branches}]
 }

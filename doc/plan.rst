@@ -1084,9 +1084,19 @@ a partition is on its west edge, which faces the west strip in column 0 and a
 vertical channel in the other columns. The top's own registers are balanced
 against the partitions' inner insertion delay, taken from the partition's
 timing model, so that paths between the top and a partition see one clock
-arrival at both ends. The planned trunk in the channels, with equal arrival at
-the eight partition pins, is not built, and the tree builder's tree stands in its
-place.
+arrival at both ends. After the tree and again in the first three rounds of
+repair on the routed wires, a partition whose registers (its clock pin's
+arrival and the model's insertion delay, midway between its shortest and
+longest clock path) stand more than 10 ps before the mean of the top's
+registers at the slow corner gets a chain of buffers ahead of its clock pin;
+timed flat, the port budgets count from the mean of both levels' registers,
+most of them the partitions'. The same rounds bring the registers on port
+paths within 35 ps of the mean: an early one gets buffers ahead of its clock
+pin, and a late one moves to a nearby leaf of the same clock gate and edge
+(at most four more registers a round, 24 clock pins in all) or, with none in
+reach, up its own branch of the tree. The planned trunk in the channels, with
+equal arrival at the eight partition pins, is not built, and the tree builder's
+tree stands in its place.
 
 The ``ring_clk`` and ``tck`` trees stay in the west strip with the ring node
 and the TAP. Because ``clk`` and ``ring_clk`` come from one source in the scan
@@ -1107,6 +1117,9 @@ SLVT cells              at most 28% of the cells at each level
 routing layers          M1 to M6 in the partition, up to M7 at the top, M8 and M9 for power
 macro orientation       out-buffer macros facing each other, partitions all R0
 pin sides               as in the table below
+port buffers            a buffer at every port of both levels but the clock ports, which
+                        feed a tree; at the top it is placed once the clock trees are built
+                        and kept out of every later repair
 ======================  ====================================================================
 
 ==============  =========================================  =============================================

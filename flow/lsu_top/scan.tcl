@@ -225,51 +225,6 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach port {scan_en test_mode} {
     puts "scan: [llength [tree_buffers $port]] buffers in the tree of $port"
 }
-
-# Every digital port gets a buffer of its own at the port, once the chains are stitched and the trees of the
-# scan ports built, and the buffer is kept out of every later repair, which would otherwise size it away or take
-# it out. The tree builder puts a buffer behind each clock port. On run top-23 eleven input ports (nine bits of
-# ring_in_data, ring_rst_n and trst_n) reached an AO32 gate or a flip-flop directly.
-# The command passes over the ports under case analysis (scan_en and test_mode), which get theirs one by one.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach port {scan_en test_mode} {
-    set box [[[ord::get_db_block] findBTerm $port] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port \
-        -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-}
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set kept 0
-set bare {}
-set unconnected {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
-    if {[llength [$net getITerms]] == 0} {
-        lappend unconnected [$bterm getName]
-        continue
-    }
-    set others {}
-    set buffer ""
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1
-                && (([$bterm getIoType] eq "INPUT" && [$term isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$term isOutputSignal]))} {
-            set buffer $inst
-        }
-    }
-    if {$buffer eq ""} {
-        lappend bare [$bterm getName]
-        continue
-    }
-    $buffer setDoNotTouch 1
-    incr kept
-}
-puts "scan: $kept port buffers kept out of repairs; ports without one: [llength $bare] [lrange $bare 0 19]; ports that reach no cell: [llength $unconnected] [lrange $unconnected 0 19]"
-if {[llength $bare]} { error "[llength $bare] ports have no buffer of their own" }
 move_off_partitions
 join_fences
 merge_stacked_repeaters 10

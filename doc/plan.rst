@@ -1117,9 +1117,9 @@ SLVT cells              at most 28% of the cells at each level
 routing layers          M1 to M6 in the partition, up to M7 at the top, M8 and M9 for power
 macro orientation       out-buffer macros facing each other, partitions all R0
 pin sides               as in the table below
-port buffers            a buffer at every port of both levels but the clock ports, which
-                        feed a tree; at the top it is placed once the clock trees are built
-                        and kept out of every later repair
+port buffers            a buffer or inverter of its own at every port of both levels but the
+                        clock ports, which feed a tree; at the top a stage after the last repair
+                        puts a buffer at each port whose net meets other logic
 ======================  ====================================================================
 
 ==============  =========================================  =============================================

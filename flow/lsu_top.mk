@@ -76,14 +76,19 @@ TOP_INPUTS_slew := $(TOP_BUILD)/skew.odb $(TOP_BUILD)/skew.spef flow/lsu_top/sle
 	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_STAGE_EXTRA_slew := REPAIR_IN=skew REPAIR_OUT=slew SLEW_TARGET=300 SLEW_LEG=150 SLEW_KEEP=20
 
-TOP_STAGE_EXTRA_final := REPAIR_LAST=slew
-TOP_INPUTS_final := $(TOP_BUILD)/slew.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+# then a buffer at each port whose net meets other logic directly (flow/lsu_top/ports.tcl)
+TOP_INPUTS_ports := $(TOP_BUILD)/slew.odb $(TOP_BUILD)/slew.spef flow/lsu_top/ports.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_ports := REPAIR_IN=slew REPAIR_OUT=ports
+
+TOP_STAGE_EXTRA_final := REPAIR_LAST=ports
+TOP_INPUTS_final := $(TOP_BUILD)/ports.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-slew top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-slew top-ports top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -96,6 +101,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-repair: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
 top-tune: $(TOP_BUILD)/tune.odb
 top-slew: $(TOP_BUILD)/slew.odb
+top-ports: $(TOP_BUILD)/ports.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -114,7 +120,7 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/slew.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/ports.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -183,6 +189,12 @@ $(TOP_BUILD)/slew.odb: $(TOP_BUILD)/slew.sum
 	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_slew); $(call pnr_stage,flow/lsu_top/slew.tcl,$(TOP_BUILD)/slew.log)
 	grep -E '^slew:' $(TOP_BUILD)/slew.log
 $(TOP_BUILD)/slew.def: $(TOP_BUILD)/slew.odb ;
+
+$(TOP_BUILD)/ports.sum: $(TOP_BUILD)/slew.spef
+$(TOP_BUILD)/ports.odb: $(TOP_BUILD)/ports.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_ports); $(call pnr_stage,flow/lsu_top/ports.tcl,$(TOP_BUILD)/ports.log)
+	grep -E '^ports:' $(TOP_BUILD)/ports.log
+$(TOP_BUILD)/ports.def: $(TOP_BUILD)/ports.odb ;
 
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these

@@ -102,15 +102,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# a buffer at every port, then the partitions' registers brought to the top's mean (flow/lsu_top/setup.tcl),
-# measured again once
-buffer_every_port BUFx4_ASAP7_75t_R
-estimate_parasitics -placement
-for {set pass 0} {$pass < 2} {incr pass} {
-    align_partition_clocks clk $::env(BANK_VIEWS)/lsu_bank_slow.lib 10 18 BUFx8_ASAP7_75t_SL
-    estimate_parasitics -placement
-}
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

@@ -566,54 +566,6 @@ proc align_partition_clocks {clock view tolerance step cell} {
     return $added
 }
 
-# Every digital port gets a buffer of its own at the port, and the buffer is kept out of every later repair,
-# which would otherwise size it away or take it out. The clock ports feed trees whose first buffer stands at the
-# port. Placed in the scan stage on run top-24, the 2,115 port buffers moved the cells that the tree builder
-# clusters, and its tree came out 260 ps late at some of the fill registers (setup -191.2 ps at the end); so
-# they go in after the tree. On run top-23 eleven input ports reached an AO32 gate or a flip-flop directly.
-# buffer_ports passes over the ports under case analysis (scan_en and test_mode), which get theirs one by one.
-proc buffer_every_port {cell} {
-    buffer_ports -inputs -outputs -buffer_cell $cell
-    foreach port {scan_en test_mode} {
-        set box [[[ord::get_db_block] findBTerm $port] getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -net $port -buffer_cell $cell -buffer_name ${port}_port \
-            -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-    }
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-    }
-    set kept 0
-    set bare {}
-    set unconnected {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
-        if {[llength [$net getITerms]] == 0} {
-            lappend unconnected [$bterm getName]
-            continue
-        }
-        set buffer ""
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1
-                    && (([$bterm getIoType] eq "INPUT" && [$term isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$term isOutputSignal]))} {
-                set buffer $inst
-            }
-        }
-        if {$buffer eq ""} {
-            lappend bare [$bterm getName]
-            continue
-        }
-        $buffer setDoNotTouch 1
-        incr kept
-    }
-    puts "port buffers: $kept port buffers kept out of repairs; ports without one: [llength $bare] [lrange $bare 0 19]; ports that reach no cell: [llength $unconnected] [lrange $unconnected 0 19]"
-    if {[llength $bare]} { error "[llength $bare] ports have no buffer of their own" }
-    return $kept
-}
-
 # The sign-off holds the registers on port paths within 5% of the period of the clock's mean arrival at its
 # registers (45.5 ps). On the routed wires of run top-18 at the slow corner the request stage's input registers
 # stood 44 to 66 ps before the mean and the arbiter's L1 registers up to 60 ps before it, where the tree's

@@ -29,7 +29,14 @@ nets still over the slew limit and puts repeaters on long single-load wires.
 Its whole sign-off run (12 cores, commit bdce267, 2 hours 8 minutes)
 ends SIGNOFF FAIL with 26 checks passed, slack (90 of 90 items), slew, DRC,
 LVS and routing among them; clocks and electrical fail and ir is open
-(below). Figures name their run.
+(below). Figures name their run. The top's flow at commit 715887b, whose
+layout is run top-26, differs from run top-23's: a buffer at each port whose
+net meets other logic, in a stage after the last repair; the partitions'
+clocks brought to the mean of the top's registers in the first three rounds
+of repair; and a port balance with a load limit on each leaf and a remedy for
+late registers with no leaf in reach ([runs/top-24.rst](runs/top-24.rst)
+and [runs/top-25.rst](runs/top-25.rst) record two earlier forms of it, whose
+layouts were not signed off). Run top-26 has no figures in this README yet.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -112,9 +119,7 @@ ports an inverter from synthesis or a buffer from the repairs stands
 between), flat timing over both levels (an own check; the sign-off,
 on the partition's views, meets both), and the clock tree (the tree
 builder's, not the planned trunk in the channels), and the top's clocks
-check, which fails on run top-23 (it passed on run top-19, and runs top-20
-to top-22 gave it no verdict; its pending row was written after the run):
-round 3 of repair, which brings the port registers within 35 ps of the
+check, which fails on run top-23: round 3 of repair, which brings the port registers within 35 ps of the
 clock's mean, moved 40 registers onto one leaf, a BUFx4 that then drives 55
 clock pins over 105 um (114.5 ps of slew at TT against 60), and 60 port
 registers lie more than 45.5 ps from the mean at SS, up to 85.0 ps after it
@@ -122,10 +127,6 @@ at `u_arb.fill_valid[1]`, whose clock runs through a deep branch of the
 tree that the balance did not bring back. The
 testbench's twelve runs take about 136 s together in Verilator (the top's
 whole run), over the 40 s that keep the gate-level and mutant checks short.
-The top's repair rounds met setup only through the tune stage's hold trim:
-the hold repairs of the earlier stages had left up to 28 hold buffers on
-the L1 fill inputs, 228 ps of hold to spare (run top-22, whose stages run
-top-23 shares up to the skew stage).
 
 ## Building and testing
 

@@ -51,4 +51,5 @@ top-22        2053dea     sign-off   +2.6      0         +1.4         1         
 top-23        3d21c9f     sign-off   +2.6      0         +1.4         1          0      324,548         `top-23 <top-23.rst>`__
 top-24        3021625     final      -191.2    -5.720    -30.5        756        0      324,548         `top-24 <top-24.rst>`__
 top-25        b43e2ff     clock      -2,263.9  -577.5    -166.4       19,643     \-     324,548         `top-25 <top-25.rst>`__
+top-26        715887b+    final      +0.1      0         +1.4         0          0      324,548         `top-26 <top-26.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

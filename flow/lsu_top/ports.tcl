@@ -1,6 +1,6 @@
 # Every digital port has a buffer or an inverter of its own between it and the logic. This stage comes after
-# the last repair, so no repair can take the buffer out: a port whose net meets any other cell gets a buffer at
-# the port, and the buffers and inverters that stand at the ports are kept out of later edits. The clock ports
+# the last repair, so no repair can take the buffer out: an input port whose net meets any other cell gets a
+# buffer at the port, and the buffers and inverters that stand at the ports are kept out of later edits. The clock ports
 # feed their trees, whose first buffer stands at the port. On run top-23 eleven input ports (nine bits of
 # ring_in_data, ring_rst_n and trst_n) reached an AO32 gate or a flip-flop directly. Placed at every port
 # in the scan stage (run top-24), 2,115 buffers moved the cells that the tree builder clusters, and the tree came
@@ -53,6 +53,10 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+    # Outputs are left as the repairs made them: the sign-off passed every output of run top-23. Given a
+    # buffer between their nets and the port by hand, the port's old net kept the port's name inside the
+    # netlist, and the timer found 48 drivers without parasitics (run top-26, first pass of this stage).
+    if {[$bterm getIoType] ne "INPUT"} continue
     set cells [port_cells $net]
     if {![llength $cells]} continue
     set own ""

@@ -12,7 +12,7 @@ is hardened once and placed eight times with eight SRAM macros each.
 
 ![routed top, run top-23](runs/lsu_top_route.png)
 
-The routed top of run top-23: eight partitions in the L outline, with the
+The routed top of run top-23 (the picture was not drawn again for run top-26): eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them.
 
@@ -20,29 +20,28 @@ strips and channels around them.
 
 The partition is signed off: its whole sign-off run on run bank-6 at commit
 6fdcc1a ends SIGNOFF PASS with 27 checks passed
-([runs/top-22.rst](runs/top-22.rst)). The top is not signed off. Run top-23
-(flow of commit 3d21c9f, [runs/top-23.rst](runs/top-23.rst)) is the top's
-layout: the M9 grid of a 2 um strap every 6 um (both rails built), a tune
-stage of repeaters and hold trim after round 5 of repair, a skew stage after
-the last round, and a slew stage after it that sizes up the drivers of the
-nets still over the slew limit and puts repeaters on long single-load wires.
-Its whole sign-off run (12 cores, commit bdce267, 2 hours 8 minutes)
-ends SIGNOFF FAIL with 26 checks passed, slack (90 of 90 items), slew, DRC,
-LVS and routing among them; clocks and electrical fail and ir is open
-(below). Figures name their run. The top's flow at commit 715887b, whose
-layout is run top-26, differs from run top-23's: a buffer at each port whose
-net meets other logic, in a stage after the last repair; the partitions'
-clocks brought to the mean of the top's registers in the first three rounds
-of repair; and a port balance with a load limit on each leaf and a remedy for
-late registers with no leaf in reach ([runs/top-24.rst](runs/top-24.rst)
-and [runs/top-25.rst](runs/top-25.rst) record two earlier forms of it, whose
-layouts were not signed off). Run top-26 has no figures in this README yet.
+([runs/top-22.rst](runs/top-22.rst)). The top is not signed off.
+
+The top's layout is run top-26 (flow of commit 715887b with the ports stage of the landing commit,
+[runs/top-26.rst](runs/top-26.rst)): the M9 grid of a 2 um strap every 6 um
+(both rails built), seven rounds of repair on the sign-off's extraction, the
+first three of which also bring the partitions' registers and the port
+registers to the mean clock arrival of the top's registers, a tune stage after
+round 5, a skew stage, a slew stage, and a stage that puts a buffer at each
+input port whose net meets other logic. Its flow's final report, on the
+sign-off's extraction, reads setup +0.1 ps and hold +1.4 ps. No sign-off run
+of any kind has been made on run top-26. The last whole sign-off run of the
+top is that of run top-23 (flow of commit 3d21c9f,
+[runs/top-23.rst](runs/top-23.rst); 12 cores, commit bdce267): SIGNOFF FAIL
+with 26 checks passed; clocks and electrical failed and ir was open. Rows
+below that name run top-23 give that layout's figures, which run top-26 has
+not repeated. Figures name their run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at 6fdcc1a |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 of 90 items; the flow's final report: setup +2.6 ps, hold +1.4 ps) | top-23 whole run |
-| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | func and bist: setup -26.9 ps, hold -35.8 ps; shift and capture: hold +6.4 ps (SS), -35.8 ps (FF) | top-23, `make flat-timing` |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | the flow's final report: setup +0.1 ps, hold +1.4 ps (func mode); the sign-off's `slack` not run | top-26 |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | FAIL: func and bist setup -15.6 ps at SS (TNS -1,688.4 ps, the `ret_data` outputs), hold -11.3 ps at FF (TNS -372.3 ps); shift and capture hold +16.1 ps (SS), -11.3 ps (FF) | top-26, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 (the peak holds up to an L1 latency of 55 cycles, `make bench-latency`) | testbench `test=workload`, bank-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-6 whole run |
 | BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-23, `make netsim` |
@@ -68,7 +67,7 @@ layouts were not signed off). Run top-26 has no figures in this README yet.
 | top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.693%, VSS 2.672%, at the fill buses' repeaters at the top of the south strip | top-23 whole run |
 | top: static IR drop, scan shift | <= 1.6% | VDD 0.616%, VSS 0.719% (`make top-ir-shift`) | top-23 |
 | top: slew at pins | 0.32 ns | met in every mode and corner (worst 0.3194 ns at SS); no capacitance miss | top-23 whole run |
-| top: a buffer at each port that switches | every port | FAIL: 11 input ports reach logic directly (`ring_in_data` bits among them) | top-23 whole run |
+| top: a buffer at each port that switches | every port | the ports stage put a buffer at 13 input ports (nine `ring_in_data` bits, `ring_rst_n`, `trst_n`, `scan_en`, `test_mode`); the sign-off's `electrical` not run (on run top-23 it failed at 11 input ports) | top-26 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -110,23 +109,19 @@ simulations of scan shift, BIST through the TAP and reset, the SLVT share
 and the IR drop in scan shift at both levels, each shown to fail on a bad
 input.
 
-Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-IR drop in the workload (2.693% VDD and 2.672% VSS against 1.6%, at the fill
-buses' repeaters at the top of the south strip), the buffers at its ports
-(11 input ports, `ring_in_data` bits among them, reach logic with no
-buffer between: the top's flow inserts no port buffers, and at the other
-ports an inverter from synthesis or a buffer from the repairs stands
-between), flat timing over both levels (an own check; the sign-off,
-on the partition's views, meets both), and the clock tree (the tree
-builder's, not the planned trunk in the channels), and the top's clocks
-check, which fails on run top-23: round 3 of repair, which brings the port registers within 35 ps of the
-clock's mean, moved 40 registers onto one leaf, a BUFx4 that then drives 55
-clock pins over 105 um (114.5 ps of slew at TT against 60), and 60 port
-registers lie more than 45.5 ps from the mean at SS, up to 85.0 ps after it
-at `u_arb.fill_valid[1]`, whose clock runs through a deep branch of the
-tree that the balance did not bring back. The
-testbench's twelve runs take about 136 s together in Verilator (the top's
-whole run), over the 40 s that keep the gate-level and mutant checks short.
+Open, each in [signoff/pending](signoff/pending) with its figure: a whole
+sign-off run of run top-26, and with it the verdicts of the top's clocks
+check (on run top-23 60 port registers lay up to 85.0 ps from the mean and
+78 clock pins had up to 114.5 ps of slew at TT; on run top-26 the flow's own
+measure after round 3 puts the port registers -26.2 to +32.4 ps from the
+mean at SS, and no leaf takes more than 24 clock pins from the balance), of
+its electrical check (port buffers) and of its IR drop in the workload
+(2.693% VDD and 2.672% VSS against 1.6% on run top-23); flat timing over
+both levels (an own check; func and bist setup -15.6 ps on run top-26, worse
+than the -5.0 ps listed before the RTL repairs); and the clock tree (the tree
+builder's, not the planned trunk in the channels). The testbench's twelve
+runs take about 136 s together in Verilator (the top's whole run on run
+top-23), over the 40 s that keep the gate-level and mutant checks short.
 
 ## Building and testing
 

@@ -101,8 +101,8 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst)), the interface
 full size with the top-level scan chains through the partitions and their
 SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, both levels' flows from synthesis
-to GDS with their chain definitions, the partition's sign-off, the top's
-timing in every mode and corner and its slew, and the project's own checks: floorplan
+to GDS with their chain definitions, the partition's sign-off, and the project's own
+checks (shown on run top-23's layout, and not run again on run top-26): floorplan
 and scan structure with the lockup latches' type and clock, the scan path
 structure behind the functional false paths, the reset paths, netlist
 simulations of scan shift, BIST through the TAP and reset, the SLVT share

@@ -228,8 +228,9 @@ level for a set time. In every run it checks the reset edges given under
 of the interface, counted from the pin's own fall and release. A load
 taken in the three ``clk`` edges after ``rst_n`` falls must return
 nothing, and a ring packet that arrives from the third ``ring_clk`` edge
-after ``ring_rst_n`` falls to the fourth after its release must be dropped. The runs below cover the TAP, the BIST start and the
-drain that a BIST run waits for. Times are in core cycles.
+after ``ring_rst_n`` falls to the fourth after its release must be dropped. The runs below cover the TAP, the BIST start, the
+drain that a BIST run waits for, and the ring node's choice of the
+requests it takes. Times are in core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,13 @@ drain that a BIST run waits for. Times are in core cycles.
        ``trst_n`` with ``tck`` stopped low must clear SCANCFG ``ff`` at once,
        and in test mode a packet passing the ring node while ``ring_rst_n``
        is low must be dropped.
+   * - ``+test=ring``
+     - besides register reads, writes, forwarding and ring resets, a read
+       and a write request for each of the six nodes whose number differs
+       from ``RING_NODE`` in one bit alone. All twelve must leave on
+       ``ring_out`` unchanged within two ``ring_clk`` cycles, and the
+       register they name for writing must keep its value, so that a
+       comparison of the node field that leaves out any of its bits fails.
    * - ``+test=bist_fault``
      - a run with one cell stuck at 1 in each of five macros, which sets
        their fail bits alone and clears ``pass``

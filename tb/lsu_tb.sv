@@ -1243,6 +1243,20 @@ module lsu_tb;
     if (u_ring.forwarded_count != 7)
       fail($sformatf("%0d of 7 packets for other nodes were forwarded", u_ring.forwarded_count));
 
+    // requests for each node whose number differs from this node's in one bit alone, so that a
+    // comparison that leaves out any bit of the node field takes one of them
+    previous = u_ring.forwarded_count;
+    for (int b = 0; b < 6; b++) begin
+      u_ring.send_foreign({2'd0, u_ring.NODE ^ 6'(1 << b), REG_CONTROL, 32'h0});
+      u_ring.send_foreign({2'd1, u_ring.NODE ^ 6'(1 << b), REG_META_BASE_LO, 32'hc0de_0000 | 32'(b << 4)});
+    end
+    repeat (16) @(posedge ring_clk);
+    $display("ring: %0d of 12 requests for nodes one bit away forwarded", u_ring.forwarded_count - previous);
+    if (u_ring.forwarded_count - previous != 12)
+      fail($sformatf("%0d of 12 requests for nodes one bit away from node %0d were forwarded",
+                     u_ring.forwarded_count - previous, u_ring.NODE));
+    u_ring.expect_read(REG_META_BASE_LO, META_BASE[31:0]);
+
     // two requests back to back
     previous = u_ring.bounced_count;
     fork

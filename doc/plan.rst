@@ -1119,7 +1119,9 @@ macro orientation       out-buffer macros facing each other, partitions all R0
 pin sides               as in the table below
 port buffers            a buffer or inverter of its own at every port of both levels but the
                         clock ports, which feed a tree; at the top a stage after the last repair
-                        puts a buffer at each port whose net meets other logic
+                        puts a buffer at each input port whose net meets other logic, and each
+                        output port keeps the buffer or inverter that synthesis and the repairs
+                        put at it
 ======================  ====================================================================
 
 ==============  =========================================  =============================================

@@ -81,14 +81,26 @@ TOP_INPUTS_ports := $(TOP_BUILD)/slew.odb $(TOP_BUILD)/slew.spef flow/lsu_top/po
 	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 TOP_STAGE_EXTRA_ports := REPAIR_IN=slew REPAIR_OUT=ports
 
-TOP_STAGE_EXTRA_final := REPAIR_LAST=ports
-TOP_INPUTS_final := $(TOP_BUILD)/ports.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+# then the setup of the core clock's output paths is mended against budgets MARGINS_SETUP ps tighter, which
+# flat timing over both levels takes from them (flow/lsu_top/margins.tcl)
+TOP_INPUTS_margins := $(TOP_BUILD)/ports.odb $(TOP_BUILD)/ports.spef flow/lsu_top/margins.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_margins := REPAIR_IN=ports REPAIR_OUT=margins MARGINS_SETUP=20 MARGINS_CLEAR=5
+
+# and the slew stage once more on the routed wires of all edits, with legs of at most 100 um: on run top-26
+# the sign-off read 9 pins over the limit (up to 0.402 ns) where the slew stage had estimated 5
+TOP_INPUTS_slew2 := $(TOP_BUILD)/margins.odb $(TOP_BUILD)/margins.spef flow/lsu_top/slew.tcl \
+	tools/pnr_edit_hooks.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_STAGE_EXTRA_slew2 := REPAIR_IN=margins REPAIR_OUT=slew2 SLEW_TARGET=300 SLEW_LEG=100 SLEW_KEEP=20
+
+TOP_STAGE_EXTRA_final := REPAIR_LAST=slew2
+TOP_INPUTS_final := $(TOP_BUILD)/slew2.odb flow/lsu_top/final.tcl flow/lsu_top/report.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
 
 TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) \
 	BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/lsu_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-slew top-ports top-final top-gds top-chains top-abstract top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-clock top-route top-eco top-repair top-tune top-slew top-ports top-margins top-slew2 top-final top-gds top-chains top-abstract top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -102,6 +114,8 @@ top-repair: $(TOP_BUILD)/$(TOP_REPAIR_LAST).odb
 top-tune: $(TOP_BUILD)/tune.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-ports: $(TOP_BUILD)/ports.odb
+top-margins: $(TOP_BUILD)/margins.odb
+top-slew2: $(TOP_BUILD)/slew2.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -120,7 +134,7 @@ $(TOP_BUILD)/scan.sum: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/clock.sum: $(TOP_BUILD)/scan.odb
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/clock.odb
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/ports.odb
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/slew2.odb
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	export SYNTH_OUT=$@ SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=lsu_top \
@@ -195,6 +209,18 @@ $(TOP_BUILD)/ports.odb: $(TOP_BUILD)/ports.sum
 	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_ports); $(call pnr_stage,flow/lsu_top/ports.tcl,$(TOP_BUILD)/ports.log)
 	grep -E '^ports:' $(TOP_BUILD)/ports.log
 $(TOP_BUILD)/ports.def: $(TOP_BUILD)/ports.odb ;
+
+$(TOP_BUILD)/margins.sum: $(TOP_BUILD)/ports.spef
+$(TOP_BUILD)/margins.odb: $(TOP_BUILD)/margins.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_margins); $(call pnr_stage,flow/lsu_top/margins.tcl,$(TOP_BUILD)/margins.log)
+	grep -E '^margins:' $(TOP_BUILD)/margins.log
+$(TOP_BUILD)/margins.def: $(TOP_BUILD)/margins.odb ;
+
+$(TOP_BUILD)/slew2.sum: $(TOP_BUILD)/margins.spef
+$(TOP_BUILD)/slew2.odb: $(TOP_BUILD)/slew2.sum
+	export $(TOP_STAGE_ENV) $(TOP_STAGE_EXTRA_slew2); $(call pnr_stage,flow/lsu_top/slew.tcl,$(TOP_BUILD)/slew2.log)
+	grep -E '^slew:' $(TOP_BUILD)/slew2.log
+$(TOP_BUILD)/slew2.def: $(TOP_BUILD)/slew2.odb ;
 
 
 # final layout and netlist, their parasitics as the sign-off extracts them, and the timing on these

@@ -321,6 +321,72 @@ proc slew_repeat_net {name segments leg keep keepouts core} {
     return $made_count
 }
 
+# A net with several loads that its driver's size does not bring within the target gets one buffer at the
+# loads that stand over it, placed at their centre, or at the one of them nearest the centre when the centre
+# lies in no open row; the buffer drives those loads and the driver only the buffer and the other loads.
+# far is the list of {term slew} of the loads over the target, read with the case analysis lifted. A load
+# with less than keep ps of setup or hold leaves the net as it is. Returns the number of buffers.
+proc slew_split_net {name far keep keepouts core} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet $name]
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "" || [llength $far] < 1} {
+        puts "slew: $name left: no driver or no load over the target"
+        return 0
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry $far {
+        set term [lindex $entry 0]
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        foreach slack [list [get_property $pin slack_max] [get_property $pin slack_min]] {
+            if {[string is double -strict $slack] && $slack < $keep} {
+                puts [format "slew: %s left: %.1f ps of slack at %s" $name $slack [get_full_name $pin]]
+                return 0
+            }
+        }
+        lappend pins $pin
+        lassign [$term getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {round($sx / [llength $far])}]
+    set cy [expr {round($sy / [llength $far])}]
+    if {![slew_open $keepouts $core $cx $cy]} {
+        set best ""
+        foreach entry $far {
+            lassign [[lindex $entry 0] getAvgXY] found x y
+            set d [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {[slew_open $keepouts $core $x $y] && ($best eq "" || $d < $best)} {
+                set best $d
+                set nx $x
+                set ny $y
+            }
+        }
+        if {$best eq ""} {
+            puts "slew: $name left: its loads over the target stand in no open row"
+            return 0
+        }
+        set cx $nx
+        set cy $ny
+    }
+    set master [[$driver getInst] getMaster]
+    set cell [expr {[regexp {^BUF} [$master getName]] ? [$master getName] : "BUFx6f_ASAP7_75t_R"}]
+    set buffer_name "slew_split_${name}_"
+    regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}net
+    if {[llength [get_cells -quiet ${buffer_name}*]] != 1} { error "no single buffer named ${buffer_name}* on $name" }
+    puts [format "slew: %s, %d loads over the target (up to %.1f ps): a %s at (%.1f, %.1f) drives them" $name [llength $far] \
+        [tcl::mathfunc::max {*}[lmap entry $far {lindex $entry 1}]] $cell [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    return 1
+}
+
 slew_report "before"
 unset_case_analysis $held
 set block [ord::get_db_block]
@@ -393,13 +459,36 @@ set dbu [$block getDbUnitsPerMicron]
 set core [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]]
 set keepouts [slew_keepouts $block]
 set wires [slew_wires $results/$in.def $nets]
+# the loads over the target of each net with several loads, read before the case analysis is set again
+set far_loads [dict create]
+foreach name $nets {
+    set net [$block findNet $name]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] < 2} continue
+    set far {}
+    foreach term $loads {
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $target} { lappend far [list $term $slew] }
+    }
+    dict set far_loads $name $far
+}
 set_case_analysis 0 $held
 set repeaters 0
+set splits 0
 foreach name $nets {
+    if {[dict exists $far_loads $name]} {
+        incr splits [slew_split_net $name [dict get $far_loads $name] $keep $keepouts $core]
+        continue
+    }
     incr repeaters [slew_repeat_net $name [expr {[dict exists $wires $name] ? [dict get $wires $name] : {}}] \
         [expr {$leg * $dbu}] $keep $keepouts $core]
 }
-puts "slew: $repeaters repeaters"
+puts "slew: $repeaters repeaters, $splits buffers at the loads of nets with several"
 unset_case_analysis $held
 lassign [slew_violators $results/${out}_slew_repeated.rpt] pins nets
 puts "slew: after the repeaters, [llength $nets] nets with $pins pins over the limit at the slow corner, new wires estimated"

@@ -61,7 +61,7 @@ input and against the chain output.
 
 The lengths below are taken from the chain definitions. The partition's
 figures are those of its routed netlist, and the top's those of the
-routed top of run top-23.
+routed top of run top-27.
 
 =====  =========  ===========  ============  ===============  ===============
 chain  partition  top segment  whole chain,  polarity,        polarity,
@@ -312,7 +312,7 @@ target                 check
 =====================  ============================================================
 
 The figures below come from the routed netlists of run bank-6 and run
-top-23, with the chain definitions traced from them (``make bank-chains``
+top-27, with the chain definitions traced from them (``make bank-chains``
 and ``make top-chains``). The wall times include compiling, on two
 threads, and were measured on run top-22's netlists, which gave the same
 results. A capture cycle is not simulated.

@@ -52,4 +52,6 @@ top-23        3d21c9f     sign-off   +2.6      0         +1.4         1         
 top-24        3021625     final      -191.2    -5.720    -30.5        756        0      324,548         `top-24 <top-24.rst>`__
 top-25        b43e2ff     clock      -2,263.9  -577.5    -166.4       19,643     \-     324,548         `top-25 <top-25.rst>`__
 top-26        715887b+    final      +0.1      0         +1.4         0          0      324,548         `top-26 <top-26.rst>`__
+bank-6        e3dfd9d     sign-off   met       0         met          not read   0      27,201          `top-27 <top-27.rst>`__
+top-27        d129578     sign-off   +4.7      0         +1.4         0          0      324,548         `top-27 <top-27.rst>`__
 ============  ==========  =========  ========  ========  ===========  =========  =====  ==============  ====================================

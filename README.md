@@ -10,64 +10,69 @@ register ring node, TAP and BIST controller) and the bank partition
 `lsu_bank` (metadata cache, miss queue, line buffers, decompressor), which
 is hardened once and placed eight times with eight SRAM macros each.
 
-![routed top, run top-23](runs/lsu_top_route.png)
+![routed top, run top-27](runs/lsu_top_route.png)
 
-The routed top of run top-23 (the picture was not drawn again for run top-26): eight partitions in the L outline, with the
+The routed top of run top-27: eight partitions in the L outline, with the
 texture filter's notch in the north-east corner, and the top's logic in the
 strips and channels around them.
 
 ## Targets and results
 
-The partition is signed off: its whole sign-off run on run bank-6 at commit
-6fdcc1a ends SIGNOFF PASS with 27 checks passed
-([runs/top-22.rst](runs/top-22.rst)). The top is not signed off.
+The partition is signed off: its whole sign-off run on run bank-6, rebuilt
+at commit e3dfd9d, ends SIGNOFF PASS with 27 checks passed (8 cores;
+[runs/top-27.rst](runs/top-27.rst)), as its run at commit 6fdcc1a did. The
+top is not signed off.
 
-The top's layout is run top-26 (flow of commit 715887b with the ports stage of the landing commit,
-[runs/top-26.rst](runs/top-26.rst)): the M9 grid of a 2 um strap every 6 um
+The top's layout is run top-27 (flow of commit d129578,
+[runs/top-27.rst](runs/top-27.rst)): the M9 grid of a 2 um strap every 6 um
 (both rails built), seven rounds of repair on the sign-off's extraction, the
 first three of which also bring the partitions' registers and the port
 registers to the mean clock arrival of the top's registers, a tune stage after
-round 5, a skew stage, a slew stage, and a stage that puts a buffer at each
-input port whose net meets other logic. Its flow's final report, on the
-sign-off's extraction, reads setup +0.1 ps and hold +1.4 ps. No sign-off run
-of any kind has been made on run top-26. The last whole sign-off run of the
-top is that of run top-23 (flow of commit 3d21c9f,
-[runs/top-23.rst](runs/top-23.rst); 12 cores, commit bdce267): SIGNOFF FAIL
-with 26 checks passed; clocks and electrical failed and ir was open. Rows
-below that name run top-23 give that layout's figures, which run top-26 has
-not repeated. Figures name their run.
+round 5, a skew stage, a slew stage, a stage that puts a buffer at each input
+port whose net meets other logic, a margins stage that times the core clock's
+outputs 20 ps tighter and aims every path 5 ps clear (flat timing takes that
+much from them), and the slew stage once more on the final wires. Its flow's
+final report, on the sign-off's extraction, reads setup +4.7 ps and hold
++1.4 ps. Its whole sign-off run (10 cores, commit d129578) had not ended when this
+was written, since its DRC deck was still drawing windows. By then 23 checks
+had passed (among them slack, gatesim, lvs, routing, grid, power, mutants and
+the constraint checks); clocks and ir were open on their pending rows, and
+electrical failed only on its pending row, which no item failed under any
+more (every slew, capacitance and port buffer item passed), so the row is
+gone.
+Figures name their run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at 6fdcc1a |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | the flow's final report: setup +0.1 ps, hold +1.4 ps (func mode); the sign-off's `slack` not run | top-26 |
-| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | FAIL: func and bist setup -15.6 ps at SS (TNS -1,688.4 ps, the `ret_data` outputs), hold -11.3 ps at FF (TNS -372.3 ps); shift and capture hold +16.1 ps (SS), -11.3 ps (FF) | top-26, `make flat-timing` |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 items; the flow's final report setup +4.7 ps, hold +1.4 ps) | top-27 whole run at d129578 |
+| core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | setup met in every mode and corner (func and bist +5.0 ps at SS); FAIL on hold: -11.2 ps at FF in every mode (TNS -349.6 ps, the L1 response inputs); shift and capture hold +16.1 ps at SS | top-27, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 (the peak holds up to an L1 latency of 55 cycles, `make bench-latency`) | testbench `test=workload`, bank-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-6 whole run |
-| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-23, `make netsim` |
+| BIST through the TAP on the netlists of the whole unit, core cycles | <= 40,000 | 9,857 (224 `tck` cycles) on the routed netlists of both levels | top-27, `make netsim` |
 | cells, partition | <= 56,000 | 50,814 synthesized | bank-6 whole run |
-| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,306 synthesized; `size` passes | top-23 whole run |
+| cells, top's own | <= 34,000 planned, 51,000 synthesized | 38,306 synthesized; `size` passes | top-27 whole run |
 | utilization, partition | 52% | 53.5% synthesized | bank-6, `checks/floorplan.py` |
-| channels between partitions | <= 10 um | 9.94 um | top-23, `checks/floorplan.py` |
-| SLVT share of cells | <= 28% | 7.5% bank, 6.3% top (routed netlists, fill and decap counted; 8.4% and 9.5% of logic cells alone) | bank-6, top-23, `make cell-mix` |
+| channels between partitions | <= 10 um | 9.94 um | top-27, `checks/floorplan.py` |
+| SLVT share of cells | <= 28% | 7.5% bank, 6.4% top (routed netlists, fill and decap counted; 8.4% and 10.0% of logic cells alone) | bank-6, top-27, `make cell-mix` |
 | scan chains, partition | balanced within 5%, lockup latches | 8 chains of 1,920 or 1,921, a `DHLx1` lockup latch on the partition's `clk` at each input | bank-6, `checks/scan_paths.py` |
-| scan chains, top | balanced within 5% | 8 chains of 17,264 to 17,274 flip-flops through the top's segments (1,904 to 1,906) and the partitions | top-23, `make top-chains` |
-| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-23, `make netsim` |
-| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-23, `make netsim` |
-| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the synthesized and the routed top (618 inputs on commit e0319b0) | top-23, `make reset-paths` |
+| scan chains, top | balanced within 5% | 8 chains of 17,264 to 17,274 flip-flops through the top's segments (1,904 to 1,906) and the partitions | top-27, `make top-chains` |
+| scan shift simulation | every chain as defined | bank: 8 chains flop by flop; top: SCANCFG 00, 20 and ff, flop by flop (routed netlists) | bank-6, top-27, `make netsim` |
+| four-state reset simulation | no control output unknown | pass at both levels; the top's ports known from the third core edge, `req_ready` 43 cycles after `rst_n` (routed netlists) | bank-6, top-27, `make netsim` |
+| no asynchronous reset assertion at a data input | none but the synchronizers' | pass on the routed top (the resets reach 4 inputs, all at the allowed synchronizers) | top-27, `make reset-paths` |
 | mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bank-6 whole run |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-23 whole run |
-| gate-level runs | every run from random starts | bank: pass; top: 24 of 24 | bank-6 whole run, top-23 whole run |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 3, 6, 12, 20 and 102) | top-27 whole run |
+| gate-level runs | every run from random starts | bank: pass; top: 24 of 24 | bank-6 whole run at e3dfd9d, top-27 whole run |
 | DRC, LVS, routing, bank | clean | pass | bank-6 whole run |
 | static IR drop, bank, workload | <= 0.8% | 0.520% VDD, 0.477% VSS | bank-6 whole run |
 | static IR drop, bank, scan shift | <= 0.8% | 0.248% VDD, 0.198% VSS (`make bank-ir-shift`) | bank-6 |
-| top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-23 whole run |
-| top: DRC, routing | clean | pass (DRC on 886 of 4,428 windows of 10 um, as the sign-off samples a die of this size) | top-23 whole run |
-| top: clocks, port registers within 5% of the period of the mean, clock-pin slew at TT | 45.5 ps, 60 ps | FAIL: up to 85.0 ps at SS (60 of 1,998 port registers over, worst `u_arb.fill_valid[1]`); clock-pin slew up to 114.5 ps at TT (78 pins) | top-23 whole run |
-| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.693%, VSS 2.672%, at the fill buses' repeaters at the top of the south strip | top-23 whole run |
-| top: static IR drop, scan shift | <= 1.6% | VDD 0.616%, VSS 0.719% (`make top-ir-shift`) | top-23 |
-| top: slew at pins | 0.32 ns | met in every mode and corner (worst 0.3194 ns at SS); no capacitance miss | top-23 whole run |
-| top: a buffer at each port that switches | every port | the ports stage put a buffer at 13 input ports (nine `ring_in_data` bits, `ring_rst_n`, `trst_n`, `scan_en`, `test_mode`); the sign-off's `electrical` not run (on run top-23 it failed at 11 input ports) | top-26 |
+| top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-27 whole run |
+| top: DRC, routing | clean | routing passes; DRC had no verdict when this was written (on run top-23: pass on 886 of 4,428 windows of 10 um, as the sign-off samples a die of this size) | top-27 whole run |
+| top: clocks, port registers within 5% of the period of the mean, clock-pin slew at TT | 45.5 ps, 60 ps | port registers: pass in every mode and corner; FAIL on clock-pin slew at TT: 23 of 15,346 pins over, up to 79.57 ps at `u_arb.g_queue[4].u_queue.write_ptr[0]` | top-27 whole run |
+| top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.697%, VSS 2.658%, at the fill buses' repeaters at the top of the south strip (run top-23: 2.693%, 2.672%) | top-27 whole run |
+| top: static IR drop, scan shift | <= 1.6% | VDD 0.613%, VSS 0.719% (`make top-ir-shift`) | top-27 |
+| top: slew at pins | 0.32 ns | met in every mode and corner (worst 0.3190 ns at SS, 0.3137 ns at TT, 0.3193 ns at FF); no capacitance miss | top-27 whole run |
+| top: a buffer at each port that switches | every port | pass (`electrical`: the ports stage's buffers at 13 input ports, and at each output the buffer or inverter of synthesis and the repairs) | top-27 whole run |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record.
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
@@ -102,26 +107,25 @@ full size with the top-level scan chains through the partitions and their
 SCANCFG bypass, the self-checking testbench with its reference model, the
 constraints of every mode at both levels, both levels' flows from synthesis
 to GDS with their chain definitions, the partition's sign-off, and the project's own
-checks (shown on run top-23's layout, and not run again on run top-26): floorplan
+checks (shown on run top-27's layout): floorplan
 and scan structure with the lockup latches' type and clock, the scan path
 structure behind the functional false paths, the reset paths, netlist
 simulations of scan shift, BIST through the TAP and reset, the SLVT share
 and the IR drop in scan shift at both levels, each shown to fail on a bad
 input.
 
-Open, each in [signoff/pending](signoff/pending) with its figure: a whole
-sign-off run of run top-26, and with it the verdicts of the top's clocks
-check (on run top-23 60 port registers lay up to 85.0 ps from the mean and
-78 clock pins had up to 114.5 ps of slew at TT; on run top-26 the flow's own
-measure after round 3 puts the port registers -26.2 to +32.4 ps from the
-mean at SS, and no leaf takes more than 24 clock pins from the balance), of
-its electrical check (port buffers) and of its IR drop in the workload
-(2.693% VDD and 2.672% VSS against 1.6% on run top-23); flat timing over
-both levels (an own check; func and bist setup -15.6 ps on run top-26, worse
-than the -5.0 ps listed before the RTL repairs); and the clock tree (the tree
-builder's, not the planned trunk in the channels). The testbench's twelve
-runs take about 136 s together in Verilator (the top's whole run on run
-top-23), over the 40 s that keep the gate-level and mutant checks short.
+Open, each in [signoff/pending](signoff/pending) with its figure: the top's
+clocks check (on run top-27 the port registers pass, but 23 clock pins have
+up to 79.57 ps of slew at TT against 60 ps); its IR drop in the workload
+(VDD 2.697% and VSS 2.658% against 1.6% on run top-27, VDD 0.004 points
+above run top-23's 2.693%); the verdict of its DRC check on run top-27; flat
+timing over both levels (an own check; on run top-27 setup is met and hold
+misses by 11.2 ps at the fast corner, TNS -349.6 ps, against -32.9 ps and
+-4,499.7 ps listed before the RTL repairs); and the clock tree (the tree
+builder's, not the planned trunk in the channels, with the partitions'
+registers aligned to the top's at the slow corner alone). The testbench's
+twelve runs take about 104 s together in Verilator (the top's whole run on
+run top-27), over the 40 s that keep the gate-level and mutant checks short.
 
 ## Building and testing
 

@@ -111,13 +111,13 @@ its run at commit 6fdcc1a did.
 
 The top: ``signoff run signoff/lsu_top.toml --record -j 10`` at commit
 d129578, started at once after the layout, with the pending list of that
-commit. Verdicts as the run reported them up to the time of this record (its
-DRC deck had drawn 450 of 886 windows and was still running):
+commit, took 2 hours 22 minutes and ends **SIGNOFF FAIL**, 26 checks passed;
+failed: electrical; open: ir, clocks:
 
 ===============  =========  ===================================================
 check            verdict    figure
 ===============  =========  ===================================================
-slack            pass       90 of 90 items
+slack            pass       90 of 90 items, setup +2.9 ps, hold +1.3 ps
 electrical       FAIL       25 of 26: every slew, capacitance and port buffer
                             item passes (worst slew 0.3190 ns at SS, 0.3137 ns
                             at TT, 0.3193 ns at FF); the pending row
@@ -147,8 +147,11 @@ power, corners,
 lvs, routing,
 exceptions,
 constrained,
-sdc
-drc              running    no verdict at this record
+sdc, levels,
+goals
+drc              pass       886 of 4,428 windows, 0 violations (509,764
+                            markers in the 16 rules that stock blocks break,
+                            not judged)
 ===============  =========  ===================================================
 
 The worst clock-pin slew stands on the leaf ``clknet_leaf_295_clk``, whose

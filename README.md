@@ -33,19 +33,18 @@ port whose net meets other logic, a margins stage that times the core clock's
 outputs 20 ps tighter and aims every path 5 ps clear (flat timing takes that
 much from them), and the slew stage once more on the final wires. Its flow's
 final report, on the sign-off's extraction, reads setup +4.7 ps and hold
-+1.4 ps. Its whole sign-off run (10 cores, commit d129578) had not ended when this
-was written, since its DRC deck was still drawing windows. By then 23 checks
-had passed (among them slack, gatesim, lvs, routing, grid, power, mutants and
-the constraint checks); clocks and ir were open on their pending rows, and
-electrical failed only on its pending row, which no item failed under any
-more (every slew, capacitance and port buffer item passed), so the row is
-gone.
++1.4 ps. Its whole sign-off run (10 cores, commit d129578, 2 hours 22 minutes) ends
+SIGNOFF FAIL with 26 checks passed, among them slack (setup +2.9 ps, hold
++1.3 ps), drc, lvs, routing, gatesim and the constraint checks. Clocks and
+ir are open on their pending rows. Electrical fails only on its pending row:
+every slew, capacitance and port buffer item passed, and the check fails a
+row with nothing under it, so the row is gone.
 Figures name their run.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, bank, routed and extracted, every mode and corner | 0.909 ns, no negative slack | met (sign-off `slack`, 72 items; setup 0 ps, hold +2.7 ps) | bank-6, whole run at 6fdcc1a |
-| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 items; the flow's final report setup +4.7 ps, hold +1.4 ps) | top-27 whole run at d129578 |
+| core clock, top, routed, every mode and corner (sign-off's extraction) | 0.909 ns, no negative slack | met (sign-off `slack`, 90 items; setup +2.9 ps, hold +1.3 ps) | top-27 whole run at d129578 |
 | core clock, top, flat over both levels on the routed wires | 0.909 ns, no negative slack | setup met in every mode and corner (func and bist +5.0 ps at SS); FAIL on hold: -11.2 ps at FF in every mode (TNS -349.6 ps, the L1 response inputs); shift and capture hold +16.1 ps at SS | top-27, `make flat-timing` |
 | throughput, `FIGURE halflines_per_kcycle` | >= 1,000 | 1,000 (the peak holds up to an L1 latency of 55 cycles, `make bench-latency`) | testbench `test=workload`, bank-6 whole run |
 | hit latency, `FIGURE hit_latency_cycles` | <= 14 | 13 | testbench `test=latency`, bank-6 whole run |
@@ -67,7 +66,7 @@ Figures name their run.
 | static IR drop, bank, workload | <= 0.8% | 0.520% VDD, 0.477% VSS | bank-6 whole run |
 | static IR drop, bank, scan shift | <= 0.8% | 0.248% VDD, 0.198% VSS (`make bank-ir-shift`) | bank-6 |
 | top: LVS, grid, placement, power | clean, 5 of 5 | pass | top-27 whole run |
-| top: DRC, routing | clean | routing passes; DRC had no verdict when this was written (on run top-23: pass on 886 of 4,428 windows of 10 um, as the sign-off samples a die of this size) | top-27 whole run |
+| top: DRC, routing | clean | pass (DRC on 886 of 4,428 windows of 10 um, as the sign-off samples a die of this size) | top-27 whole run |
 | top: clocks, port registers within 5% of the period of the mean, clock-pin slew at TT | 45.5 ps, 60 ps | port registers: pass in every mode and corner; FAIL on clock-pin slew at TT: 23 of 15,346 pins over, up to 79.57 ps at `u_arb.g_queue[4].u_queue.write_ptr[0]` | top-27 whole run |
 | top: static IR drop, workload, bumps on a 50 um array | <= 1.6% | VDD 2.697%, VSS 2.658%, at the fill buses' repeaters at the top of the south strip (run top-23: 2.693%, 2.672%) | top-27 whole run |
 | top: static IR drop, scan shift | <= 1.6% | VDD 0.613%, VSS 0.719% (`make top-ir-shift`) | top-27 |
@@ -118,7 +117,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure: the top's
 clocks check (on run top-27 the port registers pass, but 23 clock pins have
 up to 79.57 ps of slew at TT against 60 ps); its IR drop in the workload
 (VDD 2.697% and VSS 2.658% against 1.6% on run top-27, VDD 0.004 points
-above run top-23's 2.693%); the verdict of its DRC check on run top-27; flat
+above run top-23's 2.693%); flat
 timing over both levels (an own check; on run top-27 setup is met and hold
 misses by 11.2 ps at the fast corner, TNS -349.6 ps, against -32.9 ps and
 -4,499.7 ps listed before the RTL repairs); and the clock tree (the tree
